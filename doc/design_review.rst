@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second reading of the plan against the requirements added cases S1 to S6. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Bench cases are named as in the verification plan, and the Murphi models as in the protocol models document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Forwarding had no source at lookup spacings 3 and 4. For back-to-back 40-byte envelopes of one LLID with lookups at t and t + 3, the second reads the old row, so the byte counts read 40, 40, 80 instead of 40, 80, 120.
+     - serious
+     - Two write-history registers (index and lanes 1 to 3) are forwarding sources at C2, newest first.
+     - bench `forwarding`; context model
+   * - R2
+     - The CRC start state was taken at C2, before the previous envelope of the LLID had left X0. A frame spanning envelopes A (header at t, three EQs) and B (header at t + 2) gets B seeded from the state before A, so a good frame fails.
+     - serious
+     - The start state is resolved at X0 from the newest source of the LLID; lane-0 writes stay forwarding sources until they have landed.
+     - bench `protocol`, `forwarding`; context model
+   * - R3
+     - A two-entry header queue allowed a two-cycle wait, but the payload delay covers one. One-word envelopes on both channels in two consecutive cycles gave a wrong verdict and no drop count.
+     - serious
+     - A header issues within one cycle of M0 or is dropped and counted on `DROP_LATE` with its payload.
+     - bench `bursts`; context model
+   * - R4
+     - Four-word records drain 0.25 per cycle, while 64-byte frames on both channels close 0.44 envelopes per cycle, so 44% were lost; a second close in one cycle was lost uncounted.
+     - serious
+     - Two-word records, a two-entry record queue with counted overflow, one record written per cycle.
+     - bench `workload` (`line_rate_pct`), `backpressure`
+   * - R5
+     - Grants were ordered by the context pipeline. With channel 0 delayed 11 words, a GATE arriving one cycle after header H overtook it and H was flagged early; with no delay the same port sequence was clean.
+     - serious
+     - Grants are stamped on arrival and released only after both channels' M0 words carry later stamps.
+     - bench `grants`; context model
+   * - R6
+     - A delay range of 0 to `DESKEW_DEPTH` - 1 gave 140.8 ns at depth 12, and a skew of 12 words left bonded bytes one cycle apart, so every bonded frame failed.
+     - serious
+     - The delay runs from 0 to `DESKEW_DEPTH`, and the largest delay reads the entry being overwritten.
+     - bench `deskew`
+   * - R7
+     - Changing a delay from 5 to 7 in mid-burst repeated two words, and from 7 to 5 skipped two, so a header vanished uncounted.
+     - serious
+     - A new delay or enable takes effect only while its channel is idle.
+     - bench `deskew`
+   * - R8
+     - LLIDs outside 0 to 511 aliased, so 0x7FFE corrupted LLID 510's context.
+     - serious
+     - A header or grant with LLID[15:9] not zero gets no context operation and is counted on its own counter.
+     - bench `errors`
+   * - R9
+     - Macros rotated by 90 degrees have horizontal met4 supply bars, parallel to the met5 straps, so they cannot be joined.
+     - serious
+     - No macro is rotated by 90 degrees. Column pairs are R0 and MX, with read ports facing across a channel, and the row is R0 with read ports north.
+     - floorplan script; floorplan check in CI
+   * - R10
+     - A registered `rec_ready` shows a taken word again in the next cycle, which gives a five-word record.
+     - serious
+     - `rec_ready` drives the output register's hold enable directly.
+     - bench `backpressure`
+   * - R11
+     - The context fields needed 113 bits in 96.
+     - minor
+     - 24-bit byte count, 24-bit last time, 31-bit grant start compared modulo 2^31, 16-bit length, valid.
+     - specification field table; model
+   * - R12
+     - Grants could starve while one-word envelopes filled every slot.
+     - minor
+     - A grant takes the slot ahead of headers when the grant queue is half full, and the header is dropped and counted.
+     - bench `grants`
+   * - R13
+     - The record macros did not fit east of the context row.
+     - minor
+     - Record macros stand above the east end of the row.
+     - floorplan script; layout picture
+   * - S1
+     - A lane-0 write stopped being a forwarding source once it had landed. With LLID 5 closing in X0 at cycle 4, LLID 9 in between, and the next LLID 5 header in M0 at cycle 3, its lookup read lane 0 before the write, and X0 in cycle 7 found no newer source, so a good frame was reported bad.
+     - serious
+     - Every register that holds an LLID's CRC state takes each newer state of that LLID, so a write-back replaces the state carried by a later operation however long that envelope waits.
+     - bench `forwarding`; context model
+   * - S2
+     - With channel 0 delayed 12 words, a grant arriving one cycle before a channel 1 header of its LLID was released only after the header had issued, so no single release time gave arrival order.
+     - serious
+     - Each header searches the waiting grants and uses the newest of its LLID that arrived no later than its own word, else the context's grant.
+     - bench `grants`; context model
+   * - S3
+     - The idle test ignored the FIFO. A delay changed from 2 to 12 after a short burst replayed the burst from stale FIFO entries, and a change from 12 to 2 skipped a burst that lay wholly inside the FIFO.
+     - serious
+     - A channel is idle only when no valid word is in the input register, F1, F2 or any FIFO entry.
+     - bench `deskew`
+   * - S4
+     - The GATE parser had no way to learn the analyzer's time. After a core reset of the analyzer alone, its counter restarted and every punctual burst was flagged early.
+     - serious
+     - A `gate_time` input carries the parser's time counter, and the analyzer uses it as its time base for stamps and grant checks.
+     - bench `reset_core`
+   * - S5
+     - An envelope dropped in mid-frame made the good frame it belonged to report a bad FCS, and a dropped frame end made the next good frame fail too.
+     - serious
+     - Per-LLID skip flags and restart rules for discarded and truncated envelopes, so the cut frame reports no verdict and the next frame starts cleanly.
+     - bench `bursts`; envelope model
+   * - S6
+     - A truncating burst mark followed by a complete one-word envelope closed two envelopes on one channel in one cycle, with no path for the second.
+     - serious
+     - Two closes per channel per cycle, truncated first, each with its own lane-0 write-back and record request; every refused request is counted.
+     - bench `protocol`; envelope model

@@ -1,0 +1,503 @@
+Interface of the upstream traffic analyzer
+==========================================
+
+The analyzer (`uta`) takes the two upstream channel streams of the PON after the front ends' PCS and FEC, a stream of parsed GATE grants and the GATE parser's time, and delivers one record per envelope to the DMA engine. Software reads counters and registers over AHB-Lite. This document gives what is seen at the ports and registers, fully enough to build a reference model or a testbench from. The architecture behind it is in the specification (the plan of the analyzer).
+
+Ports
+-----
+
+All core-domain ports are sampled or driven on the rising edge of `core_clk`, and the AHB-Lite ports on the rising edge of `fabric_clk`. Every input is registered before use, apart from `rec_ready`, which drives the hold enable of the record output register directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - `core_clk`
+     - in
+     - 1
+     -
+     - core clock, 12.8 ns
+   * - `core_rst_n`
+     - in
+     - 1
+     - async
+     - core-domain reset, active low
+   * - `fabric_clk`
+     - in
+     - 1
+     -
+     - AHB clock, 20 ns, asynchronous to `core_clk`
+   * - `fabric_rst_n`
+     - in
+     - 1
+     - async
+     - fabric-domain reset, active low
+   * - `chN_data`
+     - in
+     - 128
+     - core
+     - channel N word; lane 0 is bits 63:0, lane 1 bits 127:64
+   * - `chN_valid`
+     - in
+     - 1
+     - core
+     - the word is present
+   * - `chN_burst`
+     - in
+     - 1
+     - core
+     - first word of a burst (with `chN_valid`)
+   * - `chN_eh`
+     - in
+     - 2
+     - core
+     - bit k marks an envelope header in lane k
+   * - `gate_valid`
+     - in
+     - 1
+     - core
+     - a grant is present
+   * - `gate_llid`
+     - in
+     - 16
+     - core
+     - LLID of the grant
+   * - `gate_start`
+     - in
+     - 32
+     - core
+     - start time of the grant in the time base; bit 31 is ignored
+   * - `gate_length`
+     - in
+     - 16
+     - core
+     - length of the grant in core cycles
+   * - `gate_time`
+     - in
+     - 32
+     - core
+     - the GATE parser's time counter, the analyzer's time base
+   * - `rec_data`
+     - out
+     - 32
+     - core
+     - record word
+   * - `rec_valid`
+     - out
+     - 1
+     - core
+     - `rec_data` holds a word
+   * - `rec_last`
+     - out
+     - 1
+     - core
+     - the word is the second word of its record
+   * - `rec_ready`
+     - in
+     - 1
+     - core
+     - the DMA engine takes the word in this cycle
+   * - `hsel`, `haddr[11:0]`, `htrans[1:0]`, `hwrite`, `hsize[2:0]`, `hwdata[31:0]`, `hready`
+     - in
+     -
+     - fabric
+     - AHB-Lite slave inputs
+   * - `hreadyout`, `hresp`, `hrdata[31:0]`
+     - out
+     -
+     - fabric
+     - AHB-Lite slave outputs, from registers
+   * - `irq`
+     - out
+     - 1
+     - fabric
+     - interrupt, active high, level
+   * - `scan_en`
+     - in
+     - 1
+     - shift
+     - scan shift enable, also the test enable of every clock gate
+   * - `test_mode`
+     - in
+     - 1
+     - static
+     - test mode; each synchronized reset follows its pin
+   * - `scan_in[7:0]`
+     - in
+     - 8
+     - shift
+     - scan chain inputs
+   * - `scan_out[7:0]`
+     - out
+     - 8
+     - shift
+     - scan chain outputs; tied low in the RTL until the chains are stitched
+
+In functional use `scan_en` and `test_mode` are held at 0.
+
+The time base
+-------------
+
+The analyzer keeps no time counter of its own. The GATE parser drives `gate_time` with its own count of core cycles, and the analyzer stamps every channel word and every grant with the `gate_time` value that is sampled in the same cycle. Grant start times are given in the same count, so burst times and grants agree even across a core reset of the analyzer alone. The analyzer uses the values as given and does not require them to advance by one each cycle. Times are compared modulo 2^31, so a difference d counts as negative when bit 30 of d mod 2^31 is set.
+
+In the rest of this document a cycle is named by the cycle in which a word or grant is in its input register, which is the cycle after it was presented at the ports. The stamp of a word is therefore the `gate_time` presented with it.
+
+Channel streams
+---------------
+
+Each channel presents one 128-bit word per cycle while `chN_valid` is 1, with no backpressure. A word holds two 64-bit envelope quanta (EQs), lane 0 first. The bytes of a word are in stream order from bits 7:0 of lane 0 to bits 63:56 of lane 1. Words with `chN_valid` at 0 carry nothing and are ignored.
+
+A burst begins with a word that has `chN_burst` at 1. The burst's stamp is that word's stamp.
+
+An EQ marked by `chN_eh[k]` is an envelope header.
+
+.. list-table:: Envelope header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - LLID
+   * - 29:16
+     - payload length in bytes, 1 to 16,383
+   * - 30
+     - frame end (FE): the payload ends a frame
+   * - 55:31
+     - reserved, covered by the header check
+   * - 63:56
+     - HCS, CRC-8 over bits 55:0
+
+The HCS uses the polynomial x^8 + x^2 + x + 1, a start value of 0, no reflection and no final inversion. Bits 55 down to 0 are shifted in, bit 55 first. A header is good when the result equals bits 63:56.
+
+The payload follows the header in the next ceil(length / 8) EQs of the same channel: the next lane of the same word, or lane 0 of the next valid word. Only the last EQ may be partly filled, and it then holds (length mod 8) bytes in its low bytes. An EQ that is neither a header nor an expected payload EQ is idle and is ignored.
+
+Processing of one channel
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel has at most one open envelope, which is one whose header was good and whose payload is still expected. Each valid word is processed in this order.
+
+1. If `chN_burst` is 1 and an envelope is open, that envelope is closed as truncated.
+2. Each lane in turn, lane 0 first:
+
+   * A lane marked as a header closes the open envelope, if any, as truncated. The header is then checked.
+   * A lane that is expected payload adds its bytes to the open envelope. If it is the envelope's last EQ, the envelope closes as complete.
+
+A header is counted on `HDR_ERROR` and opens no envelope when its HCS is wrong, when its length is 0, or when it lies in lane 0 and lane 1 of the same word is also a header (an envelope that cannot hold a byte). A good header whose LLID[15:9] is not zero is counted on `DROP_RANGE`; its payload is still tracked, so that the following EQs are not taken as idle, but it gets no context operation and no record. A good header that arrives while the context sweep runs (see resets) is counted on `DROP_SWEEP`, and is tracked and discarded in the same way. Every other good header issues a context operation, as described under issue and grants.
+
+So in one cycle a channel can close at most two envelopes: one truncated, then one complete (a new header in lane 0 whose whole payload lies in lane 1). At most one of its envelopes carries payload bytes in a cycle.
+
+An envelope's length in its record is the number of payload bytes received, which equals the header's length unless it was truncated.
+
+Deskew and channel enable
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel has a programmed delay of 0 to `DESKEW_DEPTH` words (12 in this build) and an enable. A word in its input register in cycle a reaches the merge stage (M0) in cycle a + 3 + d, where d is the channel's active delay. So the skew between the channels that the analyzer can remove is `DESKEW_DEPTH` x 12.8 ns = 153.6 ns.
+
+A channel whose active enable is 0 treats every input word as not valid.
+
+Software writes the requested delay and enable in `CTRL`. A request takes effect in the first cycle in which its channel is idle, which means that no valid word is in the input register, in F1, in F2 or in any entry of the deskew FIFO. Because the FIFO keeps the last `DESKEW_DEPTH` words, a channel becomes idle only `DESKEW_DEPTH` + 3 cycles after its last valid word. A change therefore never repeats or skips a word. While a channel carries traffic without such a gap, its request stays pending, which `STATUS` shows.
+
+Bonding and byte order
+~~~~~~~~~~~~~~~~~~~~~~
+
+After deskew the two channels form one stream. In every cycle, all of channel 0's events (lanes in order) come before all of channel 1's. An LLID can thus carry bytes on both channels in one cycle, up to 32 bytes in all, and its bytes are taken in that order. A record's bonded flag is set when, in at least one cycle of its envelope, the other channel carried payload bytes of the same LLID.
+
+Frame check
+~~~~~~~~~~~
+
+A frame is the sequence of an LLID's payload bytes, in merged order, from the first byte after the previous frame end up to the end of an envelope with FE set. Its last four bytes are the FCS. The analyzer runs CRC-32 of IEEE 802.3 over it (reflected, polynomial 0x04C11DB7, start value 0xFFFFFFFF), and the frame is good when the CRC register after all of its bytes, FCS included, equals 0xDEBB20E3.
+
+Each LLID has a CRC state and a skip flag. The analyzer handles the events of one LLID in merged order:
+
+.. list-table:: Frame-check events
+   :header-rows: 1
+
+   * - Event
+     - FCS verdict in the record
+     - Effect on the LLID
+   * - payload bytes of a recorded envelope
+     -
+     - bytes enter the CRC state
+   * - complete close, FE = 0
+     - none
+     - state kept
+   * - complete close, FE = 1, skip = 0
+     - good or bad
+     - state restarts at 0xFFFFFFFF
+   * - complete close, FE = 1, skip = 1
+     - none
+     - state restarts, skip cleared
+   * - truncated close, FE = 1
+     - none
+     - state restarts, skip cleared
+   * - truncated close, FE = 0
+     - none
+     - skip set
+   * - close of a discarded envelope, FE = 1
+     - no record
+     - state restarts, skip cleared
+   * - close of a discarded envelope, FE = 0
+     - no record
+     - skip set
+
+A discarded envelope is one whose header was dropped on `DROP_LATE` (see below). Its bytes never enter the CRC state. The skip flag makes the frame that such a loss has cut report no verdict rather than a false bad one, and a loss at a frame end starts the next frame cleanly. Envelopes dropped on `DROP_RANGE` or `DROP_SWEEP` have no effect on any LLID. A record that the record queue refuses (`DROP_RECORD`) still had its full effect on the LLID.
+
+Bytes that follow a restart in the same cycle start the new frame. For example, if channel 0 completes a frame of LLID 5 in a cycle in which channel 1 also carries LLID 5 bytes, those channel 1 bytes are the first bytes of LLID 5's next frame.
+
+After the context sweep every LLID's state is 0xFFFFFFFF and every skip flag is clear.
+
+Grants
+------
+
+A grant is present when `gate_valid` is 1, at most one per cycle. A grant whose `gate_llid[15:9]` is not zero is counted on `GRANT_RANGE` and is otherwise ignored. Every other grant is stamped with its arrival (the cycle a in which it is in its input register) and joins the grant queue in cycle a + 3, unless the queue is full then, in which case it is counted on `GRANT_OVERFLOW`. The queue holds `DESKEW_DEPTH` + 4 = 16 grants in arrival order. It keeps grants in order against envelopes: a grant of arrival a is eligible to leave the queue in cycle x only when both channels' M0 words carry later stamps, which is when x >= a + 4 + max(d0, d1), with d0 and d1 the active delays. In the same cycle a grant that leaves the queue and one that joins it are both taken, so a full queue that gives up its head accepts a new grant.
+
+Each context has one outstanding grant: a 31-bit start, a 16-bit length and a valid bit. A grant's operation replaces the outstanding grant and counts on `GRANTS`, and also on `GRANT_REPLACED` when the previous grant was valid.
+
+Issue of context operations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The context pipeline starts one operation per cycle. A good, in-range header outside the sweep must start its operation in the cycle in which it is in M0 or in the next one, because the payload delay covers one cycle of waiting. The operation of cycle x goes to the first of these that is present.
+
+1. The head of the grant queue, when it is eligible and the queue holds at least 8 grants.
+2. A header waiting from cycle x - 1, channel 0 first.
+3. A header in M0 in cycle x, channel 0 first.
+4. The head of the grant queue, when it is eligible.
+5. A context inspection requested through `CTX_SELECT`.
+
+A header in M0 that is not served waits for cycle x + 1. A waiting header that is not served is dropped and counted on `DROP_LATE`, and its envelope is discarded. During the context sweep no operation starts, headers are dropped as described above, and grants stay in the queue.
+
+For example, if both channels present a header in M0 in cycles x and x + 1, the operations of cycles x to x + 2 go to channel 0's and channel 1's header of cycle x and channel 0's header of cycle x + 1, and channel 1's header of cycle x + 1 is dropped.
+
+Grant verdicts
+~~~~~~~~~~~~~~
+
+A header operation starting in cycle x, for a header with arrival stamp s (the local arrival cycle of its word), uses as its grant the newest grant of its LLID that is still in the grant queue in cycle x and arrived no later than s (arrival a <= s). When there is none, it uses the outstanding grant of its context, as left by every operation that started before it. The waiting grant is left in the queue and is applied in its turn, so the context ends the same whatever the deskew delays.
+
+With burst stamp b (the stamp of the first word of the header's burst), header stamp h, header lane l and n = ceil(length / 8) payload EQs, the envelope's expected end is e = h + floor((l + n) / 2), the stamp of its last word if the burst has no gaps. Against a valid grant with start S and length L:
+
+* early is set when (b - S) mod 2^31 is negative, that is, bit 30 set;
+* overrun is set when (e - S - L) mod 2^31 is not negative.
+
+Without a valid grant, no-grant is set and early and overrun are clear. A header with no burst stamp (a header on a channel that has not seen a burst mark since reset) uses its own stamp as b.
+
+Context update
+~~~~~~~~~~~~~~
+
+A header operation adds the header's length field to the context's 24-bit byte count (modulo 2^24) and stores the low 24 bits of the header stamp as the last time. A truncation does not correct the byte count. A grant operation writes the grant. An inspection changes nothing and copies the context into the `CTX_*` registers.
+
+Records
+-------
+
+Each envelope that issued its operation yields one record when it closes, or is counted on `DROP_RECORD`. The record is two words, and `rec_last` is 1 on the second.
+
+.. list-table:: Record word 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - header stamp
+
+.. list-table:: Record word 1
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - channel
+   * - 1
+     - bonded
+   * - 10:2
+     - LLID[8:0]
+   * - 24:11
+     - payload bytes received
+   * - 26:25
+     - FCS verdict: 0 none, 1 good, 2 bad
+   * - 27
+     - early
+   * - 28
+     - overrun
+   * - 29
+     - no grant
+   * - 30
+     - truncated
+   * - 31
+     - 0
+
+Records leave in the order in which their envelopes closed. Of the closes in one cycle, channel 0's come first, and within a channel the truncated envelope comes before the complete one.
+
+An envelope closing in cycle x (the cycle in which its last payload EQ, or the event that truncates it, is in M0) sends its record request to the record queue in cycle x + 6. The queue has two entries. In each cycle the writer first moves the oldest queued record into the record buffer if the buffer has room, and the requests of that cycle then fill the free entries in order. A request that finds no free entry is counted on `DROP_RECORD`.
+
+The record buffer and the output stage together hold 257 records: 256 in the buffer and one in the output stage. A record leaves when its second word has been taken. So with `rec_ready` held low, the 258th record that reaches the writer stays in the queue, and later ones overflow it.
+
+The record stream is a valid/ready interface. A word is taken in a cycle in which `rec_valid` and `rec_ready` are both 1. While `rec_valid` is 1 and `rec_ready` is 0, `rec_data` and `rec_last` hold. The first word of a record can follow the second word of the previous one in the next cycle, so the stream carries one word per cycle with `rec_ready` high, which is one record every two cycles.
+
+Registers
+---------
+
+Software reaches the registers over AHB-Lite. Only word accesses (`hsize` = 2) to aligned addresses are served; any other size, a misaligned address or an unmapped address gets an ERROR response and no effect. `htrans` IDLE and BUSY transfers get an OKAY response with no wait state.
+
+Registers at 0x000 and 0x004 are in the fabric domain and answer without wait states. All others are in the core domain and are reached through a request and acknowledge handshake, during which `hreadyout` is low. Such an access takes about eight fabric cycles.
+
+The fabric domain sees the core reset through a synchronizer, as `DOMAIN` bit 0. The bit rises within three fabric cycles after `core_rst_n` falls, and falls between two and six fabric cycles after it rises. A core-register access whose address phase finds the bit at 1 ends with an ERROR response and has no effect. So does an access whose handshake is in flight when the core reset asserts.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - `ID`
+     - RO
+     - 0x55544101
+     - block identifier
+   * - 0x004
+     - `DOMAIN`
+     - RO
+     - 0x00000001 while the core is in reset
+     - bit 0: the core domain is in reset (synchronized, so it lags the pin by up to three fabric cycles)
+   * - 0x010
+     - `CTRL`
+     - RW
+     - 0x00000003
+     - bit 0 and bit 1: requested enable of channel 0 and 1; bits 11:8 and 15:12: requested delay of channel 0 and 1, 0 to 12 (a larger value is taken as 12 and reads back as 12)
+   * - 0x014
+     - `STATUS`
+     - RO
+     - 0x00000003 after the sweep
+     - bits 1:0: active enables; bits 11:8 and 15:12: active delays; bit 16 and bit 17: a request of channel 0 or 1 is pending; bit 20: the sweep runs
+   * - 0x018
+     - `IRQ_STATUS`
+     - RW1C
+     - 0
+     - bit i (0 to 12) is set when counter i counts; bit 16 is set when the sweep ends
+   * - 0x01C
+     - `IRQ_ENABLE`
+     - RW
+     - 0
+     - bits as in `IRQ_STATUS`; `irq` = OR of `IRQ_STATUS` and `IRQ_ENABLE`
+   * - 0x020
+     - `CTX_SELECT`
+     - RW
+     - 0
+     - bits 8:0: LLID; a write starts an inspection of that context and ends when the `CTX_*` registers hold the result
+   * - 0x024
+     - `CTX_BYTES`
+     - RO
+     - 0
+     - bits 23:0: byte count
+   * - 0x028
+     - `CTX_TIME`
+     - RO
+     - 0
+     - bits 23:0: last time
+   * - 0x02C
+     - `CTX_GRANT_START`
+     - RO
+     - 0
+     - bits 30:0: start; bit 31: valid
+   * - 0x030
+     - `CTX_GRANT_LENGTH`
+     - RO
+     - 0
+     - bits 15:0: length
+   * - 0x100 + 4i
+     - counter i
+     - RW
+     - 0
+     - 32-bit event counter, wraps; a write of any value clears it
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - i
+     - Name
+     - Counts
+   * - 0
+     - `RECORDS`
+     - records written into the record buffer
+   * - 1
+     - `HDR_ERROR`
+     - headers with a wrong HCS, a length of 0, or no room for a byte
+   * - 2
+     - `DROP_LATE`
+     - headers dropped for want of an operation slot
+   * - 3
+     - `DROP_RANGE`
+     - good headers with LLID[15:9] not zero
+   * - 4
+     - `DROP_SWEEP`
+     - good headers in range during the sweep
+   * - 5
+     - `DROP_RECORD`
+     - record requests refused by the full record queue
+   * - 6
+     - `GRANTS`
+     - grant operations
+   * - 7
+     - `GRANT_REPLACED`
+     - grant operations that replaced a valid grant
+   * - 8
+     - `GRANT_RANGE`
+     - grants with LLID[15:9] not zero
+   * - 9
+     - `GRANT_OVERFLOW`
+     - grants lost to a full grant queue
+   * - 10
+     - `FRAMES_GOOD`
+     - records with FCS verdict good
+   * - 11
+     - `FRAMES_BAD`
+     - records with FCS verdict bad
+   * - 12
+     - `TRUNCATED`
+     - envelopes closed as truncated, recorded or not
+
+`FRAMES_GOOD` and `FRAMES_BAD` count when the record request is made, whether or not the queue takes it. So every good header yields exactly one of: a record, or a count on `DROP_RANGE`, `DROP_SWEEP`, `DROP_LATE` or `DROP_RECORD`.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Header and grant operations on one LLID
+     - Applied in slot order. A header sees every grant that arrived no later than its own word, whether in the context or still queued, and no grant that arrived later.
+   * - Operations on one LLID one to four cycles apart
+     - Each sees the result of every earlier one, exactly as if the context were updated at once.
+   * - Bonded envelopes of one LLID in one cycle
+     - Channel 0's bytes are taken before channel 1's.
+   * - Lane-0 write-back of a closing envelope against a later lookup of the same LLID
+     - The later envelope starts from the written state, whatever the spacing.
+   * - More record requests in one cycle than free queue entries
+     - Taken in close order; the rest are counted on `DROP_RECORD`.
+   * - Counter write and count in one cycle
+     - The counter ends at the count of that cycle (cleared, then counted).
+   * - `IRQ_STATUS` clear and set of one bit in one cycle
+     - The bit stays set.
+   * - `CTRL` written while the channel is busy
+     - The request is pending until the channel is idle; a second write replaces it.
+   * - Inspection against header and grant operations
+     - Takes the lowest priority and sees every operation that started before it.
+   * - AHB access to a core register during a core reset
+     - ERROR response, no effect.
+
+Resets
+------
+
+Each domain has its own active-low reset. It is asserted asynchronously and released through a two-stage synchronizer. While `test_mode` is 1, each synchronized reset follows its pin directly.
+
+A core reset clears the channel pipelines and envelope state, the context pipeline, the grant queue, the record queue, the record buffer and output stage, the counters, `CTRL`, `IRQ_STATUS`, `IRQ_ENABLE` and the `CTX_*` registers. During it `rec_valid` is 0 and the channel and GATE inputs are ignored. A request in flight on the register handshake is abandoned, and the AHB access ends with an ERROR response. The synchronized reset is released two rising edges of `core_clk` after `core_rst_n` rises. The context sweep then writes every context (byte count, last time and grant 0, CRC state 0xFFFFFFFF) in 256 cycles, starting in the first cycle after the release. Headers that reach M0 during those cycles are dropped on `DROP_SWEEP`, and `STATUS` bit 20 is set. `IRQ_STATUS` bit 16 is set when the sweep ends.
+
+A fabric reset clears the AHB slave, the fabric half of the handshake and the `irq` output register. `irq` is 0 during it, `hreadyout` is 1 and no transfer is taken. A core-domain write whose handshake is in flight when the fabric reset asserts either takes effect or not; nothing else in the core domain changes. Traffic, records and counters run on unchanged.
+
+The first AHB transfer in the first fabric cycle after a fabric reset ends is served normally. An access to a core register in the first fabric cycle after a core reset ends gets ERROR, since `DOMAIN` bit 0 is still 1 then. An access to `ID` or `DOMAIN` is served normally during and after a core reset.

@@ -1,0 +1,208 @@
+Upstream traffic analyzer: specification
+========================================
+
+The upstream traffic analyzer (`uta`) watches both upstream wavelengths of the PON after the front ends' PCS and FEC. Each channel delivers one 128-bit word per core cycle, which is 10 Gb/s at 78.125 MHz. The analyzer deskews the two channels, merges the envelopes of each LLID back into byte order, checks the FCS of every frame, keeps a 128-bit context for each of 512 LLIDs, checks bursts against the grants that the GATE parser reports, and writes one record per envelope to the DMA engine. Every envelope yields a record or is counted as dropped.
+
+The block is closed flat on sky130hd, as one level whose top module is `uta`. It holds ten 256x32 SRAMs (`sky130_sram_1kbyte_1rw1r_32x256_8`), which replace the five 512x32 macros of the frozen plan. The foundry's memory release withdraws the 512x32 shape, so the flow builds its memory list from the installed kit and leaves that shape out.
+
+What is seen at the ports and registers is given in the interface document (Interface of the upstream traffic analyzer). This document covers the architecture, the memories, the clocks, the floorplan and the budgets.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Relation
+   * - `core_clk`
+     - 12.8 ns
+     - 0.4 / 0.05 ns
+     - asynchronous to `fabric_clk`
+   * - `fabric_clk`
+     - 20.0 ns
+     - 0.6 / 0.05 ns
+     - asynchronous to `core_clk`
+
+There are two modes. In `func` both clocks run at their functional periods with `scan_en` and `test_mode` held at 0. In `shift` both clocks come from the tester at 40 ns on the same ports and keep their names, with `scan_en` and `test_mode` held at 1.
+
+Each domain has its own active-low reset, released through a two-stage reset synchronizer (`uta_reset_sync`). The crossings between the domains are the register handshake, the counter reads, the `DOMAIN` status and the interrupt. The fabric side raises a request with the address, write flag and write data held stable, and the core side answers with an acknowledge while it holds the read data stable. Each of the two control signals crosses through a two-stage synchronizer (`uta_sync`). The fabric side raises a new request only after it has seen the acknowledge fall, so a reset of either side in mid-handshake cannot pair a new request with an old acknowledge. The interrupt level and the core's reset state cross to the fabric through the same synchronizer. Synchronizers, clock gates and SRAMs are instantiated only through their wrappers.
+
+Data path
+---------
+
+The stages of the data path, in core cycles, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F0
+     - input registers beside the west pins, with the `gate_time` stamp
+   * - F1
+     - header check (CRC-8) of each marked lane, field decode, FIFO write
+   * - F2
+     - deskew FIFO read at the channel's active delay, output register
+   * - M0
+     - envelope tracking on both channels, byte masks, LLID tags; each header asks for a context operation
+   * - M1 to M3
+     - payload delay while the context read completes; byte compaction of bonded cycles in M3
+   * - X0
+     - CRC state update in one cycle; envelope close and lane-0 write-back
+   * - X1, X2
+     - record assembly with the grant verdicts; request to the record queue in X2
+
+The deskew FIFO holds `DESKEW_DEPTH` words per channel (12 in this build). The delay runs from 0 to `DESKEW_DEPTH`. Delay 0 bypasses the FIFO, and the largest delay reads the entry that is written in the same cycle, before the write.
+
+Merge and compaction
+~~~~~~~~~~~~~~~~~~~~
+
+In a cycle, each channel carries payload bytes of at most one envelope, and those bytes form one contiguous range of its word that starts at byte 0 or byte 8. M0 turns each word into a byte mask and an LLID tag. When both channels carry bytes of the same LLID in one cycle, and channel 0's part does not end a frame, M3 shifts channel 1's bytes down to follow channel 0's, which gives one stream slot of up to 32 bytes. Otherwise each channel has its own slot of up to 16 bytes. Slot A is channel 0's (or the bonded one) and slot B channel 1's.
+
+FCS engine
+~~~~~~~~~~
+
+The FCS engine updates each slot's CRC state over up to 32 bytes in one cycle. The bytes are right-aligned into a block of 36 bytes with zeros ahead of them, and the start state, first taken back over four zero bytes by a fixed XOR matrix, is placed in the four bytes just ahead of the first data byte. The CRC of that block from a zero state is then the CRC of the data from the start state, so one XOR tree serves every length. Zeros processed from a zero state leave it at zero, so the leading zeros have no effect.
+
+The start state of a slot is the newest state of its LLID. X0 takes it, in this order of priority, from the following sources.
+
+1. A restart earlier in the same cycle (a frame end on channel 0, or a truncated or discarded close with FE), which gives 0xFFFFFFFF.
+2. The result of the previous cycle's slot for the same LLID.
+3. The running state of an open envelope of the same LLID, on either channel.
+4. A lane-0 write of the same LLID that is still in the lane-0 write buffer.
+5. The lane-0 data of the envelope's own context operation.
+
+Every register that holds a CRC state for an LLID takes each newer state of that LLID as it is made: the in-flight operations in C0 to C3, the pending start state of each channel's envelope, and each channel's running state. This is what makes the fifth source safe. An envelope's operation may read lane 0 before an earlier envelope of the LLID has written it back, and the written state then replaces the one that the operation carries, however long the envelope waits for its first payload word.
+
+Lane-0 writes go through a write buffer of four entries, which drains one write per bank per cycle through port 0 of the lane-0 macros. An entry stays a forwarding source until its write has landed, and a new write of the same LLID replaces an older one that is still queued. The buffer takes up to four writes in a cycle, so it never refuses one, because closes can come four to a cycle only in short bursts.
+
+The skip flags of the frame check are kept in 512 flip-flops beside the FCS engine, outside the context memory, since every bit of a context is taken.
+
+Context pipeline
+----------------
+
+The context memory holds 512 contexts of 128 bits in eight macros, as four 32-bit lanes by two banks. The bank is LLID[8] and the row is LLID[7:0]. Reads use port 1 and writes port 0.
+
+.. list-table:: Context fields
+   :header-rows: 1
+
+   * - Lane
+     - Bits
+     - Field
+   * - 0
+     - 31:0
+     - CRC state
+   * - 1
+     - 23:0
+     - byte count
+   * - 1
+     - 31:24
+     - last time, bits 7:0
+   * - 2
+     - 15:0
+     - last time, bits 23:8
+   * - 2
+     - 31:16
+     - grant start, bits 15:0
+   * - 3
+     - 14:0
+     - grant start, bits 30:16
+   * - 3
+     - 30:15
+     - grant length
+   * - 3
+     - 31
+     - grant valid
+
+The pipeline runs one operation per cycle, in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - I
+     - issue: the slot goes to a grant, a header or an inspection, and the address register is loaded
+   * - C0
+     - lookup: the registered address goes to port 1 of both banks
+   * - C1
+     - read: data comes after the falling edge, passes the bank mux, and is registered at the next rising edge
+   * - C2
+     - forwarding: the newest lanes 1 to 3 for the LLID are taken from C3, C4 and the two write-history registers
+   * - C3
+     - modify: byte count, last time, grant verdicts, grant replacement
+   * - C4
+     - write: lanes 1 to 3 through port 0
+
+A C4 write is latched at the end of C4 and lands in the following cycle, so it is visible to a lookup five cycles after its own lookup. A lookup one to four cycles later takes the value by forwarding. At spacings of one and two the source is C3 or C4. At three and four the operation has left C4, and at four the read even meets the write on the same row, so the last two writes are kept in two write-history registers (index and lanes 1 to 3) for C2 to compare, newest first. An operation of the same LLID one cycle later thus sees the update. From its lookup to the cycle in which the next lookup of the same LLID sees its result, the loop is five cycles, as the frozen plan fixes.
+
+Lane 0 is written only by the FCS engine, at an envelope's close, through the lane-0 macros' port 0, which the C4 write never uses.
+
+A header reaches M0 in cycle m and its operation is issued in m or m + 1, which gives C3 in m + 4 or m + 5. The header's payload reaches X0 in m + 4 at the earliest, when the context's lane-0 data is in C2 or C3. The grant verdicts join the record in X1 and X2. The issue rules, the grant queue and the order against envelopes are given in the interface document.
+
+Sweep
+~~~~~
+
+After a core reset, the context pipeline writes every row of all eight macros through port 0 in 256 cycles, with lane 0 at 0xFFFFFFFF and lanes 1 to 3 at zero. No operation issues during the sweep.
+
+Grant queue
+-----------
+
+Grants enter at the notch through the input register G0 and two pipeline stages, G1 and G2, and then wait in a queue of 16 entries beside the context pipeline. Each entry holds the LLID, start, length and the low eight bits of the arrival cycle. The queue's head leaves when the issue stage gives it the slot. Each channel's header in M0 searches the queue for the newest entry of its LLID that arrived no later than the header. The result is registered and carried with the operation to C3. A search in M0 gives the same answer as one in the issue cycle, because the only entry that can leave between the two is the head, whose operation the header then sees by forwarding.
+
+Record writer
+-------------
+
+Record requests wait in a two-entry queue ahead of the writer, which writes one record per cycle into the record buffer. The buffer holds 256 records in two macros, the first word of each record in one and the second in the other, at the same row. It is read through port 1 into a two-entry skid buffer that drives the record stream. `rec_ready` drives the output register's hold enable directly, since a registered copy alone would repeat or lose a word.
+
+Every macro takes `core_clk` on both of its clock pins, ungated. Read data leaves a macro after the falling edge and is registered at once, so the bank mux, its wires and the dout buffers share the half cycle. A read and a write of the same row in one cycle leave the read data undefined, and forwarding always covers that case.
+
+Registers and counters
+----------------------
+
+The AHB-Lite slave (`uta_regs`) runs on `fabric_clk` and answers `ID` and `DOMAIN` itself. Every other access goes through the handshake to the core-domain register file, which holds `CTRL`, `IRQ_ENABLE`, `IRQ_STATUS`, the `CTX_*` registers and the read port of the thirteen 32-bit counters (`uta_counters`). An inspection raises a request to the context pipeline and acknowledges the AHB access once the result is held.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Channel front end (x2)
+     - `uta_frontend`
+     - input registers, header check, deskew FIFO, delay and enable requests
+   * - Bonding merge
+     - `uta_merge`
+     - envelope tracking, LLID tags, byte masks, payload delay, compaction
+   * - FCS engine
+     - `uta_fcs`
+     - CRC-32 over the merged stream, two slots, start-state select, lane-0 write buffer, skip flags, closes
+   * - Context pipeline
+     - `uta_context`
+     - issue, five-stage read-modify-write over 512 contexts, forwarding, sweep, inspection
+   * - Grant checker
+     - `uta_grant`
+     - GATE input stages, grant queue, release, search
+   * - Record writer
+     - `uta_record`
+     - record queue, record buffer, output skid
+   * - Registers
+     - `uta_regs`
+     - AHB-Lite slave, handshake, register file, interrupt
+   * - Counters
+     - `uta_counters`
+     - thirteen event counters
+   * - Wrappers
+     - `uta_sram_256x32`, `uta_clock_gate`, `uta_sync`, `uta_reset_sync`
+     - the SRAM macro, the scan clock gate, the two-stage synchronizer, the reset synchronizer
+
+Test
+----
+
+Full scan with eight chains: seven on `core_clk` and one on `fabric_clk`, balanced by flop count and stitched by placement, with no chain crossing domains and none ending on a synchronizer's first stage. Clock gates are `sky130_fd_sc_hd__sdlclkp` cells with their test enable on `scan_en`, on every register bank with a load enable. The scan ports stand in the RTL, with `scan_out` tied low until the flow stitches the chains.

@@ -204,7 +204,7 @@ Software writes the requested delay and enable in `CTRL`. A request takes effect
 Bonding and byte order
 ~~~~~~~~~~~~~~~~~~~~~~
 
-After deskew the two channels form one stream. In every cycle, all of channel 0's events (lanes in order) come before all of channel 1's. An LLID can thus carry bytes on both channels in one cycle, up to 32 bytes in all, and its bytes are taken in that order. A record's bonded flag is set when, in at least one cycle of its envelope, the other channel carried payload bytes of the same LLID.
+After deskew the two channels form one stream. In every cycle, all of channel 0's events (lanes in order) come before all of channel 1's. An LLID can thus carry bytes on both channels in one cycle, up to 32 bytes in all, and its bytes are taken in that order. A record's bonded flag is set when, in at least one cycle in which its envelope carried payload bytes, the other channel carried payload bytes of the same LLID.
 
 Frame check
 ~~~~~~~~~~~
@@ -244,7 +244,7 @@ Each LLID has a CRC state and a skip flag. The analyzer handles the events of on
      - no record
      - skip set
 
-A discarded envelope is one whose header was dropped on `DROP_LATE` (see below). Its bytes never enter the CRC state. The skip flag makes the frame that such a loss has cut report no verdict rather than a false bad one, and a loss at a frame end starts the next frame cleanly. Envelopes dropped on `DROP_RANGE` or `DROP_SWEEP` have no effect on any LLID. A record that the record queue refuses (`DROP_RECORD`) still had its full effect on the LLID.
+A discarded envelope is one whose header was dropped on `DROP_LATE` (see below). A truncated or discarded envelope takes its FE from its header. Its bytes never enter the CRC state. The skip flag makes the frame that such a loss has cut report no verdict rather than a false bad one, and a loss at a frame end starts the next frame cleanly. Envelopes dropped on `DROP_RANGE` or `DROP_SWEEP` have no effect on any LLID. A record that the record queue refuses (`DROP_RECORD`) still had its full effect on the LLID.
 
 Bytes that follow a restart in the same cycle start the new frame. For example, if channel 0 completes a frame of LLID 5 in a cycle in which channel 1 also carries LLID 5 bytes, those channel 1 bytes are the first bytes of LLID 5's next frame.
 
@@ -262,7 +262,7 @@ Issue of context operations
 
 The context pipeline starts one operation per cycle. A good, in-range header outside the sweep must start its operation in the cycle in which it is in M0 or in the next one, because the payload delay covers one cycle of waiting. The operation of cycle x goes to the first of these that is present.
 
-1. The head of the grant queue, when it is eligible and the queue holds at least 8 grants.
+1. The head of the grant queue, when it is eligible and the queue held at least 8 grants at the start of the cycle.
 2. A header waiting from cycle x - 1, channel 0 first.
 3. A header in M0 in cycle x, channel 0 first.
 4. The head of the grant queue, when it is eligible.
@@ -332,7 +332,7 @@ Records leave in the order in which their envelopes closed. Of the closes in one
 
 An envelope closing in cycle x (the cycle in which its last payload EQ, or the event that truncates it, is in M0) sends its record request to the record queue in cycle x + 6. The queue has two entries. In each cycle the writer first moves the oldest queued record into the record buffer if the buffer has room, and the requests of that cycle then fill the free entries in order. A request that finds no free entry is counted on `DROP_RECORD`.
 
-The record buffer and the output stage together hold 257 records: 256 in the buffer and one in the output stage. A record leaves when its second word has been taken. So with `rec_ready` held low, the 258th record that reaches the writer stays in the queue, and later ones overflow it.
+The record buffer and the output stage together hold 257 records: 256 in the buffer and one in the output stage. A record leaves when its second word has been taken. So with `rec_ready` held low, the 258th and 259th records wait in the queue, and the 260th and later ones are refused.
 
 The record stream is a valid/ready interface. A word is taken in a cycle in which `rec_valid` and `rec_ready` are both 1. While `rec_valid` is 1 and `rec_ready` is 0, `rec_data` and `rec_last` hold. The first word of a record can follow the second word of the previous one in the next cycle, so the stream carries one word per cycle with `rec_ready` high, which is one record every two cycles.
 
@@ -367,12 +367,12 @@ The fabric domain sees the core reset through a synchronizer, as `DOMAIN` bit 0.
      - `CTRL`
      - RW
      - 0x00000003
-     - bit 0 and bit 1: requested enable of channel 0 and 1; bits 11:8 and 15:12: requested delay of channel 0 and 1, 0 to 12 (a larger value is taken as 12 and reads back as 12)
+     - bit 0 and bit 1: requested enable of channel 0 and 1; bits 11:8 and 15:12: requested delay of channel 0 and 1, 0 to 12 (a larger value is taken as 12 and reads back as 12); other bits read 0
    * - 0x014
      - `STATUS`
      - RO
      - 0x00000003 after the sweep
-     - bits 1:0: active enables; bits 11:8 and 15:12: active delays; bit 16 and bit 17: a request of channel 0 or 1 is pending; bit 20: the sweep runs
+     - bits 1:0: active enables; bits 11:8 and 15:12: active delays; bit 16 and bit 17: channel 0's or 1's requested enable or delay differs from its active one; bit 20: the sweep runs
    * - 0x018
      - `IRQ_STATUS`
      - RW1C
@@ -382,7 +382,7 @@ The fabric domain sees the core reset through a synchronizer, as `DOMAIN` bit 0.
      - `IRQ_ENABLE`
      - RW
      - 0
-     - bits as in `IRQ_STATUS`; `irq` = OR of `IRQ_STATUS` and `IRQ_ENABLE`
+     - bits as in `IRQ_STATUS`; `irq` is 1 when any bit is set in both
    * - 0x020
      - `CTX_SELECT`
      - RW
@@ -458,9 +458,9 @@ The fabric domain sees the core reset through a synchronizer, as `DOMAIN` bit 0.
      - records with FCS verdict bad
    * - 12
      - `TRUNCATED`
-     - envelopes closed as truncated, recorded or not
+     - record requests with the truncated flag
 
-`FRAMES_GOOD` and `FRAMES_BAD` count when the record request is made, whether or not the queue takes it. So every good header yields exactly one of: a record, or a count on `DROP_RANGE`, `DROP_SWEEP`, `DROP_LATE` or `DROP_RECORD`.
+`FRAMES_GOOD`, `FRAMES_BAD` and `TRUNCATED` count when the record request is made, whether or not the queue takes it. So every good header yields exactly one of: a record, or a count on `DROP_RANGE`, `DROP_SWEEP`, `DROP_LATE` or `DROP_RECORD`.
 
 Requests that meet
 ------------------

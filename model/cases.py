@@ -1,0 +1,1500 @@
+#!/usr/bin/env python3
+"""Builds the bench cases and writes tests/cases/NAME/{core,ahb,records}.txt."""
+
+import argparse
+import collections
+import os
+import random
+import sys
+import zlib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import uta_model as model  # noqa: E402
+from uta_model import (ADDR_CTRL, ADDR_CTX_BYTES, ADDR_CTX_GRANT_LENGTH, ADDR_CTX_GRANT_START,  # noqa: E402
+                       ADDR_CTX_SELECT, ADDR_CTX_TIME, ADDR_COUNTER, ADDR_DOMAIN, ADDR_ID, ADDR_IRQ_ENABLE,
+                       ADDR_IRQ_STATUS, ADDR_STATUS, COUNTER, COUNTERS, MASK32, AhbOp)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_FOLDER = os.path.join(ROOT, "tests", "cases")
+
+RESET_CYCLES = 4
+CONFIG_CYCLE = 300
+TRAFFIC_START = 420
+STATUS_MASK = 0x0013FF03
+CTRL_MASK = 0x0000FF03
+SWEEP_BIT = 1 << 20
+GOOD, BAD, NONE = model.VERDICT_GOOD, model.VERDICT_BAD, model.VERDICT_NONE
+CTX_MASKS = {ADDR_CTX_BYTES: 0xFFFFFF, ADDR_CTX_TIME: 0xFFFFFF, ADDR_CTX_GRANT_START: MASK32,
+             ADDR_CTX_GRANT_LENGTH: 0xFFFF}
+
+
+class CaseError(Exception):
+    pass
+
+
+class Envelope:
+    """An envelope as placed on a channel; payload bytes are filled in by Case.fill."""
+
+    def __init__(self, channel, llid, length, fe, cycle, lane, corrupt):
+        self.channel = channel
+        self.llid = llid
+        self.length = length
+        self.fe = fe
+        self.cycle = cycle
+        self.lane = lane
+        self.corrupt = corrupt
+        self.eqs = []
+        self.data = []
+
+
+class Channel:
+    """Places EQs on one channel in stream order, word by word, lane 0 first."""
+
+    def __init__(self, case, index):
+        self.case = case
+        self.index = index
+        self.cycle = 0
+        self.lane = 0
+        self.delay = 0
+        self.mark = False
+
+    def burst(self, cycle=None):
+        """Start a burst at cycle, or with the next word."""
+        self.finish()
+        if cycle is None:
+            cycle = self.cycle
+        if cycle < self.cycle:
+            raise CaseError("channel %d: burst at %d is behind the stream (%d)" % (self.index, cycle, self.cycle))
+        self.cycle, self.lane, self.mark = cycle, 0, True
+        return self
+
+    def resume(self, cycle):
+        """Continue the burst at a later cycle; the words between are not valid."""
+        self.finish()
+        if cycle < self.cycle:
+            raise CaseError("channel %d: resume at %d is behind the stream (%d)" % (self.index, cycle, self.cycle))
+        self.cycle = cycle
+        return self
+
+    def finish(self):
+        if self.lane == 1:
+            self.idle()
+
+    def _put(self, value, header=False):
+        word = self.case.word(self.index, self.cycle)
+        bit = 1 << self.lane
+        if word[3] & bit:
+            raise CaseError("channel %d: EQ placed twice in cycle %d lane %d" % (self.index, self.cycle, self.lane))
+        if self.mark:
+            word[0] = 1
+            self.mark = False
+        word[3] |= bit
+        word[2] |= value << (64 * self.lane)
+        if header:
+            word[1] |= bit
+        position = (self.cycle, self.lane)
+        self.lane ^= 1
+        if self.lane == 0:
+            self.cycle += 1
+        return position
+
+    def idle(self, count=1):
+        for _ in range(count):
+            self._put(self.case.rng.getrandbits(64))
+        return self
+
+    def idle_until(self, cycle, lane=0):
+        while (self.cycle, self.lane) < (cycle, lane):
+            self.idle()
+        return self
+
+    def header(self, llid, length, fe, hcs_ok=True, reserved=0):
+        value = model.make_header(llid, length, fe, reserved)
+        if not hcs_ok:
+            value ^= 0x5A << 56
+        return self._put(value, header=True)
+
+    def envelope(self, llid, length, fe=1, sent=None, corrupt=False, reserved=0, gaps=None):
+        """Header and payload. gaps maps an EQ index to words that are not valid ahead of it."""
+        cycle, lane = self.header(llid, length, fe, reserved=reserved)
+        envelope = Envelope(self.index, llid, length, fe, cycle, lane, corrupt)
+        count = model.payload_eqs(length)
+        for index in range(count if sent is None else sent):
+            if gaps and index in gaps:
+                if self.lane != 0:
+                    raise CaseError("channel %d: a gap inside an envelope must start at lane 0" % self.index)
+                self.cycle += gaps[index]
+            size = 8 if index < count - 1 else length - 8 * (count - 1)
+            eq_cycle, eq_lane = self._put(0)
+            envelope.eqs.append((eq_cycle, eq_lane, size, eq_cycle + 4 + self.delay))
+        self.case.envelopes.append(envelope)
+        return envelope
+
+    def one_word(self, llid, length=8, fe=1, corrupt=False):
+        """Header in lane 0 and the whole payload in lane 1 of one word."""
+        self.finish()
+        return self.envelope(llid, length, fe, corrupt=corrupt)
+
+
+class Case:
+    def __init__(self, name, seed, base_time=0x00100000):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.base_time = base_time
+        self.words = [{}, {}]
+        self.grants = {}
+        self.ready = {}
+        self.resets = [(0, RESET_CYCLES)]
+        self.envelopes = []
+        self.ops = []
+        self.channel = [Channel(self, 0), Channel(self, 1)]
+        self.length = 0
+        self.record_checks = []
+        self.counter_checks = {}
+        self.checks = []
+        self.read_expect = {}
+
+    # stimulus
+
+    def word(self, channel, cycle):
+        return self.words[channel].setdefault(cycle, [0, 0, 0, 0])
+
+    def time(self, cycle):
+        return (self.base_time + cycle) & MASK32
+
+    def grant(self, cycle, llid, start, length):
+        if cycle in self.grants:
+            raise CaseError("two grants in cycle %d" % cycle)
+        self.grants[cycle] = (llid, start & MASK32, length)
+
+    def ready_low(self, first, last):
+        for cycle in range(first, last):
+            self.ready[cycle] = 0
+
+    def ready_random(self, first, last, share):
+        for cycle in range(first, last):
+            self.ready[cycle] = int(self.rng.random() < share)
+
+    def core_reset(self, first, last):
+        self.resets.append((first, last))
+
+    def last_activity(self):
+        cycles = [max(words) for words in self.words if words] + ([max(self.grants)] if self.grants else [])
+        return max(cycles)
+
+    # frames
+
+    def fill(self):
+        """Give every LLID's frames random bytes and a correct FCS, in merged order."""
+        streams = collections.defaultdict(list)
+        for envelope in self.envelopes:
+            envelope.data = [bytearray(size) for _, _, size, _ in envelope.eqs]
+            for index, (_, lane, _, m0) in enumerate(envelope.eqs):
+                streams[envelope.llid].append((m0, envelope.channel, lane, envelope, index))
+        for llid in sorted(streams):
+            frame = []
+            for m0, channel, lane, envelope, index in sorted(streams[llid], key=lambda item: item[:3]):
+                frame.extend((envelope, index, position) for position in range(envelope.eqs[index][2]))
+                if envelope.fe and index == len(envelope.eqs) - 1:
+                    self._frame_bytes(frame, True)
+                    frame = []
+            self._frame_bytes(frame, False)
+        for envelope in self.envelopes:
+            for (cycle, lane, size, _), data in zip(envelope.eqs, envelope.data):
+                value = int.from_bytes(bytes(data) + bytes(self.rng.randrange(256) for _ in range(8 - size)), "little")
+                self.word(envelope.channel, cycle)[2] |= value << (64 * lane)
+
+    def _frame_bytes(self, frame, ended):
+        data = bytearray(self.rng.randrange(256) for _ in frame)
+        if ended and len(data) > 4:
+            data[-4:] = zlib.crc32(bytes(data[:-4])).to_bytes(4, "little")
+            if any(envelope.corrupt for envelope, _, _ in frame):
+                data[-1] ^= 0x81
+        for (envelope, index, position), value in zip(frame, data):
+            envelope.data[index][position] = value
+
+    def cycles(self):
+        result = []
+        low = set()
+        for first, last in self.resets:
+            low.update(range(first, last))
+        for cycle in range(self.length):
+            entries = [self.words[channel].get(cycle) for channel in (0, 1)]
+            grant = self.grants.get(cycle)
+            result.append(model.Cycle(
+                rst=int(cycle not in low),
+                valid=tuple(int(entry is not None) for entry in entries),
+                burst=tuple(entry[0] if entry else 0 for entry in entries),
+                eh=tuple(entry[1] if entry else 0 for entry in entries),
+                data=tuple(entry[2] if entry else 0 for entry in entries),
+                gate_valid=int(grant is not None),
+                gate_llid=grant[0] if grant else 0,
+                gate_start=grant[1] if grant else 0,
+                gate_length=grant[2] if grant else 0,
+                gate_time=self.time(cycle),
+                ready=self.ready.get(cycle, 1)))
+        return result
+
+    # register accesses
+
+    def at(self, cycle):
+        self.ops.append(AhbOp("AT", count=cycle))
+
+    def write(self, address, data, resp=0):
+        self.ops.append(AhbOp("W", address, data, resp=resp))
+
+    def read(self, address, data=None, mask=MASK32, resp=0, expect=None):
+        """Without data the model supplies the value; expect states what the case means it to be."""
+        if expect is not None:
+            self.read_expect[len(self.ops)] = expect
+        self.ops.append(AhbOp("R", address, data, mask, resp))
+
+    def poll(self, address, data, mask, count):
+        self.ops.append(AhbOp("P", address, data, mask, count=count))
+
+    def fabric_reset(self, cycles):
+        self.ops.append(AhbOp("FR", count=cycles))
+
+    def irq(self):
+        self.ops.append(AhbOp("IRQ"))
+
+    def inspect(self, llid, fields=(ADDR_CTX_BYTES, ADDR_CTX_TIME, ADDR_CTX_GRANT_START, ADDR_CTX_GRANT_LENGTH)):
+        self.write(ADDR_CTX_SELECT, llid)
+        for address in fields:
+            self.read(address, mask=CTX_MASKS[address])
+
+    def prologue(self, ctrl=0x3, irq_enable=0):
+        self.poll(ADDR_DOMAIN, 0, 1, 30)
+        self.poll(ADDR_STATUS, 0, SWEEP_BIT, 100)
+        self.at(CONFIG_CYCLE)
+        self.read(ADDR_ID, model.ID_VALUE)
+        self.read(ADDR_IRQ_STATUS, mask=model.IRQ_MASK)
+        if ctrl != 0x3:
+            self.write(ADDR_CTRL, ctrl)
+        if irq_enable:
+            self.write(ADDR_IRQ_ENABLE, irq_enable)
+
+    def epilogue(self, cycle=None, drain=300):
+        if cycle is None:
+            cycle = self.last_activity() + drain
+        self.at(cycle)
+        for index in range(len(COUNTERS)):
+            self.read(ADDR_COUNTER + 4 * index)
+        self.read(ADDR_IRQ_STATUS, mask=model.IRQ_MASK)
+        self.read(ADDR_STATUS, mask=STATUS_MASK)
+        return cycle
+
+    def finish(self, end):
+        """Fix the length of core.txt so that every AHB operation lies inside it."""
+        last = max(index for index, op in enumerate(self.ops) if op.kind == "AT")
+        after = sum(1 for op in self.ops[last:] if op.kind != "AT")
+        self.length = max(end, self.ops[last].count) + 16 * after + 400
+
+    # expectations the case states on its own, checked against the model
+
+    def expect_record(self, envelope, **fields):
+        self.record_checks.append((envelope, fields))
+
+    def expect_counter(self, name, value):
+        self.counter_checks[name] = value
+
+    def expect(self, condition, text):
+        self.checks.append((condition, text))
+
+
+# Generation and checks
+
+def run_model(case, cycles, options, filled):
+    ops = []
+    for index, op in enumerate(case.ops):
+        copy = AhbOp(op.kind, op.address, op.data, op.mask, op.resp, op.count)
+        if index in filled:
+            copy.data = None
+        ops.append(copy)
+    analyzer = model.Analyzer(cycles, ops, options).run()
+    return analyzer, ops
+
+
+def good_headers_in_file(cycles, first):
+    count = 0
+    for cycle in cycles[first:]:
+        for channel in (0, 1):
+            if not cycle.valid[channel]:
+                continue
+            eh = cycle.eh[channel]
+            for lane in (0, 1):
+                if eh >> lane & 1:
+                    fields = model.parse_header((cycle.data[channel] >> (64 * lane)) & model.MASK64)
+                    if fields["hcs_ok"] and fields["length"] and not (lane == 0 and eh & 2):
+                        count += 1
+    return count
+
+
+def find_record(case, analyzer, envelope):
+    stamp = case.time(envelope.cycle)
+    for word0, word1, _ in analyzer.expected_records():
+        fields = model.unpack_record(word1)
+        if word0 == stamp and fields["channel"] == envelope.channel and fields["llid"] == envelope.llid & 0x1FF:
+            return fields
+    return None
+
+
+def check_case(case, cycles, analyzer):
+    errors = []
+    for envelope, fields in case.record_checks:
+        found = find_record(case, analyzer, envelope)
+        if fields.get("absent"):
+            if found is not None:
+                errors.append("envelope of LLID %d in cycle %d has a record" % (envelope.llid, envelope.cycle))
+            continue
+        if found is None:
+            errors.append("envelope of LLID %d on channel %d in cycle %d has no record"
+                          % (envelope.llid, envelope.channel, envelope.cycle))
+            continue
+        for key, value in fields.items():
+            if found[key] != value:
+                errors.append("envelope of LLID %d in cycle %d: %s is %d, expected %d"
+                              % (envelope.llid, envelope.cycle, key, found[key], value))
+    for name, value in case.counter_checks.items():
+        if analyzer.final_counters[COUNTER[name]] != value:
+            errors.append("%s is %d, expected %d" % (name, analyzer.final_counters[COUNTER[name]], value))
+    for condition, text in case.checks:
+        if not condition(analyzer):
+            errors.append(text)
+
+    # every good header gives a record or one count, in the last reset epoch
+    first = analyzer.run_from - 1
+    offered = good_headers_in_file(cycles, first) - analyzer.ignored_headers
+    outcomes = sum(analyzer.outcomes[name] for name in ("record", "drop_record", "late", "range", "sweep"))
+    if offered != outcomes:
+        errors.append("%d good headers offered after the last reset, %d outcomes" % (offered, outcomes))
+    if not analyzer.reset_asserts[1:] and not any(op.kind == "W" and op.address >= ADDR_COUNTER for op in case.ops):
+        counted = sum(analyzer.final_counters[COUNTER[name]] for name in
+                      ("RECORDS", "DROP_RECORD", "DROP_LATE", "DROP_RANGE", "DROP_SWEEP"))
+        if counted != offered:
+            errors.append("counters account for %d of %d good headers" % (counted, offered))
+    return errors
+
+
+def generate(case, folder):
+    case.fill()
+    cycles = case.cycles()
+    filled = {index for index, op in enumerate(case.ops) if op.kind in ("R", "IRQ") and op.data is None}
+
+    results = []
+    for options in model.VARIANTS:
+        analyzer, ops = run_model(case, cycles, options, filled)
+        if analyzer.notes:
+            raise CaseError("%s: the outcome rests on an open reading: %s" % (case.name, analyzer.notes[0]))
+        results.append((analyzer, ops))
+    base, base_ops = results[0]
+    for analyzer, ops in results[1:]:
+        if analyzer.expected_records() != base.expected_records():
+            raise CaseError("%s: records depend on timing the interface leaves open" % case.name)
+        for index, op in enumerate(base_ops):
+            if op.kind == "R" and op.data is None:
+                if (analyzer.read_values[index] ^ base.read_values[index]) & op.mask:
+                    raise CaseError("%s: read of %03x depends on the register latency (%08x, %08x)"
+                                    % (case.name, op.address, base.read_values[index], analyzer.read_values[index]))
+            if op.kind == "IRQ" and analyzer.irq_values[index] != base.irq_values[index]:
+                raise CaseError("%s: irq check %d depends on the register latency" % (case.name, index))
+
+    errors = check_case(case, cycles, base)
+    if errors:
+        raise CaseError("%s: %s" % (case.name, "; ".join(errors[:6])))
+
+    for index, value in case.read_expect.items():
+        op = case.ops[index]
+        if (base.read_values[index] ^ value) & op.mask:
+            raise CaseError("%s: read of %03x gives %08x, the case expects %08x"
+                            % (case.name, op.address, base.read_values[index], value))
+    for index, op in enumerate(case.ops):
+        if op.kind == "R" and index in filled:
+            op.data = base.read_values[index]
+        if op.kind == "IRQ":
+            op.data = base.irq_values[index]
+
+    os.makedirs(folder, exist_ok=True)
+    model.write_core(os.path.join(folder, "core.txt"), cycles)
+    with open(os.path.join(folder, "ahb.txt"), "w") as handle:
+        handle.write(model.FILE_HEADER + "\n")
+        handle.writelines(op.format() + "\n" for op in case.ops)
+    with open(os.path.join(folder, "records.txt"), "w") as handle:
+        handle.write(model.FILE_HEADER + "\n")
+        for word0, word1, optional in base.expected_records():
+            handle.write("%08x %08x%s\n" % (word0, word1, " OPT" if optional else ""))
+
+    replay, errors = model.compare_case(folder)
+    if errors:
+        raise CaseError("%s: the written files do not replay: %s" % (case.name, errors[0]))
+    return base, cycles
+
+
+# Cases
+
+def pool(first, count):
+    return list(range(first, first + count))
+
+
+def build_workload():
+    """Full rate on both channels, envelopes of 56 payload bytes or more, bonded LLIDs and grants."""
+    case = Case("workload", 1)
+    case.prologue()
+    rng = case.rng
+    end = TRAFFIC_START + 6800
+    own = [pool(0x010, 48), pool(0x110, 48)]
+    bonded = pool(0x1A0, 24)
+    ch0, ch1 = case.channel
+    for channel in case.channel:
+        channel.burst(TRAFFIC_START)
+    burst_end = [TRAFFIC_START + rng.randrange(200, 600) for _ in (0, 1)]
+
+    while min(ch0.cycle, ch1.cycle) < end:
+        if rng.random() < 0.08 and abs(ch0.cycle - ch1.cycle) < 6:
+            # bonded pair, with both headers in the same lane of one cycle
+            meet = max((ch0.cycle, ch0.lane), (ch1.cycle, ch1.lane))
+            for channel in case.channel:
+                channel.idle_until(*meet)
+            llid = rng.choice(bonded)
+            length = rng.choice((56, 64, 72, 96, 120, 128, 200))
+            ch0.envelope(llid, length, fe=0)
+            ch1.envelope(llid, length, fe=int(rng.random() < 0.7))
+            continue
+        channel = ch0 if (ch0.cycle, ch0.lane) <= (ch1.cycle, ch1.lane) else ch1
+        if channel.cycle >= burst_end[channel.index]:
+            channel.finish()
+            channel.burst(channel.cycle + rng.choice((0, 0, 1, 2)))
+            burst_end[channel.index] = channel.cycle + rng.randrange(200, 600)
+        if rng.random() < 0.7:
+            length = rng.randrange(56, 73)
+        else:
+            length = rng.choice((80, 99, 128, 150, 200, 255, 256, 300, 512))
+        channel.envelope(rng.choice(own[channel.index]), length, fe=int(rng.random() < 0.6))
+    for channel in case.channel:
+        channel.finish()
+
+    for cycle in range(TRAFFIC_START, end, 23):
+        llid = rng.choice(own[0] + own[1] + bonded)
+        start = case.time(cycle) + rng.randrange(-40, 80)
+        case.grant(cycle + rng.randrange(0, 10), llid, start, rng.randrange(30, 400))
+    case.expect_counter("DROP_LATE", 0)
+    case.expect_counter("DROP_RECORD", 0)
+    case.expect_counter("FRAMES_BAD", 0)
+    case.expect(lambda analyzer: analyzer.final_counters[COUNTER["HDR_ERROR"]] == 0, "header errors in the workload")
+    case.finish(case.epilogue())
+    return case
+
+
+def build_protocol():
+    case = Case("protocol", 2)
+    case.prologue()
+    ch0, ch1 = case.channel
+    t = TRAFFIC_START
+
+    # single-envelope frames with every frame end offset, header in either lane
+    ch0.burst(t)
+    ch1.burst(t + 1)
+    for index, length in enumerate(list(range(5, 25)) + [31, 32, 33, 40, 63, 64, 65, 100, 127, 200]):
+        for channel, llid in ((ch0, 0x20 + index), (ch1, 0x60 + index)):
+            envelope = channel.envelope(llid, length, fe=1)
+            case.expect_record(envelope, verdict=GOOD, length=length, truncated=0, bonded=0)
+            channel.finish()
+            channel.idle(2 + index % 3)
+    t = max(ch0.cycle, ch1.cycle) + 20
+
+    # a frame spanning three envelopes on one channel, back to back
+    ch0.burst(t)
+    parts = [ch0.envelope(0x40, 13, fe=0), ch0.envelope(0x40, 7, fe=0), ch0.envelope(0x40, 30, fe=1)]
+    case.expect_record(parts[0], verdict=NONE)
+    case.expect_record(parts[2], verdict=GOOD)
+    # another LLID between the parts of one frame
+    parts = [ch0.envelope(0x41, 20, fe=0), ch0.envelope(0x42, 9, fe=1), ch0.envelope(0x41, 17, fe=1)]
+    case.expect_record(parts[2], verdict=GOOD)
+    ch0.finish()
+    t = ch0.cycle + 10
+
+    # frames spanning the channels, channel 0 first, 0 to 3 cycles apart
+    for gap, llid in enumerate(range(0x44, 0x48)):
+        ch0.burst(t)
+        first = ch0.envelope(llid, 20, fe=0)
+        ch0.finish()
+        ch1.burst(first.eqs[-1][0] + gap)
+        last = ch1.envelope(llid, 25, fe=1)
+        ch1.finish()
+        case.expect_record(first, verdict=NONE, bonded=int(gap == 0))
+        case.expect_record(last, verdict=GOOD, bonded=int(gap == 0))
+        t = max(ch0.cycle, ch1.cycle) + 6
+
+    # bonded envelopes with headers in lane 1 of one cycle
+    for llid, length in ((0x48, 48), (0x49, 45), (0x4A, 16), (0x4B, 100)):
+        ch0.burst(t)
+        ch1.burst(t)
+        ch0.idle()
+        ch1.idle()
+        first = ch0.envelope(llid, length, fe=0)
+        second = ch1.envelope(llid, length, fe=1)
+        case.expect_record(first, bonded=1, verdict=NONE)
+        case.expect_record(second, bonded=1, verdict=GOOD)
+        t = max(ch0.cycle, ch1.cycle) + 4
+
+    # a frame ends on channel 0 in the cycle in which channel 1 starts the next one
+    ch0.burst(t)
+    ch0.idle()
+    ending = ch0.envelope(0x4C, 30, fe=1)
+    ch1.burst(ending.eqs[-1][0])
+    starting = ch1.envelope(0x4C, 8, fe=0)
+    ch1.idle(4)
+    closing = ch1.envelope(0x4C, 20, fe=1)
+    case.expect_record(ending, verdict=GOOD, bonded=1)
+    case.expect_record(starting, verdict=NONE, bonded=1)
+    case.expect_record(closing, verdict=GOOD, bonded=0)
+    ch0.finish()
+    ch1.finish()
+    t = max(ch0.cycle, ch1.cycle) + 10
+
+    # idle EQs and words that are not valid inside a burst
+    ch0.burst(t)
+    ch0.idle(3)
+    spread = ch0.envelope(0x4D, 40, fe=1, gaps={0: 1, 2: 2, 4: 1})
+    case.expect_record(spread, verdict=GOOD, length=40)
+    ch0.idle(5)
+    ch0.finish()
+    t = ch0.cycle + 10
+
+    # truncation by a burst mark
+    # A word always carries two lanes, so the cut envelope ends on lane 1.
+    ch0.burst(t)
+    ch1.burst(t)
+    cut = ch0.envelope(0x50, 40, fe=1, sent=3)
+    cut_open = ch1.envelope(0x51, 40, fe=0, sent=3)
+    ch0.burst(ch0.cycle + 2)
+    ch1.burst(ch1.cycle + 2)
+    after_restart = ch0.envelope(0x50, 30, fe=1)
+    after_skip = ch1.envelope(0x51, 30, fe=1)
+    clean = ch1.envelope(0x51, 22, fe=1)
+    case.expect_record(cut, truncated=1, length=24, verdict=NONE)
+    case.expect_record(cut_open, truncated=1, length=24, verdict=NONE)
+    case.expect_record(after_restart, verdict=GOOD)
+    case.expect_record(after_skip, verdict=NONE, truncated=0)
+    case.expect_record(clean, verdict=GOOD)
+    ch0.finish()
+    ch1.finish()
+    t = max(ch0.cycle, ch1.cycle) + 10
+
+    # truncation by a lane-0 header, two closes on one channel in one cycle
+    ch0.burst(t)
+    cut = ch0.envelope(0x52, 50, fe=0, sent=3)
+    ch0.finish()
+    short = ch0.envelope(0x53, 6, fe=1)
+    after = ch0.envelope(0x52, 20, fe=1)
+    again = ch0.envelope(0x52, 20, fe=1)
+    case.expect_record(cut, truncated=1, length=24)
+    case.expect_record(short, verdict=GOOD)
+    case.expect_record(after, verdict=NONE)
+    case.expect_record(again, verdict=GOOD)
+    ch0.finish()
+    t = ch0.cycle + 10
+
+    # a burst mark truncates, and a one-word envelope completes in the same word
+    ch1.burst(t)
+    cut = ch1.envelope(0x54, 64, fe=1, sent=5)
+    ch1.burst()
+    short = ch1.envelope(0x55, 8, fe=1)
+    case.expect_record(cut, truncated=1, length=40)
+    case.expect_record(short, verdict=GOOD)
+    ch1.finish()
+    t = ch1.cycle + 30
+
+    # four closes in one cycle, channel 1's two refused
+    ch0.burst(t)
+    ch1.burst(t)
+    cuts = [ch0.envelope(0x56, 64, fe=1, sent=3), ch1.envelope(0x57, 64, fe=1, sent=3)]
+    ch0.finish()
+    ch1.finish()
+    shorts = [ch0.one_word(0x58, 8), ch1.one_word(0x59, 5)]
+    case.expect_record(cuts[0], truncated=1)
+    case.expect_record(shorts[0], verdict=GOOD)
+    case.expect_record(cuts[1], absent=True)
+    case.expect_record(shorts[1], absent=True)
+    case.expect_counter("DROP_RECORD", 2)
+    ch0.idle(3)
+    ch1.idle(3)
+    t = max(ch0.cycle, ch1.cycle) + 30
+
+    # the frames of those LLIDs still check cleanly afterwards
+    ch0.burst(t)
+    ch1.burst(t + 3)
+    for llid in (0x56, 0x58):
+        case.expect_record(ch0.envelope(llid, 33, fe=1), verdict=GOOD)
+    for llid in (0x57, 0x59):
+        case.expect_record(ch1.envelope(llid, 33, fe=1), verdict=GOOD)
+    ch0.finish()
+    ch1.finish()
+
+    case.expect_counter("FRAMES_BAD", 0)
+    case.expect_counter("DROP_LATE", 0)
+    case.finish(case.epilogue())
+    return case
+
+
+def build_errors():
+    case = Case("errors", 3)
+    case.prologue()
+    ch0, ch1 = case.channel
+    t = TRAFFIC_START
+
+    # header check failures
+    ch0.burst(t)
+    ch0.header(0x30, 16, 1, hcs_ok=False)
+    ch0.idle(3)
+    ch0.idle()
+    ch0.header(0x31, 16, 1, hcs_ok=False)
+    ch0.idle(2)
+    ch0.header(0x32, 0, 1)
+    ch0.idle(3)
+    ch0.finish()
+    t = ch0.cycle + 10
+
+    # a good header with reserved bits set is still good
+    ch1.burst(t)
+    reserved = ch1.envelope(0x34, 20, fe=1, reserved=0x0ABCDEF)
+    case.expect_record(reserved, verdict=GOOD)
+    ch1.finish()
+    t = ch1.cycle + 10
+
+    # bad and empty headers truncate an open envelope before they are checked
+    ch0.burst(t)
+    first = ch0.envelope(0x35, 40, fe=0, sent=2)
+    ch0.header(0x36, 16, 1, hcs_ok=False)
+    ch0.idle(2)
+    second = ch0.envelope(0x35, 40, fe=1, sent=3)
+    ch0.header(0x37, 0, 1)
+    ch0.idle()
+    third = ch0.envelope(0x35, 12, fe=1)
+    case.expect_record(first, truncated=1, length=16)
+    case.expect_record(second, truncated=1, length=24)
+    case.expect_record(third, verdict=GOOD)
+    ch0.finish()
+    t = ch0.cycle + 10
+
+    # lane-0 header followed by a lane-1 header
+    ch1.burst(t)
+    ch1.header(0x38, 4, 1)
+    after = ch1.envelope(0x39, 20, fe=1)
+    case.expect_record(after, verdict=GOOD)
+    ch1.idle()
+    ch1.header(0x3A, 30, 1, hcs_ok=False)
+    other = ch1.envelope(0x3B, 8, fe=1)
+    case.expect_record(other, verdict=GOOD)
+    ch1.finish()
+    t = ch1.cycle + 10
+
+    # out-of-range headers and grants interleaved with LLID 510, which 0x7FFE would alias
+    ch0.burst(t)
+    ch1.burst(t + 2)
+    case.grant(t - 20, 510, case.time(t - 40), 2000)
+    head = ch0.envelope(510, 24, fe=0)
+    ch0.envelope(0x7FFE, 30, fe=1)
+    case.grant(t + 3, 0x7FFE, case.time(t + 200), 5)
+    middle = ch0.envelope(510, 10, fe=0)
+    ch1.envelope(0x7FFE, 40, fe=0)
+    ch1.envelope(0xFFFF, 8, fe=1)
+    case.grant(t + 6, 0x0200, case.time(t + 200), 5)
+    ch1.envelope(0x0200, 16, fe=1)
+    tail = ch0.envelope(510, 33, fe=1)
+    zero = ch1.envelope(0x000, 12, fe=1)
+    case.expect_record(head, verdict=NONE, no_grant=0, early=0, overrun=0)
+    case.expect_record(middle, no_grant=0, early=0)
+    case.expect_record(tail, verdict=GOOD, no_grant=0, early=0, overrun=0)
+    case.expect_record(zero, verdict=GOOD, no_grant=1)
+    case.grant(ch0.cycle + 20, 0x81FE, case.time(ch0.cycle), 1)
+    ch0.finish()
+    ch1.finish()
+    t = max(ch0.cycle, ch1.cycle) + 30
+    case.expect_counter("DROP_RANGE", 4)
+    case.expect_counter("GRANT_RANGE", 3)
+    case.expect_counter("GRANTS", 1)
+
+    # bad FCS in single, spanning, cross-channel and bonded frames
+    ch0.burst(t)
+    bad = ch0.envelope(0x3C, 60, fe=1, corrupt=True)
+    good = ch0.envelope(0x3C, 60, fe=1)
+    case.expect_record(bad, verdict=BAD)
+    case.expect_record(good, verdict=GOOD)
+    ch0.envelope(0x3D, 30, fe=0)
+    spanning = ch0.envelope(0x3D, 31, fe=1, corrupt=True)
+    case.expect_record(spanning, verdict=BAD)
+    ch0.finish()
+    ch1.burst(ch0.cycle)
+    ch0.burst(ch0.cycle + 1)
+    ch1.envelope(0x3E, 17, fe=0)
+    ch1.finish()
+    across = ch0.resume(ch1.cycle + 1).envelope(0x3E, 19, fe=1, corrupt=True)
+    case.expect_record(across, verdict=BAD)
+    ch0.finish()
+    t = max(ch0.cycle, ch1.cycle) + 5
+    ch0.burst(t)
+    ch1.burst(t)
+    ch0.idle()
+    ch1.idle()
+    ch0.envelope(0x3F, 40, fe=0)
+    bonded_bad = ch1.envelope(0x3F, 40, fe=1, corrupt=True)
+    case.expect_record(bonded_bad, verdict=BAD, bonded=1)
+    ch0.finish()
+    ch1.finish()
+    case.expect_counter("FRAMES_BAD", 4)
+    case.expect_counter("HDR_ERROR", 7)
+
+    end = case.epilogue()
+    for llid in (510, 0x1FF, 0x000):
+        case.inspect(llid)
+    case.finish(end)
+    return case
+
+
+def build_grants():
+    # The time base crosses 2^31 during the case, so the modulo comparisons are exercised.
+    case = Case("grants", 4, base_time=0x7FFFFC80)
+    ch0, ch1 = case.channel
+
+    # twenty grants during the first sweep, four overflow
+    for index in range(20):
+        case.grant(60 + index, 0x70 + index % 6, case.time(400) + 50 * index, 100 + index)
+    case.expect_counter("GRANT_OVERFLOW", 4)
+    case.prologue()
+
+    def pair(channel, llid, grant_offset, start_offset, length, envelope_length=32):
+        """A grant arriving grant_offset cycles after the header's word, and the header's envelope."""
+        channel.burst(channel.cycle)
+        header_cycle = channel.cycle
+        envelope = channel.envelope(llid, envelope_length, fe=1)
+        channel.finish()
+        case.grant(header_cycle + grant_offset, llid, case.time(header_cycle) + start_offset, length)
+        return envelope
+
+    # grant before, with and after the header at deskew 0
+    t = TRAFFIC_START
+    ch0.cycle = t
+    before = pair(ch0, 0x80, -1, 0, 100)
+    ch0.cycle += 12
+    same = pair(ch0, 0x81, 0, 5, 100)
+    ch0.cycle += 12
+    after = pair(ch0, 0x82, 1, 0, 100)
+    ch0.cycle += 12
+    later = pair(ch0, 0x82, 0, -10, 3)
+    case.expect_record(before, no_grant=0, early=0, overrun=0)
+    case.expect_record(same, no_grant=0, early=1, overrun=0)
+    case.expect_record(after, no_grant=1)
+    case.expect_record(later, no_grant=0, early=0, overrun=1)
+    ch1.cycle = ch0.cycle + 10
+    before1 = pair(ch1, 0x83, -1, 1, 100)
+    ch1.cycle += 12
+    after1 = pair(ch1, 0x83, 1, -200, 10)
+    case.expect_record(before1, no_grant=0, early=1)
+    case.expect_record(after1, no_grant=0, early=0, overrun=0)
+
+    # contexts after the sixteen grants of the sweep
+    ch1.cycle += 10
+    for llid in range(0x70, 0x76):
+        ch1.burst(ch1.cycle)
+        case.expect_record(ch1.envelope(llid, 16, fe=1), no_grant=0)
+        ch1.finish()
+    t = max(ch0.cycle, ch1.cycle) + 60
+
+    # channel 0 delayed by 12 words, channel 1 not delayed
+    case.at(t)
+    case.write(ADDR_CTRL, 0x00000C03)
+    case.read(ADDR_STATUS, mask=STATUS_MASK)
+    t += 120
+    ch0.delay = 12
+    ch0.cycle = t
+    before = pair(ch0, 0x84, -1, 0, 100)
+    ch0.cycle += 4
+    after = pair(ch0, 0x85, 1, 0, 100)
+    ch0.cycle += 4
+    same = pair(ch0, 0x86, 0, 0, 100)
+    case.expect_record(before, no_grant=0, early=0)
+    case.expect_record(after, no_grant=1)
+    case.expect_record(same, no_grant=0)
+    ch1.cycle = t + 2
+    before1 = pair(ch1, 0x87, -1, 0, 100)
+    ch1.cycle += 3
+    after1 = pair(ch1, 0x88, 1, 0, 100)
+    case.expect_record(before1, no_grant=0, early=0)
+    case.expect_record(after1, no_grant=1)
+
+    # three waiting grants of one LLID around a channel 1 header
+    t = max(ch0.cycle, ch1.cycle) + 40
+    ch1.burst(t)
+    llid = 0x89
+    case.grant(t - 6, llid, case.time(t) + 500, 10)
+    case.grant(t - 2, llid, case.time(t) - 20, 100)
+    case.grant(t + 1, llid, case.time(t) + 900, 10)
+    found = ch1.envelope(llid, 40, fe=1)
+    ch1.finish()
+    case.expect_record(found, no_grant=0, early=0, overrun=0)
+    ch1.burst(t + 40)
+    newest = ch1.envelope(llid, 40, fe=1)
+    ch1.finish()
+    case.expect_record(newest, no_grant=0, early=1)
+    # the same on channel 0, where the oldest of the three has left the queue before the search
+    ch0.burst(t + 60)
+    llid = 0x8A
+    case.grant(t + 55, llid, case.time(t + 60) + 500, 10)
+    case.grant(t + 59, llid, case.time(t + 60) - 20, 100)
+    case.grant(t + 61, llid, case.time(t + 60) + 900, 10)
+    found0 = ch0.envelope(llid, 40, fe=1)
+    ch0.finish()
+    case.expect_record(found0, no_grant=0, early=0, overrun=0)
+    t += 140
+
+    # grant replacement
+    for index in range(3):
+        case.grant(t + 2 * index, 0x8B, case.time(t) + 100 * index, 50)
+    ch1.burst(t + 60)
+    replaced = ch1.envelope(0x8B, 16, fe=1)
+    ch1.finish()
+    case.expect_record(replaced, no_grant=0, early=1)
+    t += 120
+
+    # half-full grant queue under a header every cycle
+    # From cycle a + 16 the queue takes the slot ahead of headers for five cycles, so four headers
+    # are dropped.
+    first_grant = t
+    for index in range(12):
+        case.grant(first_grant + index, 0x90 + index, case.time(t), 1000)
+    ch1.burst(t + 4)
+    burst = []
+    for index in range(28):
+        burst.append(ch1.one_word(0xA0 + index, 8))
+    ch1.finish()
+    case.expect_counter("DROP_LATE", 4)
+    case.expect_record(burst[0], verdict=GOOD)
+    case.expect_record(burst[-1], verdict=GOOD)
+    t = ch1.cycle + 60
+
+    # back to no delay
+    case.at(t)
+    case.write(ADDR_CTRL, 0x00000003)
+    t += 100
+    ch0.delay = 0
+    ch0.burst(t)
+    for llid in (0x84, 0x85, 0x89):
+        case.expect_record(ch0.envelope(llid, 24, fe=1), no_grant=0)
+    ch0.finish()
+
+    end = case.epilogue()
+    for llid in (0x70, 0x75, 0x82, 0x89, 0x8B, 0x9B):
+        case.inspect(llid)
+    case.finish(end)
+    return case
+
+
+def build_forwarding():
+    case = Case("forwarding", 5)
+    case.prologue()
+    ch0, ch1 = case.channel
+    t = TRAFFIC_START
+    inspected = []
+
+    # back-to-back envelopes of one LLID
+    # With 8 (2k - 1) payload bytes the lookups are k cycles apart.
+    for channel, first_llid in ((ch0, 0x100), (ch1, 0x110)):
+        for spacing in range(1, 6):
+            llid = first_llid + spacing
+            channel.burst(t)
+            length = 8 * (2 * spacing - 1)
+            parts = [channel.envelope(llid, length, fe=int(index == 3)) for index in range(4)]
+            case.expect_record(parts[-1], verdict=GOOD)
+            channel.finish()
+            t = channel.cycle + 8
+            inspected.append(llid)
+
+    # the same spacings with other LLIDs in the cycles between
+    for channel, first_llid in ((ch0, 0x120), (ch1, 0x130)):
+        for spacing in range(1, 7):
+            llid = first_llid + spacing
+            channel.burst(t)
+            parts = []
+            for index in range(3):
+                parts.append(channel.one_word(llid, 8, fe=int(index == 2)))
+                for filler in range(spacing - 1):
+                    channel.one_word(0x1C0 + filler, 8)
+            case.expect_record(parts[-1], verdict=GOOD)
+            channel.finish()
+            t = channel.cycle + 8
+            inspected.append(llid)
+
+    # one LLID alternating between the channels at spacings 1 to 5
+    for spacing in range(1, 6):
+        llid = 0x140 + spacing
+        parts = []
+        for index in range(4):
+            channel = case.channel[index % 2]
+            channel.burst(t)
+            parts.append(channel.one_word(llid, 8, fe=int(index == 3)))
+            channel.finish()
+            t += spacing
+        case.expect_record(parts[-1], verdict=GOOD)
+        t += 10
+        inspected.append(llid)
+
+    # the next header of an LLID reaches M0 one to five cycles after the earlier envelope's last
+    # payload, in either lane, and its own payload may wait a few more cycles
+    combinations = ((1, 0, 0), (1, 0, 1), (1, 4, 1), (2, 0, 0), (2, 2, 1), (3, 0, 0), (3, 0, 1), (3, 5, 1),
+                    (4, 0, 0), (4, 1, 1), (4, 6, 1), (5, 0, 0), (5, 3, 1))
+    for index, (delay, wait, lane) in enumerate(combinations):
+        llid = 0x170 + index
+        first, second = (ch0, ch1) if index % 2 == 0 else (ch1, ch0)
+        first.burst(t)
+        opening = first.envelope(llid, 60, fe=0)
+        for filler in range(4):
+            first.one_word(0x1C8 + filler, 8)
+        first.finish()
+        second.burst(opening.eqs[-1][0] + delay)
+        if lane:
+            second.idle()
+        waiting = second.envelope(llid, 30, fe=1, gaps={0: wait} if wait else None)
+        second.finish()
+        case.expect_record(waiting, verdict=GOOD, bonded=0)
+        t = max(ch0.cycle, ch1.cycle) + 10
+        inspected.append(llid)
+
+    # the same on one channel, with other LLIDs between
+    for llid, lane, wait in ((0x158, 0, 0), (0x15A, 1, 3)):
+        ch0.burst(t)
+        opening = ch0.envelope(llid, 60, fe=0)
+        ch0.finish()
+        ch0.one_word(0x1C9, 8)
+        ch0.one_word(0x1CA, 8)
+        if lane:
+            ch0.idle()
+        waiting = ch0.envelope(llid, 30, fe=1, gaps={0: wait} if wait else None)
+        ch0.finish()
+        case.expect_record(waiting, verdict=GOOD)
+        inspected.append(llid)
+        t = ch0.cycle + 10
+
+    # channel 1 carries the next part of a frame in the cycle in which channel 0's part ends
+    ch0.burst(t)
+    opening = ch0.envelope(0x159, 60, fe=0)
+    ch1.burst(opening.eqs[-1][0])
+    joined = ch1.envelope(0x159, 30, fe=1)
+    ch0.finish()
+    ch1.finish()
+    case.expect_record(opening, bonded=1, verdict=NONE)
+    case.expect_record(joined, bonded=1, verdict=GOOD)
+    inspected.append(0x159)
+    t = max(ch0.cycle, ch1.cycle) + 10
+
+    # a grant operation followed by a header operation of its LLID 1 to 5 cycles later
+    for spacing in range(1, 6):
+        llid = 0x160 + spacing
+        case.grant(t - 40, llid, case.time(t + 1000), 10)
+        case.grant(t, llid, case.time(t) - 50, 500)
+        ch0.burst(t + 1 + spacing)
+        envelope = ch0.envelope(llid, 16, fe=1)
+        ch0.finish()
+        case.expect_record(envelope, no_grant=0, early=0, overrun=0)
+        t += 30
+        inspected.append(llid)
+
+    # header, grant and header of one LLID in slots x, x + 2 and x + 3
+    llid = 0x16A
+    ch1.burst(t)
+    case.grant(t + 1, llid, case.time(t) - 10, 300)
+    first = ch1.one_word(llid, 8, fe=0)
+    ch1.idle(4)
+    second = ch1.one_word(llid, 8, fe=1)
+    ch1.finish()
+    case.expect_record(first, no_grant=1)
+    case.expect_record(second, no_grant=0, verdict=GOOD)
+    inspected.append(llid)
+
+    case.expect_counter("FRAMES_BAD", 0)
+    case.expect_counter("DROP_LATE", 0)
+    end = case.epilogue()
+    for llid in inspected:
+        case.inspect(llid, (ADDR_CTX_BYTES, ADDR_CTX_TIME))
+    case.finish(end)
+    return case
+
+
+def build_bursts():
+    case = Case("bursts", 6)
+    case.prologue()
+    ch0, ch1 = case.channel
+    t = TRAFFIC_START
+
+    # frame starts for LLID 0x60 (loses a middle part) and 0x61 (loses its frame end)
+    ch0.burst(t)
+    middle_head = ch0.envelope(0x60, 20, fe=0)
+    end_head = ch0.envelope(0x61, 20, fe=0)
+    ch0.finish()
+    t = ch0.cycle + 20
+
+    # one-word envelopes on both channels in five consecutive cycles
+    ch0.burst(t)
+    ch1.burst(t)
+    zero = [ch0.one_word(0x62 + index, 8) for index in range(5)]
+    one = [ch1.one_word(0x6A, 8),
+           ch1.one_word(0x60, 8, fe=0),
+           ch1.one_word(0x61, 8, fe=1),
+           ch1.envelope(0x6B, 16, fe=1, sent=1)]
+    one.append(ch1.one_word(0x6C, 8, fe=0))
+    ch0.finish()
+    ch1.finish()
+    case.expect_record(one[0], verdict=GOOD)
+    for envelope in one[1:]:
+        case.expect_record(envelope, absent=True)
+    for envelope in zero:
+        case.expect_record(envelope, verdict=GOOD)
+    case.expect_counter("TRUNCATED", 0)
+    t = max(ch0.cycle, ch1.cycle) + 20
+
+    # the cut frames report no verdict, the frame after a lost frame end checks cleanly
+    ch0.burst(t)
+    middle_tail = ch0.envelope(0x60, 20, fe=1)
+    end_next = ch0.envelope(0x61, 24, fe=1)
+    after_truncated = ch0.envelope(0x6B, 24, fe=1)
+    after_open = ch0.envelope(0x6C, 24, fe=1)
+    again = ch0.envelope(0x6C, 24, fe=1)
+    middle_next = ch0.envelope(0x60, 24, fe=1)
+    ch0.finish()
+    case.expect_record(middle_head, verdict=NONE)
+    case.expect_record(end_head, verdict=NONE)
+    case.expect_record(middle_tail, verdict=NONE)
+    case.expect_record(end_next, verdict=GOOD)
+    case.expect_record(after_truncated, verdict=GOOD)
+    case.expect_record(after_open, verdict=NONE)
+    case.expect_record(again, verdict=GOOD)
+    case.expect_record(middle_next, verdict=GOOD)
+    t = ch0.cycle + 20
+
+    # two-word envelopes on both channels, no drop
+    ch0.burst(t)
+    ch1.burst(t)
+    for index in range(12):
+        ch0.envelope(0x70 + index, 24, fe=1)
+        ch1.envelope(0x80 + index, 24, fe=1)
+    ch0.finish()
+    ch1.finish()
+    t = max(ch0.cycle, ch1.cycle) + 20
+
+    # one-word envelopes on both channels for twelve cycles, with grants waiting
+    ch0.burst(t)
+    ch1.burst(t)
+    for index in range(3):
+        case.grant(t - 30 + index, 0x90 + index, case.time(t), 100)
+    for index in range(12):
+        ch0.one_word(0x90 + index % 3, 8, fe=1)
+        ch1.one_word(0x98 + index, 8, fe=1)
+    ch0.finish()
+    ch1.finish()
+    case.expect_counter("DROP_LATE", 4 + 11)
+    case.expect_counter("FRAMES_BAD", 0)
+    case.finish(case.epilogue())
+    return case
+
+
+def build_backpressure():
+    case = Case("backpressure", 7)
+    case.prologue()
+    rng = case.rng
+    ch0, ch1 = case.channel
+    t = TRAFFIC_START
+
+    # random rec_ready under moderate traffic
+    ch0.burst(t)
+    ch1.burst(t + 5)
+    while ch0.cycle < t + 900:
+        for channel in case.channel:
+            llid = rng.randrange(0x20, 0x40) + 0x20 * channel.index
+            channel.envelope(llid, rng.choice((24, 40, 56, 80, 120)), fe=int(rng.random() < 0.7))
+            channel.idle(rng.randrange(10, 24))
+    for channel in case.channel:
+        channel.finish()
+    case.ready_random(t, max(ch0.cycle, ch1.cycle) + 200, 0.45)
+    t = max(ch0.cycle, ch1.cycle) + 400
+
+    # rec_ready low until the buffer, the output stage and the queue are full
+    total = 290
+    case.ready_low(t - 20, t + 2 * total + 40)
+    ch0.burst(t)
+    for index in range(total):
+        ch0.one_word(0x100 + index % 200, 8, fe=1)
+        ch0.idle(2)
+    ch0.finish()
+    case.expect_counter("DROP_RECORD", total - 259)
+    case.expect_counter("FRAMES_BAD", 0)
+    t = ch0.cycle + 700
+
+    # traffic after the stall
+    ch1.burst(t)
+    for index in range(20):
+        ch1.envelope(0x40 + index, 40, fe=1)
+    ch1.finish()
+    case.finish(case.epilogue())
+    return case
+
+
+def build_registers():
+    case = Case("registers", 8)
+    ch0, ch1 = case.channel
+    case.prologue()
+    case.read(ADDR_DOMAIN, 0, 1)
+    case.read(ADDR_CTRL, mask=CTRL_MASK)
+    case.read(ADDR_STATUS, mask=STATUS_MASK)
+    case.read(ADDR_IRQ_ENABLE, mask=model.IRQ_MASK)
+    case.irq()
+
+    # interrupt on the end of the sweep
+    t = 400
+    case.at(t)
+    case.write(ADDR_IRQ_ENABLE, 1 << 16)
+    case.at(t + 60)
+    case.irq()
+    case.write(ADDR_IRQ_STATUS, 1 << 16)
+    case.at(t + 120)
+    case.irq()
+    case.read(ADDR_IRQ_STATUS, mask=model.IRQ_MASK)
+
+    # CTRL delay above 12 and changes on idle channels
+    t = 560
+    case.at(t)
+    case.write(ADDR_CTRL, 0xFFFFF501)
+    case.read(ADDR_CTRL, mask=CTRL_MASK)
+    case.read(ADDR_STATUS, mask=STATUS_MASK)
+    case.write(ADDR_CTRL, 0x00000003)
+    case.read(ADDR_STATUS, mask=STATUS_MASK)
+
+    # error responses, without effect
+    for address in (0x008, 0x00C, 0x034, 0x0FC, 0x134, 0x200, 0xFFC, 0x011, 0x102, 0x013):
+        case.read(address, 0, 0, 1)
+    case.write(0x012, 0x00000000, 1)
+    case.write(0x135, 0x00000000, 1)
+    case.write(0x038, 0xFFFFFFFF, 1)
+    case.at(t + 300)
+    case.read(ADDR_CTRL, mask=CTRL_MASK)
+    case.write(ADDR_IRQ_ENABLE, 1 << COUNTER["HDR_ERROR"] | 1 << COUNTER["GRANTS"])
+    case.irq()
+
+    # traffic with a header error and grants
+    t = 1000
+    ch0.burst(t)
+    ch1.burst(t + 3)
+    case.grant(t - 30, 0x0AB, case.time(t) - 5, 400)
+    case.grant(t - 25, 0x1F0, case.time(t) + 100, 20)
+    ch0.envelope(0x0AB, 40, fe=0)
+    ch0.envelope(0x0AB, 20, fe=1)
+    ch1.envelope(0x1F0, 64, fe=1)
+    ch1.header(0x1F1, 10, 1, hcs_ok=False)
+    ch1.idle(3)
+    ch0.envelope(0x0CD, 100, fe=1)
+    ch0.finish()
+    ch1.finish()
+    t = max(ch0.cycle, ch1.cycle) + 200
+
+    # interrupt from the counters, cleared and counted again
+    case.at(t)
+    case.irq()
+    case.read(ADDR_IRQ_STATUS, mask=model.IRQ_MASK)
+    case.write(ADDR_IRQ_STATUS, 1 << COUNTER["HDR_ERROR"] | 1 << COUNTER["GRANTS"])
+    case.at(t + 60)
+    case.irq()
+    case.read(ADDR_IRQ_STATUS, mask=model.IRQ_MASK)
+
+    # inspection after traffic
+    for llid in (0x0AB, 0x1F0, 0x0CD, 0x123):
+        case.inspect(llid)
+    case.read(ADDR_CTX_SELECT, mask=0x1FF)
+
+    # counter clear by a write of any value
+    case.write(ADDR_COUNTER + 4 * COUNTER["HDR_ERROR"], 0xDEADBEEF)
+    case.write(ADDR_COUNTER + 4 * COUNTER["RECORDS"], 0)
+    case.read(ADDR_COUNTER + 4 * COUNTER["HDR_ERROR"])
+    case.read(ADDR_COUNTER + 4 * COUNTER["RECORDS"])
+    case.read(ADDR_COUNTER + 4 * COUNTER["GRANTS"])
+
+    # more traffic counts from zero
+    t += 700
+    ch1.burst(t)
+    ch1.header(0x1F2, 10, 1, hcs_ok=False)
+    ch1.idle()
+    ch1.envelope(0x0AB, 16, fe=1)
+    ch1.finish()
+    case.at(t + 200)
+    case.irq()
+    case.finish(case.epilogue())
+    return case
+
+
+def steady_traffic(case, first, last, llids, lengths, grant_every=0, grant_llids=()):
+    """Both channels busy from first to last with envelopes of the given LLIDs and lengths."""
+    rng = case.rng
+    for channel in case.channel:
+        channel.burst(first + channel.index)
+        burst_end = channel.cycle + rng.randrange(100, 300)
+        while channel.cycle < last:
+            if channel.cycle >= burst_end:
+                channel.finish()
+                channel.burst(channel.cycle + rng.randrange(0, 3))
+                burst_end = channel.cycle + rng.randrange(100, 300)
+            channel.envelope(rng.choice(llids[channel.index]), rng.choice(lengths), fe=int(rng.random() < 0.6))
+        channel.finish()
+    if grant_every:
+        for cycle in range(first, last, grant_every):
+            llid = rng.choice(grant_llids)
+            case.grant(cycle, llid, case.time(cycle) + rng.randrange(-30, 60), rng.randrange(20, 300))
+
+
+def build_reset_core():
+    case = Case("reset_core", 9)
+    ch0, ch1 = case.channel
+    case.prologue(ctrl=0x00003303, irq_enable=1 << COUNTER["RECORDS"])
+    ch0.delay = ch1.delay = 3
+    llids = [pool(0x20, 30), pool(0x120, 30)]
+    lengths = (24, 40, 56, 64, 90, 130)
+    grant_llids = llids[0] + llids[1]
+
+    # traffic before the reset, ending in an envelope that the reset cuts
+    reset_at, release = 1200, 1250
+    steady_traffic(case, TRAFFIC_START, reset_at - 40, llids, lengths, 17, grant_llids)
+    for channel in case.channel:
+        channel.envelope(0x1E0 + channel.index, 800, fe=1)
+        channel.finish()
+    case.core_reset(reset_at, release)
+    case.at(700)
+    case.irq()
+
+    # accesses during the reset
+    case.at(reset_at + 5)
+    case.read(ADDR_ID, model.ID_VALUE)
+    case.read(ADDR_DOMAIN, 1, 1)
+    case.read(ADDR_COUNTER, 0, 0, 1)
+    case.write(ADDR_CTRL, 0x00000000, 1)
+    case.at(release)
+    case.read(ADDR_STATUS, 0, 0, 1)
+    case.poll(ADDR_DOMAIN, 0, 1, 20)
+    case.read(ADDR_CTRL, 0x3, CTRL_MASK)
+
+    # traffic goes on through the sweep without a burst mark, so the sweep drops its headers
+    ch0.delay = ch1.delay = 0
+    sweep_last = release + 3 + model.SWEEP_CYCLES
+    for channel in case.channel:
+        channel.resume(release + 40)
+        while channel.cycle < sweep_last - 40:
+            channel.envelope(0x30 + channel.index, 40, fe=1)
+        channel.finish()
+    for index in range(6):
+        case.grant(release + 60 + 20 * index, 0x40 + index, case.time(sweep_last + 40), 400)
+    case.at(release + 60)
+    case.read(ADDR_STATUS, SWEEP_BIT | 0x3, SWEEP_BIT | 0xFF03)
+    case.read(ADDR_IRQ_ENABLE, 0, model.IRQ_MASK)
+    case.at(sweep_last + 30)
+    case.read(ADDR_STATUS, mask=STATUS_MASK)
+    case.read(ADDR_IRQ_STATUS, mask=model.IRQ_MASK)
+    case.irq()
+
+    # headers without a burst stamp after the sweep
+    for channel in case.channel:
+        channel.resume(sweep_last + 80)
+        for index in range(6):
+            envelope = channel.envelope(0x40 + 3 * channel.index + index % 3, 48, fe=1)
+            case.expect_record(envelope, verdict=GOOD, no_grant=0, early=0)
+        channel.finish()
+    for channel in case.channel:
+        channel.burst(sweep_last + 150)
+        envelope = channel.envelope(0x1E0 + channel.index, 64, fe=1)
+        case.expect_record(envelope, verdict=GOOD, early=0, no_grant=1)
+        channel.finish()
+    llids = [pool(0x60, 30), pool(0x160, 30)]
+    steady_traffic(case, sweep_last + 200, sweep_last + 1200, llids, lengths, 19, llids[0] + llids[1])
+    case.expect_counter("FRAMES_BAD", 0)
+    case.expect(lambda analyzer: any(record.opt for record in analyzer.records), "no OPT records")
+    case.expect(lambda analyzer: analyzer.final_counters[COUNTER["DROP_SWEEP"]] > 20, "too few sweep drops")
+    case.finish(case.epilogue())
+    return case
+
+
+def build_reset_fabric():
+    case = Case("reset_fabric", 10)
+    case.prologue(irq_enable=1 << COUNTER["RECORDS"])
+    llids = [pool(0x40, 40), pool(0x140, 40)]
+    steady_traffic(case, TRAFFIC_START, 2400, llids, (32, 48, 56, 72, 100, 160), 21, llids[0] + llids[1])
+
+    # fabric reset in mid-traffic, then a core register in its first cycle
+    case.at(1000)
+    case.fabric_reset(6)
+    case.read(ADDR_CTRL, 0x3, CTRL_MASK)
+    case.read(ADDR_ID, model.ID_VALUE)
+    case.read(ADDR_IRQ_ENABLE, 1, model.IRQ_MASK)
+    case.at(1150)
+    case.irq()
+    case.at(1500)
+    case.fabric_reset(2)
+    case.read(ADDR_IRQ_ENABLE, 1, model.IRQ_MASK)
+    case.fabric_reset(1)
+    case.read(ADDR_ID, model.ID_VALUE)
+    case.at(1700)
+    case.irq()
+    end = case.epilogue()
+    case.write(ADDR_IRQ_STATUS, model.IRQ_MASK)
+    case.at(end + 400)
+    case.irq()
+    case.finish(end + 400)
+    return case
+
+
+def build_deskew():
+    case = Case("deskew", 11)
+    rng = case.rng
+    ch0, ch1 = case.channel
+    case.prologue(ctrl=0x00000C03)
+
+    def bonded_frames(lead, lag, count, skew, first_llid, t):
+        """Bonded envelope pairs; the lagging channel's words reach the pins skew cycles later."""
+        lead.burst(t)
+        lag.burst(t + skew)
+        for index in range(count):
+            llid = first_llid + index
+            length = rng.choice((32, 48, 64, 100))
+            pair = [lead.envelope(llid, length, fe=lead.index), lag.envelope(llid, length, fe=lag.index)]
+            case.expect_record(pair[0], bonded=1, verdict=GOOD if lead.index else NONE)
+            case.expect_record(pair[1], bonded=1, verdict=GOOD if lag.index else NONE)
+            lead.idle(2)
+            lag.idle(2)
+        lead.finish()
+        lag.finish()
+        return max(lead.cycle, lag.cycle - skew)
+
+    # channel 1 lags by 12 words, taken out by a delay of 12 on channel 0
+    ch0.delay = 12
+    t = bonded_frames(ch0, ch1, 10, 12, 0x20, TRAFFIC_START) + 40
+
+    # delay 12 to 0 on channel 0, written twice while busy
+    # The short burst after the gap lies wholly inside the FIFO while F1 and F2 are empty, and it
+    # must still take the old delay.
+    ch0.burst(t)
+    while ch0.cycle < t + 90:
+        ch0.envelope(rng.randrange(0x40, 0x50), rng.choice((16, 40, 64)), fe=1)
+    ch0.finish()
+    case.at(t + 20)
+    case.write(ADDR_CTRL, 0x00000503)
+    case.write(ADDR_CTRL, 0x00000003)
+    case.read(ADDR_STATUS, mask=STATUS_MASK, expect=0x00010C03)
+    ch0.burst(ch0.cycle + 5)
+    tail = ch0.envelope(0x50, 20, fe=1)
+    ch0.finish()
+    case.expect_record(tail, verdict=GOOD)
+    t = ch0.cycle + 40
+    case.at(t)
+    case.read(ADDR_STATUS, mask=STATUS_MASK, expect=0x00000003)
+    t += 60
+
+    # no skew at delay 0
+    ch0.delay = 0
+    t = bonded_frames(ch0, ch1, 6, 0, 0x60, t) + 40
+
+    # delay 2 on channel 0, then 2 to 12 with a short burst just before the change applies
+    case.at(t)
+    case.write(ADDR_CTRL, 0x00000203)
+    t += 80
+    ch0.delay = 2
+    ch1.burst(t)
+    ch0.burst(t - 2)
+    while ch0.cycle < t + 80:
+        ch0.envelope(rng.randrange(0x70, 0x78), rng.choice((40, 64)), fe=1)
+        ch1.envelope(rng.randrange(0x78, 0x80), rng.choice((40, 64)), fe=1)
+    case.at(t + 10)
+    case.write(ADDR_CTRL, 0x00000C03)
+    case.read(ADDR_STATUS, mask=STATUS_MASK & ~(1 << 17), expect=0x00010203)
+    ch0.finish()
+    ch1.finish()
+    ch0.burst(ch0.cycle + 3)
+    short = ch0.envelope(0x51, 12, fe=1)
+    ch0.finish()
+    case.expect_record(short, verdict=GOOD)
+    t = max(ch0.cycle, ch1.cycle) + 40
+    ch0.delay = 12
+    t = bonded_frames(ch0, ch1, 6, 12, 0x80, t) + 40
+
+    # channel 0 delay 0 and channel 1 delay 12, channel 0 lagging
+    case.at(t)
+    case.write(ADDR_CTRL, 0x0000C003)
+    t += 80
+    ch0.delay, ch1.delay = 0, 12
+    t = bonded_frames(ch1, ch0, 6, 12, 0xA0, t) + 40
+
+    # channel 1 disabled while busy
+    case.at(t + 15)
+    case.write(ADDR_CTRL, 0x0000C001)
+    case.read(ADDR_STATUS, mask=STATUS_MASK & ~(1 << 16), expect=0x0002C003)
+    ch1.burst(t)
+    ch0.burst(t)
+    while ch1.cycle < t + 80:
+        ch1.envelope(rng.randrange(0xB0, 0xB8), 40, fe=1)
+        ch0.envelope(rng.randrange(0xB8, 0xC0), 40, fe=1)
+    ch0.finish()
+    ch1.finish()
+    t = ch1.cycle + 40
+    ch1.burst(t)
+    ignored = [ch1.envelope(0xC0 + index, 40, fe=1) for index in range(8)]
+    ch1.finish()
+    for envelope in ignored:
+        case.expect_record(envelope, absent=True)
+    t = ch1.cycle + 40
+    case.at(t)
+    case.read(ADDR_STATUS, mask=STATUS_MASK, expect=0x0000C001)
+    case.write(ADDR_CTRL, 0x0000C003)
+    t += 100
+    t = bonded_frames(ch1, ch0, 4, 12, 0xD0, t)
+
+    case.expect_counter("FRAMES_BAD", 0)
+    case.expect_counter("TRUNCATED", 0)
+    case.finish(case.epilogue())
+    return case
+
+
+BUILDERS = (
+    build_workload, build_protocol, build_errors, build_grants, build_forwarding, build_bursts,
+    build_backpressure, build_registers, build_reset_core, build_reset_fabric, build_deskew,
+)
+
+
+def line_rate(cycles, records):
+    offered = 0
+    for cycle in cycles:
+        for channel in (0, 1):
+            if not cycle.valid[channel]:
+                continue
+            for lane in (0, 1):
+                if cycle.eh[channel] >> lane & 1:
+                    fields = model.parse_header((cycle.data[channel] >> (64 * lane)) & model.MASK64)
+                    if fields["hcs_ok"] and fields["length"] and not fields["llid"] >> 9:
+                        offered += 1 + model.payload_eqs(fields["length"])
+    received = sum(1 + model.payload_eqs(model.unpack_record(word1)["length"]) for _, word1, _ in records)
+    return 100.0 * received / offered
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bench cases from the reference model.")
+    parser.add_argument("names", nargs="*", help="cases to build (all when none is given)")
+    parser.add_argument("--out", default=CASE_FOLDER, help="folder that receives the case folders")
+    arguments = parser.parse_args()
+    builders = [builder for builder in BUILDERS
+                if not arguments.names or builder.__name__[len("build_"):] in arguments.names]
+    for builder in builders:
+        case = builder()
+        analyzer, cycles = generate(case, os.path.join(arguments.out, case.name))
+        summary = "%-13s %5d cycles %5d records" % (case.name, len(cycles), len(analyzer.records))
+        if case.name == "workload":
+            summary += "  line_rate_pct %.2f" % line_rate(cycles, analyzer.expected_records())
+        counts = " ".join("%s=%d" % (name, value) for name, value in zip(COUNTERS, analyzer.final_counters) if value)
+        print(summary + "  " + counts)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,147 @@
+"""Unit checks of the reference model's building blocks."""
+
+import os
+import random
+import sys
+import zlib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import uta_model as model  # noqa: E402
+
+
+def bitwise_hcs(body):
+    crc = 0
+    for bit in range(55, -1, -1):
+        feedback = ((crc >> 7) ^ (body >> bit)) & 1
+        crc = (crc << 1) & 0xFF
+        if feedback:
+            crc ^= 0x07
+    return crc
+
+
+def test_crc32_matches_zlib():
+    rng = random.Random(1)
+    for length in list(range(0, 40)) + [63, 64, 65, 1500, 9000]:
+        data = bytes(rng.randrange(256) for _ in range(length))
+        assert model.crc32(data) == zlib.crc32(data)
+
+
+def test_crc32_chunks_give_the_same_state():
+    rng = random.Random(2)
+    data = bytes(rng.randrange(256) for _ in range(200))
+    state = model.CRC_INIT
+    for start in range(0, len(data), 13):
+        state = model.crc32_update(state, data[start:start + 13])
+    assert state == model.crc32_update(model.CRC_INIT, data)
+
+
+def test_hcs_matches_bitwise_reference():
+    rng = random.Random(3)
+    bodies = [0, (1 << 56) - 1, 1 << 55, 1] + [rng.getrandbits(56) for _ in range(2000)]
+    for body in bodies:
+        assert model.hcs(body) == bitwise_hcs(body)
+
+
+def test_header_round_trip():
+    header = model.make_header(0x1FE, 1234, 1)
+    fields = model.parse_header(header)
+    assert fields == {"llid": 0x1FE, "length": 1234, "fe": 1, "hcs_ok": True}
+    assert not model.parse_header(header ^ (1 << 60))["hcs_ok"]
+    assert not model.parse_header(header ^ (1 << 40))["hcs_ok"]
+
+
+def test_fcs_residue():
+    rng = random.Random(4)
+    for length in (1, 5, 60, 1514):
+        data = bytes(rng.randrange(256) for _ in range(length))
+        frame = data + zlib.crc32(data).to_bytes(4, "little")
+        assert model.crc32_update(model.CRC_INIT, frame) == model.CRC_RESIDUE
+        broken = bytearray(frame)
+        broken[0] ^= 1
+        assert model.crc32_update(model.CRC_INIT, bytes(broken)) != model.CRC_RESIDUE
+
+
+def test_grant_flags_modulo_2_31():
+    assert model.grant_flags(100, 100, 0, 8, None) == (0, 0, 1)
+    assert model.grant_flags(100, 100, 1, 8, (100, 10)) == (0, 0, 0)
+    assert model.grant_flags(99, 100, 1, 8, (100, 10)) == (1, 0, 0)
+    assert model.grant_flags(100, 109, 1, 8, (100, 10)) == (0, 1, 0)
+    # bit 31 of the times is ignored
+    assert model.grant_flags(0x80000010, 0x80000010, 0, 8, (0x7FFFFFF0, 0x100)) == (0, 0, 0)
+    assert model.grant_flags(0x00000010, 0x00000010, 0, 8, (0x7FFFFFF0, 0x100)) == (0, 0, 0)
+
+
+# small stimuli
+
+RESET_CYCLES = 4
+START = 320
+
+
+def idle_cycles(count, base=0x1000):
+    return [model.Cycle(rst=int(index >= RESET_CYCLES), gate_time=base + index) for index in range(count)]
+
+
+def one_word(llid, payload):
+    """A word with a header in lane 0 and its whole payload in lane 1."""
+    header = model.make_header(llid, len(payload), 1)
+    lane1 = int.from_bytes(payload.ljust(8, b"\0"), "little")
+    return header | lane1 << 64
+
+
+def put_word(cycles, cycle, channel, data, eh=1, burst=1):
+    entry = cycles[cycle]
+    valid, bursts, marks, words = list(entry.valid), list(entry.burst), list(entry.eh), list(entry.data)
+    valid[channel], bursts[channel], marks[channel], words[channel] = 1, burst, eh, data
+    entry.valid, entry.burst, entry.eh, entry.data = tuple(valid), tuple(bursts), tuple(marks), tuple(words)
+
+
+def frame_of(payload):
+    return payload + zlib.crc32(payload).to_bytes(4, "little")
+
+
+def test_issue_priority_example():
+    """Headers on both channels in M0 in cycles x and x + 1: channel 1's second one is dropped."""
+    cycles = idle_cycles(900)
+    for step in range(2):
+        for channel in (0, 1):
+            llid = 10 + 2 * step + channel
+            put_word(cycles, START + step, channel, one_word(llid, frame_of(bytes([llid] * 4))), burst=int(step == 0))
+    analyzer = model.Analyzer(cycles).run()
+    assert analyzer.final_counters[model.COUNTER["DROP_LATE"]] == 1
+    seen = [model.unpack_record(word1)["llid"] for _, word1, _ in analyzer.expected_records()]
+    assert seen == [10, 11, 12]
+    assert analyzer.final_counters[model.COUNTER["FRAMES_GOOD"]] == 3
+
+
+class GrantTimes(model.Analyzer):
+    def _grant_op(self, cycle):
+        self.grant_cycles = getattr(self, "grant_cycles", []) + [cycle]
+        super()._grant_op(cycle)
+
+
+def test_grant_eligibility():
+    """A grant of arrival a leaves the queue in cycle a + 4 + max(d0, d1) when nothing else competes."""
+    for delays in ((0, 0), (12, 0), (0, 12), (5, 7)):
+        cycles = idle_cycles(900)
+        pin = 600
+        entry = cycles[pin]
+        entry.gate_valid, entry.gate_llid, entry.gate_start, entry.gate_length = 1, 33, 0, 100
+        ops = [model.AhbOp("AT", count=400),
+               model.AhbOp("W", model.ADDR_CTRL, 0x3 | delays[0] << 8 | delays[1] << 12)]
+        analyzer = GrantTimes(cycles, ops).run()
+        arrival = pin + 1
+        assert analyzer.grant_cycles == [arrival + 4 + max(delays)]
+
+
+def test_record_capacity():
+    """With rec_ready low, 257 records are held and two wait in the queue; later ones are dropped."""
+    total = 270
+    cycles = idle_cycles(START + 2 * total + 800)
+    for index in range(total):
+        put_word(cycles, START + 2 * index, 0, one_word(index % 500, frame_of(bytes(4))), burst=int(index == 0))
+    for cycle in range(START - 20, START + 2 * total + 100):
+        cycles[cycle].ready = 0
+    analyzer = model.Analyzer(cycles).run()
+    assert analyzer.final_counters[model.COUNTER["DROP_RECORD"]] == total - 259
+    assert len(analyzer.expected_records()) == 259

@@ -500,4 +500,4 @@ A core reset clears the channel pipelines and envelope state, the context pipeli
 
 A fabric reset clears the AHB slave, the fabric half of the handshake and the `irq` output register. `irq` is 0 during it, `hreadyout` is 1 and no transfer is taken. A core-domain write whose handshake is in flight when the fabric reset asserts either takes effect or not; nothing else in the core domain changes. Traffic, records and counters run on unchanged.
 
-The first AHB transfer in the first fabric cycle after a fabric reset ends is served normally. An access to a core register in the first fabric cycle after a core reset ends gets ERROR, since `DOMAIN` bit 0 is still 1 then. An access to `ID` or `DOMAIN` is served normally during and after a core reset.
+A fabric reset ends when its synchronizer releases, two rising edges of `fabric_clk` after `fabric_rst_n` rises. A transfer in those two cycles is not taken, and the first transfer in the first fabric cycle after them is served normally. An access to a core register in the first fabric cycle after a core reset ends gets ERROR, since `DOMAIN` bit 0 is still 1 then. An access to `ID` or `DOMAIN` is served normally during and after a core reset.

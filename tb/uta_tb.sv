@@ -35,8 +35,21 @@ module uta_tb;
   end
 
   // Design under test
-  logic         core_rst_n = 1'b0;
-  logic         fabric_rst_n = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         fabric_rst_n = 1'b1;
+
+  // Power-up: both resets fall just after time zero while test_mode bypasses the
+  // reset synchronizers, so every asynchronous reset in the design sees an edge.
+  // A two-state simulator starts the synchronizers at 0, which would otherwise
+  // leave registers with a reset value of 1 at their initial 0.
+  initial begin
+    test_mode = 1'b1;
+    #0.1;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    #0.1;
+    test_mode = 1'b0;
+  end
   logic [127:0] ch0_data = '0;
   logic         ch0_valid = 1'b0;
   logic         ch0_burst = 1'b0;
@@ -66,7 +79,7 @@ module uta_tb;
   logic [31:0]  hrdata;
   logic         irq;
   logic         scan_en = 1'b0;
-  logic         test_mode = 1'b0;
+  logic         test_mode;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 

@@ -1,0 +1,67 @@
+// Event counters
+module uta_counters
+  import uta_pkg::COUNTERS;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic [COUNTERS-1:0][2:0] count_add,
+  input  logic [COUNTERS-1:0]      clear,
+  input  logic [3:0]               read_index,
+  output logic [31:0]              read_value,
+  output logic [COUNTERS-1:0]      counted
+);
+
+  logic [COUNTERS-1:0][31:0] values;
+
+  // Events come from all over the block, so they are registered before the adders
+  logic [COUNTERS-1:0][2:0] add;
+  logic [COUNTERS-1:0]      clear_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add <= '0;
+      clear_held <= '0;
+    end else begin
+      add <= count_add;
+      clear_held <= clear;
+    end
+  end
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic        gclk;
+    logic [31:0] count;
+    logic [31:0] base;
+
+    assign counted[i] = |count_add[i];
+
+    uta_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((|add[i]) | clear_held[i]),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    // A clear in the same cycle keeps that cycle's events
+    assign base = clear_held[i] ? 32'd0 : count;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n)
+        count <= 32'd0;
+      else
+        count <= base + 32'(add[i]);
+    end
+
+    assign values[i] = count;
+  end
+
+  // Read port
+  always_comb begin
+    read_value = 32'd0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (read_index == 4'(i))
+        read_value = values[i];
+    end
+  end
+
+endmodule

@@ -131,6 +131,7 @@ module uta_tb;
   int    error_limit = 1;
   bit    verbose = 1'b0;
   bit    finishing = 1'b0;
+  bit    stop_requested = 1'b0;
   bit    run_finished = 1'b0;
   string first_error = "";
 
@@ -151,9 +152,16 @@ module uta_tb;
     if (error_count == 1)
       first_error = message;
     $display("ERROR at %0t, core cycle %0d: %s", $realtime, core_cycle, message);
-    if (error_count >= error_limit && !finishing)
-      finish_run();
+    if (error_count >= error_limit)
+      stop_requested = 1'b1;
   endtask
+
+  // Ending from a separate process keeps report_error and finish_run from
+  // calling each other, which Verilator's split output does not compile.
+  initial begin
+    wait (stop_requested);
+    finish_run();
+  end
 
   // Case files
   typedef struct packed {

@@ -222,6 +222,9 @@ Each LLID has a CRC state and a skip flag. The analyzer handles the events of on
    * - payload bytes of a recorded envelope
      -
      - bytes enter the CRC state
+   * - payload bytes of a discarded envelope
+     - no record
+     - skip set
    * - complete close, FE = 0
      - none
      - state kept
@@ -244,16 +247,16 @@ Each LLID has a CRC state and a skip flag. The analyzer handles the events of on
      - no record
      - skip set
 
-A discarded envelope is one whose header was dropped on `DROP_LATE` (see below). A truncated or discarded envelope takes its FE from its header. Its bytes never enter the CRC state. The skip flag makes the frame that such a loss has cut report no verdict rather than a false bad one, and a loss at a frame end starts the next frame cleanly. Envelopes dropped on `DROP_RANGE` or `DROP_SWEEP` have no effect on any LLID. A record that the record queue refuses (`DROP_RECORD`) still had its full effect on the LLID.
+A discarded envelope is one with a good HCS and an LLID in range that gets no context operation: its header was dropped on `DROP_LATE` or `DROP_SWEEP`, or it was counted on `HDR_ERROR` because a header followed it in lane 1 of the same word (it then closes at once, truncated and without bytes). A truncated or discarded envelope takes its FE from its header. The bytes of a discarded envelope never enter the CRC state, and each of them sets the skip flag in its place in the merged order, so a frame end of the LLID that follows them on either channel reports no verdict. The skip flag makes the frame that a loss has cut report no verdict rather than a false bad one, and a loss at a frame end starts the next frame cleanly. Envelopes dropped on `DROP_RANGE` have no effect on any LLID. A record that the record queue refuses (`DROP_RECORD`) still had its full effect on the LLID.
 
 Bytes that follow a restart in the same cycle start the new frame. For example, if channel 0 completes a frame of LLID 5 in a cycle in which channel 1 also carries LLID 5 bytes, those channel 1 bytes are the first bytes of LLID 5's next frame.
 
-After the context sweep every LLID's state is 0xFFFFFFFF and every skip flag is clear.
+A core reset sets every skip flag, because a frame may have been cut by it, and the sweep sets every state to 0xFFFFFFFF. So the first frame end of each LLID after a core reset reports no verdict, unless a discarded or truncated close with FE has restarted the LLID before it.
 
 Grants
 ------
 
-A grant is present when `gate_valid` is 1, at most one per cycle. A grant whose `gate_llid[15:9]` is not zero is counted on `GRANT_RANGE` and is otherwise ignored. Every other grant is stamped with its arrival (the cycle a in which it is in its input register) and joins the grant queue in cycle a + 3, unless the queue is full then, in which case it is counted on `GRANT_OVERFLOW`. The queue holds `DESKEW_DEPTH` + 4 = 16 grants in arrival order. It keeps grants in order against envelopes: a grant of arrival a is eligible to leave the queue in cycle x only when both channels' M0 words carry later stamps, which is when x >= a + 4 + max(d0, d1), with d0 and d1 the active delays. In the same cycle a grant that leaves the queue and one that joins it are both taken, so a full queue that gives up its head accepts a new grant.
+A grant is present when `gate_valid` is 1, at most one per cycle. A grant whose `gate_llid[15:9]` is not zero is counted on `GRANT_RANGE` and is otherwise ignored. Every other grant is stamped with its arrival (the cycle a in which it is in its input register) and is in the grant queue from cycle a + 3, unless the queue was full then, in which case it is counted on `GRANT_OVERFLOW`. The queue holds `DESKEW_DEPTH` + 4 = 16 grants in arrival order. It keeps grants in order against envelopes: a grant of arrival a is eligible to leave the queue in cycle x only when both channels' M0 words carry later stamps, which is when x >= a + 4 + max(d0, d1), with d0 and d1 the active delays. In the same cycle a grant that leaves the queue and one that joins it are both taken, so a full queue that gives up its head accepts a new grant.
 
 Each context has one outstanding grant: a 31-bit start, a 16-bit length and a valid bit. A grant's operation replaces the outstanding grant and counts on `GRANTS`, and also on `GRANT_REPLACED` when the previous grant was valid.
 

@@ -60,7 +60,7 @@ The deskew FIFO holds `DESKEW_DEPTH` words per channel (12 in this build). The d
 Merge and compaction
 ~~~~~~~~~~~~~~~~~~~~
 
-In a cycle, each channel carries payload bytes of at most one envelope, and those bytes form one contiguous range of its word that starts at byte 0 or byte 8. M0 turns each word into a byte mask and an LLID tag. When both channels carry bytes of the same LLID in one cycle, and channel 0's part does not end a frame, M3 shifts channel 1's bytes down to follow channel 0's, which gives one stream slot of up to 32 bytes. Otherwise each channel has its own slot of up to 16 bytes. Slot A is channel 0's (or the bonded one) and slot B channel 1's.
+In a cycle, each channel carries payload bytes of at most one envelope, and those bytes form one contiguous range of its word that starts at byte 0 or byte 8. M0 turns each word into a byte mask and an LLID tag. When both channels carry bytes of the same LLID in one cycle, and no frame end or other restart of that LLID lies between the two parts in merged order, M3 shifts channel 1's bytes down to follow channel 0's, which gives one stream slot of up to 32 bytes. For example, a truncated close with FE on channel 1 ahead of channel 1's bytes restarts the LLID after channel 0's part, so the two parts go to separate slots. Otherwise each channel has its own slot of up to 16 bytes. Slot A is channel 0's (or the bonded one) and slot B channel 1's.
 
 FCS engine
 ~~~~~~~~~~
@@ -70,16 +70,16 @@ The FCS engine updates each slot's CRC state over up to 32 bytes in one cycle. T
 The start state of a slot is the newest state of its LLID. X0 takes it, in this order of priority, from the following sources.
 
 1. A restart earlier in the same cycle (a frame end on channel 0, or a truncated or discarded close with FE), which gives 0xFFFFFFFF.
-2. The result of the previous cycle's slot for the same LLID.
+2. The newest state made for the LLID in the previous cycle: a slot's result, or a restart that followed it. Where both slots held the LLID, slot B's result is the newer.
 3. The running state of an open envelope of the same LLID, on either channel.
 4. A lane-0 write of the same LLID that is still in the lane-0 write buffer.
 5. The lane-0 data of the envelope's own context operation.
 
 Every register that holds a CRC state for an LLID takes each newer state of that LLID as it is made: the in-flight operations in C0 to C3, the pending start state of each channel's envelope, and each channel's running state. This is what makes the fifth source safe. An envelope's operation may read lane 0 before an earlier envelope of the LLID has written it back, and the written state then replaces the one that the operation carries, however long the envelope waits for its first payload word.
 
-Lane-0 writes go through a write buffer of four entries, which drains one write per bank per cycle through port 0 of the lane-0 macros. An entry stays a forwarding source until its write has landed, and a new write of the same LLID replaces an older one that is still queued. The buffer takes up to four writes in a cycle, so it never refuses one, because closes can come four to a cycle only in short bursts.
+Lane-0 writes go through a write buffer of four entries, which drains one write per bank per cycle through port 0 of the lane-0 macros. An entry enters at the end of its close cycle, drives port 0 in a later cycle and lands at the falling edge after that. It stays in the buffer, as a forwarding source, through the cycle in which it drives port 0, and a new write of the same LLID replaces an older one that is still queued. An operation in C0 takes the newest entry of its LLID from the buffer in place of its read, because an entry can wait in the buffer past the close cycle, and its write can then meet the operation's read on the same row. The buffer takes up to four writes in a cycle, so it never refuses one, because closes can come four to a cycle only in short bursts.
 
-The skip flags of the frame check are kept in 512 flip-flops beside the FCS engine, outside the context memory, since every bit of a context is taken.
+The skip flags of the frame check are kept in 512 flip-flops beside the FCS engine, outside the context memory, since every bit of a context is taken. The core reset sets them all.
 
 Context pipeline
 ----------------

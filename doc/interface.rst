@@ -195,7 +195,7 @@ An envelope's length in its record is the number of payload bytes received, whic
 Deskew and channel enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each channel has a programmed delay of 0 to `DESKEW_DEPTH` words (12 in this build) and an enable. A word in its input register in cycle a reaches the merge stage (M0) in cycle a + 3 + d, where d is the channel's active delay. So the skew between the channels that the analyzer can remove is `DESKEW_DEPTH` x 12.8 ns = 153.6 ns.
+Each channel has a programmed delay of 0 to `DESKEW_DEPTH` words (8 in this build) and an enable. A word in its input register in cycle a reaches the merge stage (M0) in cycle a + 3 + d, where d is the channel's active delay. So the skew between the channels that the analyzer can remove is `DESKEW_DEPTH` x 12.8 ns = 102.4 ns.
 
 A channel whose active enable is 0 treats every input word as not valid.
 
@@ -256,7 +256,7 @@ A core reset sets every skip flag, because a frame may have been cut by it, and 
 Grants
 ------
 
-A grant is present when `gate_valid` is 1, at most one per cycle. A grant whose `gate_llid[15:9]` is not zero is counted on `GRANT_RANGE` and is otherwise ignored. Every other grant is stamped with its arrival (the cycle a in which it is in its input register) and is in the grant queue from cycle a + 3, unless the queue was full then, in which case it is counted on `GRANT_OVERFLOW`. The queue holds `DESKEW_DEPTH` + 4 = 16 grants in arrival order. It keeps grants in order against envelopes: a grant of arrival a is eligible to leave the queue in cycle x only when both channels' M0 words carry later stamps, which is when x >= a + 4 + max(d0, d1), with d0 and d1 the active delays. In the same cycle a grant that leaves the queue and one that joins it are both taken, so a full queue that gives up its head accepts a new grant.
+A grant is present when `gate_valid` is 1, at most one per cycle. A grant whose `gate_llid[15:9]` is not zero is counted on `GRANT_RANGE` and is otherwise ignored. Every other grant is stamped with its arrival (the cycle a in which it is in its input register) and is in the grant queue from cycle a + 3, unless the queue was full then, in which case it is counted on `GRANT_OVERFLOW`. The queue holds `DESKEW_DEPTH` + 4 = 12 grants in arrival order. It keeps grants in order against envelopes: a grant of arrival a is eligible to leave the queue in cycle x only when both channels' M0 words carry later stamps, which is when x >= a + 4 + max(d0, d1), with d0 and d1 the active delays. In the same cycle a grant that leaves the queue and one that joins it are both taken, so a full queue that gives up its head accepts a new grant.
 
 Each context has one outstanding grant: a 31-bit start, a 16-bit length and a valid bit. A grant's operation replaces the outstanding grant and counts on `GRANTS`, and also on `GRANT_REPLACED` when the previous grant was valid.
 
@@ -265,7 +265,7 @@ Issue of context operations
 
 The context pipeline starts one operation per cycle. A good, in-range header outside the sweep must start its operation in the cycle in which it is in M0 or in the next one, because the payload delay covers one cycle of waiting. The operation of cycle x goes to the first of these that is present.
 
-1. The head of the grant queue, when it is eligible and the queue held at least 8 grants at the start of the cycle.
+1. The head of the grant queue, when it is eligible and the queue held at least 6 grants at the start of the cycle.
 2. A header waiting from cycle x - 1, channel 0 first.
 3. A header in M0 in cycle x, channel 0 first.
 4. The head of the grant queue, when it is eligible.
@@ -370,7 +370,7 @@ The fabric domain sees the core reset through a synchronizer, as `DOMAIN` bit 0.
      - `CTRL`
      - RW
      - 0x00000003
-     - bit 0 and bit 1: requested enable of channel 0 and 1; bits 11:8 and 15:12: requested delay of channel 0 and 1, 0 to 12 (a larger value is taken as 12 and reads back as 12); other bits read 0
+     - bit 0 and bit 1: requested enable of channel 0 and 1; bits 11:8 and 15:12: requested delay of channel 0 and 1, 0 to 8 (a larger value is taken as 8 and reads back as 8); other bits read 0
    * - 0x014
      - `STATUS`
      - RO

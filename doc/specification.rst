@@ -55,7 +55,7 @@ The stages of the data path, in core cycles, are these.
    * - X1, X2
      - record assembly with the grant verdicts; request to the record queue in X2
 
-The deskew FIFO holds `DESKEW_DEPTH` words per channel (12 in this build). The delay runs from 0 to `DESKEW_DEPTH`. Delay 0 bypasses the FIFO, and the largest delay reads the entry that is written in the same cycle, before the write.
+The deskew FIFO holds `DESKEW_DEPTH` words per channel (8 in this build, chosen at the first synthesis as the size section explains). The delay runs from 0 to `DESKEW_DEPTH`. Delay 0 bypasses the FIFO, and the largest delay reads the entry that is written in the same cycle, before the write.
 
 Merge and compaction
 ~~~~~~~~~~~~~~~~~~~~
@@ -151,7 +151,7 @@ After a core reset, the context pipeline writes every row of all eight macros th
 Grant queue
 -----------
 
-Grants enter at the notch through the input register G0 and two pipeline stages, G1 and G2, and then wait in a queue of 16 entries beside the context pipeline. Each entry holds the LLID, start, length and the low eight bits of the arrival cycle. The queue's head leaves when the issue stage gives it the slot. Each channel's header in M0 searches the queue for the newest entry of its LLID that arrived no later than the header. The result is registered and carried with the operation to C3. A search in M0 gives the same answer as one in the issue cycle, because the only entry that can leave between the two is the head, whose operation the header then sees by forwarding.
+Grants enter at the notch through the input register G0 and two pipeline stages, G1 and G2, and then wait in a queue of `DESKEW_DEPTH` + 4 = 12 entries beside the context pipeline. Each entry holds the LLID, start, length and the low eight bits of the arrival cycle. The queue's head leaves when the issue stage gives it the slot. Each channel's header in M0 searches the queue for the newest entry of its LLID that arrived no later than the header. The result is registered and carried with the operation to C3. A search in M0 gives the same answer as one in the issue cycle, because the only entry that can leave between the two is the head, whose operation the header then sees by forwarding.
 
 Record writer
 -------------

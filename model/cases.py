@@ -20,11 +20,13 @@ CASE_FOLDER = os.path.join(ROOT, "tests", "cases")
 
 RESET_CYCLES = 4
 CONFIG_CYCLE = 300
+PRIME_START = 330
 TRAFFIC_START = 420
 STATUS_MASK = 0x0013FF03
 CTRL_MASK = 0x0000FF03
 SWEEP_BIT = 1 << 20
 GOOD, BAD, NONE = model.VERDICT_GOOD, model.VERDICT_BAD, model.VERDICT_NONE
+DEPTH = model.DESKEW_DEPTH
 CTX_MASKS = {ADDR_CTX_BYTES: 0xFFFFFF, ADDR_CTX_TIME: 0xFFFFFF, ADDR_CTX_GRANT_START: MASK32,
              ADDR_CTX_GRANT_LENGTH: 0xFFFF}
 
@@ -46,6 +48,7 @@ class Envelope:
         self.corrupt = corrupt
         self.eqs = []
         self.data = []
+        self.cut = None
 
 
 class Channel:
@@ -58,6 +61,13 @@ class Channel:
         self.lane = 0
         self.delay = 0
         self.mark = False
+        self.unfinished = None
+
+    def _truncate(self, cycle, lane):
+        """Note where the analyzer closes the envelope that is still missing EQs."""
+        if self.unfinished is not None:
+            self.unfinished.cut = (cycle + 4 + self.delay, lane)
+            self.unfinished = None
 
     def burst(self, cycle=None):
         """Start a burst at cycle, or with the next word."""
@@ -66,6 +76,7 @@ class Channel:
             cycle = self.cycle
         if cycle < self.cycle:
             raise CaseError("channel %d: burst at %d is behind the stream (%d)" % (self.index, cycle, self.cycle))
+        self._truncate(cycle, -1)
         self.cycle, self.lane, self.mark = cycle, 0, True
         return self
 
@@ -100,6 +111,8 @@ class Channel:
         return position
 
     def idle(self, count=1):
+        if self.unfinished is not None:
+            raise CaseError("channel %d: idle EQ in cycle %d would be payload" % (self.index, self.cycle))
         for _ in range(count):
             self._put(self.case.rng.getrandbits(64))
         return self
@@ -113,7 +126,10 @@ class Channel:
         value = model.make_header(llid, length, fe, reserved)
         if not hcs_ok:
             value ^= 0x5A << 56
-        return self._put(value, header=True)
+        self._truncate(self.cycle, self.lane)
+        position = self._put(value, header=True)
+        self.case.headers.append((self.index, position, llid, length, fe, hcs_ok, self.delay))
+        return position
 
     def envelope(self, llid, length, fe=1, sent=None, corrupt=False, reserved=0, gaps=None):
         """Header and payload. gaps maps an EQ index to words that are not valid ahead of it."""
@@ -128,6 +144,8 @@ class Channel:
             size = 8 if index < count - 1 else length - 8 * (count - 1)
             eq_cycle, eq_lane = self._put(0)
             envelope.eqs.append((eq_cycle, eq_lane, size, eq_cycle + 4 + self.delay))
+        if len(envelope.eqs) < count:
+            self.unfinished = envelope
         self.case.envelopes.append(envelope)
         return envelope
 
@@ -147,6 +165,7 @@ class Case:
         self.ready = {}
         self.resets = [(0, RESET_CYCLES)]
         self.envelopes = []
+        self.headers = []
         self.ops = []
         self.channel = [Channel(self, 0), Channel(self, 1)]
         self.length = 0
@@ -192,11 +211,23 @@ class Case:
             envelope.data = [bytearray(size) for _, _, size, _ in envelope.eqs]
             for index, (_, lane, _, m0) in enumerate(envelope.eqs):
                 streams[envelope.llid].append((m0, envelope.channel, lane, envelope, index))
+            if envelope.fe and envelope.cut is not None:
+                streams[envelope.llid].append((envelope.cut[0], envelope.channel, envelope.cut[1], None, None))
+
+        # A good lane-0 header with another header in lane 1 restarts its LLID when FE is set.
+        for channel, (cycle, lane), llid, length, fe, hcs_ok, delay in self.headers:
+            if lane == 0 and fe and hcs_ok and length and not llid >> 9 and self.word(channel, cycle)[1] & 2:
+                streams[llid].append((cycle + 4 + delay, channel, 0, None, None))
+
         for llid in sorted(streams):
             frame = []
             for m0, channel, lane, envelope, index in sorted(streams[llid], key=lambda item: item[:3]):
+                if envelope is None:
+                    self._frame_bytes(frame, True)
+                    frame = []
+                    continue
                 frame.extend((envelope, index, position) for position in range(envelope.eqs[index][2]))
-                if envelope.fe and index == len(envelope.eqs) - 1:
+                if envelope.fe and envelope.cut is None and index == len(envelope.eqs) - 1:
                     self._frame_bytes(frame, True)
                     frame = []
             self._frame_bytes(frame, False)
@@ -241,14 +272,14 @@ class Case:
     def at(self, cycle):
         self.ops.append(AhbOp("AT", count=cycle))
 
-    def write(self, address, data, resp=0):
-        self.ops.append(AhbOp("W", address, data, resp=resp))
+    def write(self, address, data, resp=0, size=2):
+        self.ops.append(AhbOp("W", address, data, resp=resp, size=size))
 
-    def read(self, address, data=None, mask=MASK32, resp=0, expect=None):
+    def read(self, address, data=None, mask=MASK32, resp=0, expect=None, size=2):
         """Without data the model supplies the value; expect states what the case means it to be."""
         if expect is not None:
             self.read_expect[len(self.ops)] = expect
-        self.ops.append(AhbOp("R", address, data, mask, resp))
+        self.ops.append(AhbOp("R", address, data, mask, resp, size=size))
 
     def poll(self, address, data, mask, count):
         self.ops.append(AhbOp("P", address, data, mask, count=count))
@@ -274,6 +305,20 @@ class Case:
             self.write(ADDR_CTRL, ctrl)
         if irq_enable:
             self.write(ADDR_IRQ_ENABLE, irq_enable)
+
+    def prime(self, index=1, delay=0, llids=None):
+        """One-word frames ahead of the traffic, which clear the skip flags that the reset left set."""
+        if llids is None:
+            llids = sorted({envelope.llid for envelope, fields in self.record_checks
+                            if "verdict" in fields and not envelope.llid >> 9})
+        if PRIME_START + len(llids) > TRAFFIC_START - 2:
+            raise CaseError("%d LLIDs to prime do not fit before the traffic" % len(llids))
+        channel = Channel(self, index)
+        channel.delay = delay
+        channel.burst(PRIME_START)
+        for llid in llids:
+            self.expect_record(channel.one_word(llid, 8), verdict=NONE)
+        channel.finish()
 
     def epilogue(self, cycle=None, drain=300):
         if cycle is None:
@@ -308,7 +353,7 @@ class Case:
 def run_model(case, cycles, options, filled):
     ops = []
     for index, op in enumerate(case.ops):
-        copy = AhbOp(op.kind, op.address, op.data, op.mask, op.resp, op.count)
+        copy = AhbOp(op.kind, op.address, op.data, op.mask, op.resp, op.count, op.size)
         if index in filled:
             copy.data = None
         ops.append(copy)
@@ -437,6 +482,10 @@ def pool(first, count):
     return list(range(first, first + count))
 
 
+def ctrl(delay0=0, delay1=0, enable=0x3):
+    return enable | delay0 << 8 | delay1 << 12
+
+
 def build_workload():
     """Full rate on both channels, envelopes of 56 payload bytes or more, bonded LLIDs and grants."""
     case = Case("workload", 1)
@@ -553,6 +602,21 @@ def build_protocol():
     ch1.finish()
     t = max(ch0.cycle, ch1.cycle) + 10
 
+    # a truncated close with FE between the channels' bytes of one cycle
+    # Channel 0's part of the cycle ends the cut envelope, so channel 1's bytes start a new frame and
+    # must not be compacted onto channel 0's, although both records are bonded.
+    ch0.burst(t)
+    cut = ch0.envelope(0x5A, 24, fe=1, sent=2)
+    cutting = ch0.envelope(0x5B, 8, fe=1)
+    ch1.burst(t + 1)
+    fresh = ch1.one_word(0x5A, 8, fe=1)
+    case.expect_record(cut, truncated=1, length=16, verdict=NONE, bonded=1)
+    case.expect_record(cutting, verdict=GOOD, bonded=0)
+    case.expect_record(fresh, verdict=GOOD, bonded=1)
+    ch0.finish()
+    ch1.finish()
+    t = max(ch0.cycle, ch1.cycle) + 10
+
     # idle EQs and words that are not valid inside a burst
     ch0.burst(t)
     ch0.idle(3)
@@ -634,6 +698,7 @@ def build_protocol():
 
     case.expect_counter("FRAMES_BAD", 0)
     case.expect_counter("DROP_LATE", 0)
+    case.prime()
     case.finish(case.epilogue())
     return case
 
@@ -687,6 +752,51 @@ def build_errors():
     ch1.header(0x3A, 30, 1, hcs_ok=False)
     other = ch1.envelope(0x3B, 8, fe=1)
     case.expect_record(other, verdict=GOOD)
+    ch1.finish()
+    t = ch1.cycle + 10
+
+    # a good lane-0 header with a header behind it closes at once without bytes
+    # With FE set it restarts the LLID, so the lane-1 header's frame leaves out the bytes before it.
+    ch0.burst(t)
+    before = ch0.one_word(0x28, 8, fe=0)
+    ch0.finish()
+    ch1.burst(t + 1)
+    ch1.header(0x28, 8, 1)
+    behind = ch1.envelope(0x28, 8, fe=1)
+    ch1.finish()
+    case.expect_record(before, verdict=NONE)
+    case.expect_record(behind, verdict=GOOD, length=8)
+    t = ch1.cycle + 10
+
+    # with FE clear it sets skip, and the next frame is checked again
+    ch0.burst(t)
+    case.expect_record(ch0.one_word(0x29, 8, fe=1), verdict=GOOD)
+    ch1.burst(t + 1)
+    ch1.header(0x29, 8, 0)
+    case.expect_record(ch1.envelope(0x29, 8, fe=1), verdict=NONE)
+    ch1.finish()
+    ch0.burst(t + 4)
+    case.expect_record(ch0.one_word(0x29, 8, fe=1), verdict=GOOD)
+    ch0.finish()
+    t = max(ch0.cycle, ch1.cycle) + 10
+
+    # truncation first, then the empty header's restart
+    ch1.burst(t)
+    open_part = ch1.envelope(0x2A, 40, fe=0, sent=1)
+    ch1.header(0x2A, 8, 1)
+    after_empty = ch1.envelope(0x2A, 8, fe=1)
+    case.expect_record(open_part, truncated=1, length=8, verdict=NONE)
+    case.expect_record(after_empty, verdict=GOOD)
+    ch1.finish()
+    t = ch1.cycle + 10
+
+    # an out-of-range empty header has no effect on the LLID that it would alias
+    ch0.burst(t)
+    ch0.one_word(0x2B, 8, fe=0)
+    ch0.finish()
+    ch1.burst(t + 1)
+    ch1.header(0x7E2B, 8, 1)
+    case.expect_record(ch1.envelope(0x2B, 8, fe=1), verdict=GOOD)
     ch1.finish()
     t = ch1.cycle + 10
 
@@ -744,8 +854,9 @@ def build_errors():
     ch0.finish()
     ch1.finish()
     case.expect_counter("FRAMES_BAD", 4)
-    case.expect_counter("HDR_ERROR", 7)
+    case.expect_counter("HDR_ERROR", 11)
 
+    case.prime()
     end = case.epilogue()
     for llid in (510, 0x1FF, 0x000):
         case.inspect(llid)
@@ -758,10 +869,10 @@ def build_grants():
     case = Case("grants", 4, base_time=0x7FFFFC80)
     ch0, ch1 = case.channel
 
-    # twenty grants during the first sweep, four overflow
+    # twenty grants during the first sweep, of which the full queue refuses the last ones
     for index in range(20):
         case.grant(60 + index, 0x70 + index % 6, case.time(400) + 50 * index, 100 + index)
-    case.expect_counter("GRANT_OVERFLOW", 4)
+    case.expect_counter("GRANT_OVERFLOW", 20 - model.GRANT_QUEUE_DEPTH)
     case.prologue()
 
     def pair(channel, llid, grant_offset, start_offset, length, envelope_length=32):
@@ -793,8 +904,12 @@ def build_grants():
     after1 = pair(ch1, 0x83, 1, -200, 10)
     case.expect_record(before1, no_grant=0, early=1)
     case.expect_record(after1, no_grant=0, early=0, overrun=0)
+    # The header issues in its M0 cycle, in which the grant that arrived with it joins the queue.
+    ch1.cycle += 12
+    same1 = pair(ch1, 0x8C, 0, 5, 100)
+    case.expect_record(same1, no_grant=0, early=1, overrun=0)
 
-    # contexts after the sixteen grants of the sweep
+    # contexts after the grants of the sweep
     ch1.cycle += 10
     for llid in range(0x70, 0x76):
         ch1.burst(ch1.cycle)
@@ -802,12 +917,12 @@ def build_grants():
         ch1.finish()
     t = max(ch0.cycle, ch1.cycle) + 60
 
-    # channel 0 delayed by 12 words, channel 1 not delayed
+    # channel 0 at the largest delay, channel 1 not delayed
     case.at(t)
-    case.write(ADDR_CTRL, 0x00000C03)
+    case.write(ADDR_CTRL, ctrl(DEPTH))
     case.read(ADDR_STATUS, mask=STATUS_MASK)
     t += 120
-    ch0.delay = 12
+    ch0.delay = DEPTH
     ch0.cycle = t
     before = pair(ch0, 0x84, -1, 0, 100)
     ch0.cycle += 4
@@ -821,8 +936,11 @@ def build_grants():
     before1 = pair(ch1, 0x87, -1, 0, 100)
     ch1.cycle += 3
     after1 = pair(ch1, 0x88, 1, 0, 100)
+    ch1.cycle += 4
+    same1 = pair(ch1, 0x8D, 0, 0, 100)
     case.expect_record(before1, no_grant=0, early=0)
     case.expect_record(after1, no_grant=1)
+    case.expect_record(same1, no_grant=0, early=0)
 
     # three waiting grants of one LLID around a channel 1 header
     t = max(ch0.cycle, ch1.cycle) + 40
@@ -859,8 +977,8 @@ def build_grants():
     t += 120
 
     # half-full grant queue under a header every cycle
-    # From cycle a + 16 the queue takes the slot ahead of headers for five cycles, so four headers
-    # are dropped.
+    # Channel 0 is still at the largest delay, so the head becomes eligible with nine grants queued.
+    # The queue then takes seven slots ahead of the headers, and six headers are dropped.
     first_grant = t
     for index in range(12):
         case.grant(first_grant + index, 0x90 + index, case.time(t), 1000)
@@ -869,7 +987,7 @@ def build_grants():
     for index in range(28):
         burst.append(ch1.one_word(0xA0 + index, 8))
     ch1.finish()
-    case.expect_counter("DROP_LATE", 4)
+    case.expect_counter("DROP_LATE", 6)
     case.expect_record(burst[0], verdict=GOOD)
     case.expect_record(burst[-1], verdict=GOOD)
     t = ch1.cycle + 60
@@ -884,6 +1002,7 @@ def build_grants():
         case.expect_record(ch0.envelope(llid, 24, fe=1), no_grant=0)
     ch0.finish()
 
+    case.prime()
     end = case.epilogue()
     for llid in (0x70, 0x75, 0x82, 0x89, 0x8B, 0x9B):
         case.inspect(llid)
@@ -1011,9 +1130,69 @@ def build_forwarding():
     case.expect_record(first, no_grant=1)
     case.expect_record(second, no_grant=0, verdict=GOOD)
     inspected.append(llid)
+    t = ch1.cycle + 10
+
+    # lane-0 write-back against a header that waits a cycle behind channel 0's
+    # At spacing 3 the waiting header's lookup meets the write of the earlier close on the same row.
+    for spacing in range(1, 7):
+        llid = 0x1D0 + spacing
+        ch1.burst(t)
+        ch1.one_word(llid, 8, fe=0)
+        ch1.finish()
+        ch0.burst(t + spacing)
+        ch0.one_word(0x1D8 + spacing, 8, fe=1)
+        ch0.finish()
+        ch1.burst(t + spacing)
+        case.expect_record(ch1.one_word(llid, 8, fe=1), verdict=GOOD)
+        ch1.finish()
+        t += 20
+
+    # two closes in one bank queue their lane-0 writes, and the next header of either LLID follows
+    # them by 2 to 6 cycles
+    for index, offset in enumerate(range(2, 7)):
+        for follower in (0, 1):
+            llids = (0x1E0 + 4 * index + 2 * follower, 0x1E1 + 4 * index + 2 * follower)
+            for channel in case.channel:
+                channel.burst(t)
+                channel.one_word(llids[channel.index], 8, fe=0)
+                channel.finish()
+            channel = case.channel[follower]
+            channel.burst(t + offset)
+            case.expect_record(channel.one_word(llids[follower], 8, fe=1), verdict=GOOD)
+            channel.finish()
+            t += 20
+
+    # a restart after channel 0's slot, and the same LLID's next bytes in the cycle after it
+    # The empty header on channel 1 restarts the LLID after channel 0's first EQ, so the frame that
+    # ends in the next cycle holds only channel 0's last EQ.
+    llid = 0x1DA
+    ch0.burst(t)
+    ch1.burst(t)
+    after_restart = ch0.envelope(llid, 16, fe=1)
+    ch1.header(llid, 8, 1)
+    case.expect_record(ch1.envelope(0x1DB, 8, fe=1), verdict=GOOD)
+    case.expect_record(after_restart, verdict=GOOD, bonded=0)
+    ch0.finish()
+    ch1.finish()
+    t += 20
+
+    # the same after a bonded slot, with the restart from a truncation on channel 1
+    llid = 0x1DC
+    ch0.burst(t)
+    ch1.burst(t)
+    ch0.idle()
+    ch1.idle()
+    spanning = ch0.envelope(llid, 24, fe=1)
+    cut = ch1.envelope(llid, 24, fe=1, sent=1)
+    case.expect_record(ch1.envelope(0x1DD, 8, fe=1), verdict=GOOD)
+    case.expect_record(spanning, verdict=GOOD, bonded=1)
+    case.expect_record(cut, verdict=NONE, truncated=1, length=8, bonded=1)
+    ch0.finish()
+    ch1.finish()
 
     case.expect_counter("FRAMES_BAD", 0)
     case.expect_counter("DROP_LATE", 0)
+    case.prime()
     end = case.epilogue()
     for llid in inspected:
         case.inspect(llid, (ADDR_CTX_BYTES, ADDR_CTX_TIME))
@@ -1072,6 +1251,47 @@ def build_bursts():
     case.expect_record(middle_next, verdict=GOOD)
     t = ch0.cycle + 20
 
+    # a dropped envelope with FE and no bytes, truncated between the channels' bytes of one cycle
+    # Its close restarts LLID 0xB8 after channel 0's bytes, so channel 1's bytes start a new frame.
+    ch0.burst(t)
+    ch1.burst(t)
+    ch0.one_word(0xB0, 8)
+    ch1.one_word(0xB1, 8)
+    ch0.one_word(0xB2, 8)
+    ch1.idle()
+    lost = ch1.envelope(0xB8, 8, fe=1, sent=0)
+    ch0.finish()
+    ch0.burst(t + 8)
+    ch1.resume(t + 8)
+    ahead = ch0.one_word(0xB8, 8, fe=0)
+    fresh = ch1.one_word(0xB8, 8, fe=1)
+    ch0.finish()
+    ch1.finish()
+    case.expect_record(lost, absent=True)
+    case.expect_record(ahead, verdict=NONE, bonded=1)
+    case.expect_record(fresh, verdict=GOOD, bonded=1)
+    t = max(ch0.cycle, ch1.cycle) + 20
+
+    # bytes of a dropped envelope ahead of a frame end on the other channel, before the drop closes
+    ch0.burst(t)
+    ch1.burst(t)
+    ch0.one_word(0xB3, 8)
+    ch1.one_word(0xB4, 8)
+    ch0.one_word(0xB5, 8)
+    lost = ch1.envelope(0xB9, 16, fe=0, gaps={1: 1})
+    ending = ch0.one_word(0xB9, 8, fe=1)
+    ch0.finish()
+    ch1.finish()
+    ch0.burst(t + 10)
+    after_close = ch0.one_word(0xB9, 8, fe=1)
+    checked = ch0.one_word(0xB9, 8, fe=1)
+    ch0.finish()
+    case.expect_record(lost, absent=True)
+    case.expect_record(ending, verdict=NONE)
+    case.expect_record(after_close, verdict=NONE)
+    case.expect_record(checked, verdict=GOOD)
+    t = ch0.cycle + 20
+
     # two-word envelopes on both channels, no drop
     ch0.burst(t)
     ch1.burst(t)
@@ -1092,8 +1312,9 @@ def build_bursts():
         ch1.one_word(0x98 + index, 8, fe=1)
     ch0.finish()
     ch1.finish()
-    case.expect_counter("DROP_LATE", 4 + 11)
+    case.expect_counter("DROP_LATE", 4 + 2 + 11)
     case.expect_counter("FRAMES_BAD", 0)
+    case.prime()
     case.finish(case.epilogue())
     return case
 
@@ -1160,7 +1381,7 @@ def build_registers():
     case.irq()
     case.read(ADDR_IRQ_STATUS, mask=model.IRQ_MASK)
 
-    # CTRL delay above 12 and changes on idle channels
+    # CTRL delay above the depth and changes on idle channels
     t = 560
     case.at(t)
     case.write(ADDR_CTRL, 0xFFFFF501)
@@ -1175,8 +1396,22 @@ def build_registers():
     case.write(0x012, 0x00000000, 1)
     case.write(0x135, 0x00000000, 1)
     case.write(0x038, 0xFFFFFFFF, 1)
+
+    # byte and halfword accesses, and words at misaligned addresses, in both domains
+    for size in (0, 1):
+        for address in (ADDR_ID, ADDR_DOMAIN, ADDR_CTRL, ADDR_IRQ_ENABLE, ADDR_COUNTER):
+            case.read(address, 0, 0, 1, size=size)
+        case.write(ADDR_CTRL, 0x0000CC00, 1, size=size)
+        case.write(ADDR_IRQ_ENABLE, model.IRQ_MASK, 1, size=size)
+    case.read(0x012, 0, 0, 1, size=1)
+    case.read(0x017, 0, 0, 1, size=0)
+    case.write(0x01E, 0x0000FFFF, 1, size=1)
+    case.write(0x011, 0x000000FF, 1, size=0)
+    case.write(0x01D, 0xFFFFFFFF, 1)
+    case.read(0x006, 0, 0, 1)
     case.at(t + 300)
-    case.read(ADDR_CTRL, mask=CTRL_MASK)
+    case.read(ADDR_CTRL, mask=CTRL_MASK, expect=0x3)
+    case.read(ADDR_IRQ_ENABLE, mask=model.IRQ_MASK, expect=1 << 16)
     case.write(ADDR_IRQ_ENABLE, 1 << COUNTER["HDR_ERROR"] | 1 << COUNTER["GRANTS"])
     case.irq()
 
@@ -1210,7 +1445,9 @@ def build_registers():
         case.inspect(llid)
     case.read(ADDR_CTX_SELECT, mask=0x1FF)
 
-    # counter clear by a write of any value
+    # counter clear by a write of any value, but not by a byte write
+    case.write(ADDR_COUNTER + 4 * COUNTER["HDR_ERROR"], 0, 1, size=0)
+    case.read(ADDR_COUNTER + 4 * COUNTER["HDR_ERROR"], expect=1)
     case.write(ADDR_COUNTER + 4 * COUNTER["HDR_ERROR"], 0xDEADBEEF)
     case.write(ADDR_COUNTER + 4 * COUNTER["RECORDS"], 0)
     case.read(ADDR_COUNTER + 4 * COUNTER["HDR_ERROR"])
@@ -1258,11 +1495,11 @@ def build_reset_core():
     lengths = (24, 40, 56, 64, 90, 130)
     grant_llids = llids[0] + llids[1]
 
-    # traffic before the reset, ending in an envelope that the reset cuts
+    # traffic before the reset, ending in a frame that the reset cuts
     reset_at, release = 1200, 1250
     steady_traffic(case, TRAFFIC_START, reset_at - 40, llids, lengths, 17, grant_llids)
     for channel in case.channel:
-        channel.envelope(0x1E0 + channel.index, 800, fe=1)
+        channel.envelope(0x1E0 + channel.index, 800, fe=0)
         channel.finish()
     case.core_reset(reset_at, release)
     case.at(700)
@@ -1280,13 +1517,22 @@ def build_reset_core():
     case.read(ADDR_CTRL, 0x3, CTRL_MASK)
 
     # traffic goes on through the sweep without a burst mark, so the sweep drops its headers
+    # Their closes still act on their LLIDs. LLID 0x32 ends the sweep with FE clear, and a dropped
+    # envelope of LLID 0x33 is still open when the sweep ends.
     ch0.delay = ch1.delay = 0
     sweep_last = release + 3 + model.SWEEP_CYCLES
     for channel in case.channel:
         channel.resume(release + 40)
-        while channel.cycle < sweep_last - 40:
+        while channel.cycle < sweep_last - 60:
             channel.envelope(0x30 + channel.index, 40, fe=1)
-        channel.finish()
+    ch0.envelope(0x32, 16, fe=1)
+    ch0.envelope(0x32, 16, fe=0)
+    ch0.finish()
+    ch1.envelope(0x33, 8, fe=1)
+    ch1.finish()
+    ch1.resume(sweep_last - 24)
+    ch1.envelope(0x33, 24, fe=1, gaps={1: 60})
+    ch1.finish()
     for index in range(6):
         case.grant(release + 60 + 20 * index, 0x40 + index, case.time(sweep_last + 40), 400)
     case.at(release + 60)
@@ -1297,18 +1543,34 @@ def build_reset_core():
     case.read(ADDR_IRQ_STATUS, mask=model.IRQ_MASK)
     case.irq()
 
+    # a frame end of LLID 0x33 while the dropped envelope of it is still open
+    ch0.resume(sweep_last + 20)
+    case.expect_record(ch0.one_word(0x33, 8, fe=1), verdict=NONE)
+    ch0.finish()
+
     # headers without a burst stamp after the sweep
+    # The reset left every skip flag set, so each LLID's first frame reports none.
     for channel in case.channel:
         channel.resume(sweep_last + 80)
         for index in range(6):
             envelope = channel.envelope(0x40 + 3 * channel.index + index % 3, 48, fe=1)
-            case.expect_record(envelope, verdict=GOOD, no_grant=0, early=0)
+            case.expect_record(envelope, verdict=NONE if index < 3 else GOOD, no_grant=0, early=0)
         channel.finish()
+
+    # the tail of the frame that the reset cut, then a whole frame
     for channel in case.channel:
         channel.burst(sweep_last + 150)
-        envelope = channel.envelope(0x1E0 + channel.index, 64, fe=1)
-        case.expect_record(envelope, verdict=GOOD, early=0, no_grant=1)
+        tail = channel.envelope(0x1E0 + channel.index, 64, fe=1)
+        whole = channel.envelope(0x1E0 + channel.index, 40, fe=1)
+        case.expect_record(tail, verdict=NONE, early=0, no_grant=1)
+        case.expect_record(whole, verdict=GOOD)
         channel.finish()
+
+    # the sweep's closes with FE restarted 0x30, 0x31 and 0x33, and 0x32 has skip set
+    ch0.burst(sweep_last + 175)
+    for llid, verdict in ((0x30, GOOD), (0x31, GOOD), (0x32, NONE), (0x32, GOOD), (0x33, GOOD)):
+        case.expect_record(ch0.envelope(llid, 24, fe=1), verdict=verdict)
+    ch0.finish()
     llids = [pool(0x60, 30), pool(0x160, 30)]
     steady_traffic(case, sweep_last + 200, sweep_last + 1200, llids, lengths, 19, llids[0] + llids[1])
     case.expect_counter("FRAMES_BAD", 0)
@@ -1351,7 +1613,7 @@ def build_deskew():
     case = Case("deskew", 11)
     rng = case.rng
     ch0, ch1 = case.channel
-    case.prologue(ctrl=0x00000C03)
+    case.prologue(ctrl=ctrl(DEPTH))
 
     def bonded_frames(lead, lag, count, skew, first_llid, t):
         """Bonded envelope pairs; the lagging channel's words reach the pins skew cycles later."""
@@ -1369,11 +1631,11 @@ def build_deskew():
         lag.finish()
         return max(lead.cycle, lag.cycle - skew)
 
-    # channel 1 lags by 12 words, taken out by a delay of 12 on channel 0
-    ch0.delay = 12
-    t = bonded_frames(ch0, ch1, 10, 12, 0x20, TRAFFIC_START) + 40
+    # channel 1 lags by the FIFO depth, taken out by the largest delay on channel 0
+    ch0.delay = DEPTH
+    t = bonded_frames(ch0, ch1, 10, DEPTH, 0x20, TRAFFIC_START) + 40
 
-    # delay 12 to 0 on channel 0, written twice while busy
+    # largest delay to 0 on channel 0, written twice while busy
     # The short burst after the gap lies wholly inside the FIFO while F1 and F2 are empty, and it
     # must still take the old delay.
     ch0.burst(t)
@@ -1381,25 +1643,25 @@ def build_deskew():
         ch0.envelope(rng.randrange(0x40, 0x50), rng.choice((16, 40, 64)), fe=1)
     ch0.finish()
     case.at(t + 20)
-    case.write(ADDR_CTRL, 0x00000503)
-    case.write(ADDR_CTRL, 0x00000003)
-    case.read(ADDR_STATUS, mask=STATUS_MASK, expect=0x00010C03)
+    case.write(ADDR_CTRL, ctrl(5))
+    case.write(ADDR_CTRL, ctrl())
+    case.read(ADDR_STATUS, mask=STATUS_MASK, expect=1 << 16 | ctrl(DEPTH))
     ch0.burst(ch0.cycle + 5)
     tail = ch0.envelope(0x50, 20, fe=1)
     ch0.finish()
     case.expect_record(tail, verdict=GOOD)
     t = ch0.cycle + 40
     case.at(t)
-    case.read(ADDR_STATUS, mask=STATUS_MASK, expect=0x00000003)
+    case.read(ADDR_STATUS, mask=STATUS_MASK, expect=ctrl())
     t += 60
 
     # no skew at delay 0
     ch0.delay = 0
     t = bonded_frames(ch0, ch1, 6, 0, 0x60, t) + 40
 
-    # delay 2 on channel 0, then 2 to 12 with a short burst just before the change applies
+    # delay 2 on channel 0, then 2 to the largest with a short burst just before the change applies
     case.at(t)
-    case.write(ADDR_CTRL, 0x00000203)
+    case.write(ADDR_CTRL, ctrl(2))
     t += 80
     ch0.delay = 2
     ch1.burst(t)
@@ -1408,8 +1670,8 @@ def build_deskew():
         ch0.envelope(rng.randrange(0x70, 0x78), rng.choice((40, 64)), fe=1)
         ch1.envelope(rng.randrange(0x78, 0x80), rng.choice((40, 64)), fe=1)
     case.at(t + 10)
-    case.write(ADDR_CTRL, 0x00000C03)
-    case.read(ADDR_STATUS, mask=STATUS_MASK & ~(1 << 17), expect=0x00010203)
+    case.write(ADDR_CTRL, ctrl(DEPTH))
+    case.read(ADDR_STATUS, mask=STATUS_MASK & ~(1 << 17), expect=1 << 16 | ctrl(2))
     ch0.finish()
     ch1.finish()
     ch0.burst(ch0.cycle + 3)
@@ -1417,20 +1679,20 @@ def build_deskew():
     ch0.finish()
     case.expect_record(short, verdict=GOOD)
     t = max(ch0.cycle, ch1.cycle) + 40
-    ch0.delay = 12
-    t = bonded_frames(ch0, ch1, 6, 12, 0x80, t) + 40
+    ch0.delay = DEPTH
+    t = bonded_frames(ch0, ch1, 6, DEPTH, 0x80, t) + 40
 
-    # channel 0 delay 0 and channel 1 delay 12, channel 0 lagging
+    # channel 0 delay 0 and channel 1 at the largest delay, channel 0 lagging
     case.at(t)
-    case.write(ADDR_CTRL, 0x0000C003)
+    case.write(ADDR_CTRL, ctrl(0, DEPTH))
     t += 80
-    ch0.delay, ch1.delay = 0, 12
-    t = bonded_frames(ch1, ch0, 6, 12, 0xA0, t) + 40
+    ch0.delay, ch1.delay = 0, DEPTH
+    t = bonded_frames(ch1, ch0, 6, DEPTH, 0xA0, t) + 40
 
     # channel 1 disabled while busy
     case.at(t + 15)
-    case.write(ADDR_CTRL, 0x0000C001)
-    case.read(ADDR_STATUS, mask=STATUS_MASK & ~(1 << 16), expect=0x0002C003)
+    case.write(ADDR_CTRL, ctrl(0, DEPTH, enable=0x1))
+    case.read(ADDR_STATUS, mask=STATUS_MASK & ~(1 << 16), expect=1 << 17 | ctrl(0, DEPTH))
     ch1.burst(t)
     ch0.burst(t)
     while ch1.cycle < t + 80:
@@ -1446,13 +1708,14 @@ def build_deskew():
         case.expect_record(envelope, absent=True)
     t = ch1.cycle + 40
     case.at(t)
-    case.read(ADDR_STATUS, mask=STATUS_MASK, expect=0x0000C001)
-    case.write(ADDR_CTRL, 0x0000C003)
+    case.read(ADDR_STATUS, mask=STATUS_MASK, expect=ctrl(0, DEPTH, enable=0x1))
+    case.write(ADDR_CTRL, ctrl(0, DEPTH))
     t += 100
-    t = bonded_frames(ch1, ch0, 4, 12, 0xD0, t)
+    t = bonded_frames(ch1, ch0, 4, DEPTH, 0xD0, t)
 
     case.expect_counter("FRAMES_BAD", 0)
     case.expect_counter("TRUNCATED", 0)
+    case.prime()
     case.finish(case.epilogue())
     return case
 

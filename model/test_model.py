@@ -82,9 +82,9 @@ def idle_cycles(count, base=0x1000):
     return [model.Cycle(rst=int(index >= RESET_CYCLES), gate_time=base + index) for index in range(count)]
 
 
-def one_word(llid, payload):
+def one_word(llid, payload, fe=1):
     """A word with a header in lane 0 and its whole payload in lane 1."""
-    header = model.make_header(llid, len(payload), 1)
+    header = model.make_header(llid, len(payload), fe)
     lane1 = int.from_bytes(payload.ljust(8, b"\0"), "little")
     return header | lane1 << 64
 
@@ -111,7 +111,6 @@ def test_issue_priority_example():
     assert analyzer.final_counters[model.COUNTER["DROP_LATE"]] == 1
     seen = [model.unpack_record(word1)["llid"] for _, word1, _ in analyzer.expected_records()]
     assert seen == [10, 11, 12]
-    assert analyzer.final_counters[model.COUNTER["FRAMES_GOOD"]] == 3
 
 
 class GrantTimes(model.Analyzer):
@@ -122,7 +121,8 @@ class GrantTimes(model.Analyzer):
 
 def test_grant_eligibility():
     """A grant of arrival a leaves the queue in cycle a + 4 + max(d0, d1) when nothing else competes."""
-    for delays in ((0, 0), (12, 0), (0, 12), (5, 7)):
+    depth = model.DESKEW_DEPTH
+    for delays in ((0, 0), (depth, 0), (0, depth), (3, 5)):
         cycles = idle_cycles(900)
         pin = 600
         entry = cycles[pin]
@@ -145,3 +145,72 @@ def test_record_capacity():
     analyzer = model.Analyzer(cycles).run()
     assert analyzer.final_counters[model.COUNTER["DROP_RECORD"]] == total - 259
     assert len(analyzer.expected_records()) == 259
+
+
+def verdicts(analyzer, llid):
+    return [fields["verdict"] for fields in (model.unpack_record(word1) for _, word1, _ in analyzer.expected_records())
+            if fields["llid"] == llid]
+
+
+def test_reset_sets_skip():
+    """The first frame end of an LLID after the reset reports none, the next one is checked."""
+    cycles = idle_cycles(900)
+    put_word(cycles, START, 0, one_word(7, frame_of(bytes(range(4)))))
+    put_word(cycles, START + 4, 0, one_word(7, frame_of(bytes(range(4)))))
+    analyzer = model.Analyzer(cycles).run()
+    assert verdicts(analyzer, 7) == [model.VERDICT_NONE, model.VERDICT_GOOD]
+
+
+def test_sweep_drop_acts_on_its_llid():
+    """A close with FE dropped in the sweep restarts its LLID, one with FE clear sets skip."""
+    cycles = idle_cycles(900)
+    put_word(cycles, 150, 1, one_word(9, frame_of(bytes(4))))
+    put_word(cycles, 150, 0, one_word(11, frame_of(bytes(4))))
+    put_word(cycles, 152, 0, one_word(11, bytes(8), fe=0), burst=0)
+    put_word(cycles, START, 1, one_word(9, frame_of(bytes(4))))
+    put_word(cycles, START, 0, one_word(11, frame_of(bytes(4))))
+    analyzer = model.Analyzer(cycles).run()
+    assert analyzer.final_counters[model.COUNTER["DROP_SWEEP"]] == 3
+    assert verdicts(analyzer, 9) == [model.VERDICT_GOOD]
+    assert verdicts(analyzer, 11) == [model.VERDICT_NONE]
+
+
+def test_empty_header_restarts():
+    """A good lane-0 header followed by a lane-1 header restarts its LLID when FE is set."""
+    cycles = idle_cycles(900)
+    put_word(cycles, START, 0, one_word(5, bytes(range(8)), fe=0))
+    second = model.make_header(5, 8, 1)
+    put_word(cycles, START + 1, 1, model.make_header(5, 8, 1) | second << 64, eh=3)
+    put_word(cycles, START + 2, 1, int.from_bytes(frame_of(bytes(4)), "little"), eh=0, burst=0)
+    analyzer = model.Analyzer(cycles).run()
+    assert analyzer.final_counters[model.COUNTER["HDR_ERROR"]] == 1
+    assert verdicts(analyzer, 5) == [model.VERDICT_NONE, model.VERDICT_GOOD]
+
+
+def test_discarded_bytes_set_skip():
+    """Bytes of a late-dropped envelope withhold the verdict of a frame end on the other channel."""
+    cycles = idle_cycles(900)
+    put_word(cycles, START - 10, 0, one_word(5, frame_of(bytes(4))))
+    put_word(cycles, START, 0, one_word(20, frame_of(bytes(4))))
+    put_word(cycles, START, 1, one_word(21, frame_of(bytes(4))))
+    put_word(cycles, START + 1, 0, one_word(22, frame_of(bytes(4))), burst=0)
+    put_word(cycles, START + 1, 1, model.make_header(5, 16, 0) | 0x1234 << 64, burst=0)
+    put_word(cycles, START + 2, 0, one_word(5, frame_of(bytes(4))), burst=0)
+    put_word(cycles, START + 3, 1, 0x5678, eh=0, burst=0)
+    put_word(cycles, START + 10, 0, one_word(5, frame_of(bytes(4))), burst=0)
+    put_word(cycles, START + 12, 0, one_word(5, frame_of(bytes(4))), burst=0)
+    analyzer = model.Analyzer(cycles).run()
+    assert analyzer.final_counters[model.COUNTER["DROP_LATE"]] == 1
+    assert verdicts(analyzer, 5) == [model.VERDICT_NONE] * 3 + [model.VERDICT_GOOD]
+
+
+def test_grant_joining_in_search_cycle():
+    """At delay 0 a header finds the grant that arrived with its word, on either channel."""
+    for channel in (0, 1):
+        cycles = idle_cycles(900)
+        put_word(cycles, START, channel, one_word(40, frame_of(bytes(4))))
+        entry = cycles[START]
+        entry.gate_valid, entry.gate_llid, entry.gate_start, entry.gate_length = 1, 40, entry.gate_time, 100
+        analyzer = model.Analyzer(cycles).run()
+        (_, word1, _), = analyzer.expected_records()
+        assert model.unpack_record(word1)["no_grant"] == 0

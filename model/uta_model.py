@@ -7,10 +7,10 @@ import math
 import os
 import sys
 
-DESKEW_DEPTH = 12
+DESKEW_DEPTH = 8
 CONTEXTS = 512
 GRANT_QUEUE_DEPTH = DESKEW_DEPTH + 4
-GRANT_PRIORITY_LEVEL = 8
+GRANT_PRIORITY_LEVEL = GRANT_QUEUE_DEPTH // 2
 RECORD_QUEUE_DEPTH = 2
 RECORD_BUFFER_DEPTH = 256
 REQUEST_LATENCY = 6
@@ -237,24 +237,28 @@ def read_core(path):
 class AhbOp:
     """One line of ahb.txt. Read data of None is filled in by the model."""
 
-    __slots__ = ("kind", "address", "data", "mask", "resp", "count", "time")
+    __slots__ = ("kind", "address", "data", "mask", "resp", "count", "size", "time")
 
-    def __init__(self, kind, address=0, data=None, mask=MASK32, resp=0, count=0):
+    def __init__(self, kind, address=0, data=None, mask=MASK32, resp=0, count=0, size=2):
         self.kind = kind
         self.address = address
         self.data = data
         self.mask = mask
         self.resp = resp
         self.count = count
+        self.size = size
         self.time = None
+
+    def size_field(self):
+        return "" if self.size == 2 else " %d" % self.size
 
     def format(self):
         if self.kind == "AT":
             return "AT %d" % self.count
         if self.kind == "W":
-            return "W %03x %08x %d" % (self.address, self.data, self.resp)
+            return "W %03x %08x %d%s" % (self.address, self.data, self.resp, self.size_field())
         if self.kind == "R":
-            return "R %03x %08x %08x %d" % (self.address, self.data or 0, self.mask, self.resp)
+            return "R %03x %08x %08x %d%s" % (self.address, self.data or 0, self.mask, self.resp, self.size_field())
         if self.kind == "P":
             return "P %03x %08x %08x %d" % (self.address, self.data, self.mask, self.count)
         if self.kind == "FR":
@@ -262,6 +266,9 @@ class AhbOp:
         if self.kind == "IRQ":
             return "IRQ %d" % self.data
         raise ModelError("unknown AHB operation %s" % self.kind)
+
+
+AHB_FIELDS = {"AT": (2,), "W": (4, 5), "R": (5, 6), "P": (5,), "FR": (2,), "IRQ": (2,)}
 
 
 def read_ahb(path):
@@ -272,20 +279,24 @@ def read_ahb(path):
                 continue
             field = line.split()
             kind = field[0]
+            if len(field) not in AHB_FIELDS.get(kind, ()):
+                raise ModelError("%s: bad AHB line: %s" % (path, line.strip()))
+            size = int(field[-1]) if kind in ("W", "R") and len(field) == max(AHB_FIELDS[kind]) else 2
+            if not 0 <= size <= 7:
+                raise ModelError("%s: bad AHB size: %s" % (path, line.strip()))
             if kind == "AT":
                 ops.append(AhbOp("AT", count=int(field[1])))
             elif kind == "W":
-                ops.append(AhbOp("W", int(field[1], 16), int(field[2], 16), resp=int(field[3])))
+                ops.append(AhbOp("W", int(field[1], 16), int(field[2], 16), resp=int(field[3]), size=size))
             elif kind == "R":
-                ops.append(AhbOp("R", int(field[1], 16), int(field[2], 16), int(field[3], 16), int(field[4])))
+                ops.append(AhbOp("R", int(field[1], 16), int(field[2], 16), int(field[3], 16), int(field[4]),
+                                 size=size))
             elif kind == "P":
                 ops.append(AhbOp("P", int(field[1], 16), int(field[2], 16), int(field[3], 16), count=int(field[4])))
             elif kind == "FR":
                 ops.append(AhbOp("FR", count=int(field[1])))
-            elif kind == "IRQ":
-                ops.append(AhbOp("IRQ", data=int(field[1])))
             else:
-                raise ModelError("%s: bad AHB line: %s" % (path, line.strip()))
+                ops.append(AhbOp("IRQ", data=int(field[1])))
     return ops
 
 
@@ -302,6 +313,15 @@ def read_records(path):
 
 def is_core_register(address):
     return address not in (ADDR_ID, ADDR_DOMAIN)
+
+
+def is_mapped(address):
+    return (address in (ADDR_ID, ADDR_DOMAIN) or ADDR_CTRL <= address <= ADDR_CTX_GRANT_LENGTH
+            or ADDR_COUNTER <= address < ADDR_COUNTER + 4 * len(COUNTERS))
+
+
+def is_served(address, size):
+    return size == 2 and address % 4 == 0 and is_mapped(address)
 
 
 # Model
@@ -339,7 +359,7 @@ class Word:
 
 class Envelope:
     __slots__ = ("channel", "llid", "length", "fe", "lane", "stamp", "arrival", "burst_stamp",
-                 "bytes_left", "received", "kind", "bonded", "partners", "flags", "m0")
+                 "bytes_left", "received", "kind", "bonded", "partners", "flags", "m0", "idle_beside")
 
     def __init__(self, channel, header, lane, word, m0):
         self.channel = channel
@@ -357,6 +377,7 @@ class Envelope:
         self.partners = []
         self.flags = (0, 0, 1)
         self.m0 = m0
+        self.idle_beside = None
 
 
 class Grant:
@@ -423,6 +444,8 @@ class Analyzer:
             if op.kind == "AT":
                 time = op.count + landing
                 continue
+            if op.kind in ("W", "R") and op.resp == 0 and not is_served(op.address, op.size):
+                raise ModelError("AHB operation %d (%s) cannot get OKAY" % (index, op.format()))
             needs_time = (op.kind == "W" and op.resp == 0 and is_core_register(op.address)) or \
                          (op.kind == "R" and op.data is None) or op.kind == "IRQ"
             if needs_time and time is None:
@@ -458,7 +481,7 @@ class Analyzer:
         self.ctx_length = [0] * CONTEXTS
         self.ctx_valid = [0] * CONTEXTS
         self.crc = [CRC_INIT] * CONTEXTS
-        self.skip = [0] * CONTEXTS
+        self.skip = [1] * CONTEXTS
         self.events = {}
         self.requests = collections.defaultdict(list)
         self.record_queue = collections.deque()
@@ -615,8 +638,16 @@ class Analyzer:
                     if self.open[channel] is not None:
                         self._close(cycle, channel, True, events)
                     header = parse_header(eq)
-                    if not header["hcs_ok"] or header["length"] == 0 or (lane == 0 and word.eh & 2):
+                    if not header["hcs_ok"] or header["length"] == 0:
                         self.count("HDR_ERROR")
+                        continue
+                    # A good header with another header behind it in lane 1 holds no byte and closes at once.
+                    if lane == 0 and word.eh & 2:
+                        self.count("HDR_ERROR")
+                        if not header["llid"] >> 9:
+                            empty = Envelope(channel, header, lane, word, cycle)
+                            empty.kind = "discarded"
+                            events.append(("close", channel, empty, True))
                         continue
                     self.outcomes["good"] += 1
                     envelope = Envelope(channel, header, lane, word, cycle)
@@ -659,12 +690,9 @@ class Analyzer:
             if mine is not None and mine.llid == other.llid:
                 mine.bonded = 1
                 mine.partners.append(other)
-                if "sweep" in (mine.kind, other.kind):
-                    self.note(cycle, "bonded flag set by an envelope dropped in the sweep")
             for envelope in spans[channel]:
-                if envelope is not mine and envelope.llid == other.llid:
-                    self.note(cycle, "LLID %d carried on channel %d while its envelope on channel %d carried no bytes"
-                              % (other.llid, 1 - channel, channel))
+                if envelope is not mine and envelope.llid == other.llid and envelope.idle_beside is None:
+                    envelope.idle_beside = cycle
 
     # context operations
 
@@ -756,17 +784,20 @@ class Analyzer:
             if kind == "data":
                 if envelope.kind == "recorded":
                     self.crc[index] = crc32_update(self.crc[index], event[3])
+                elif envelope.kind in ("discarded", "sweep"):
+                    self.skip[index] = 1
                 continue
             truncated = event[3]
-            if envelope.kind in ("range", "sweep"):
-                if truncated:
-                    self.note(cycle, "truncated close of an envelope dropped on DROP_%s" % envelope.kind.upper())
+            if envelope.kind == "range":
                 continue
-            if any(partner.kind == "discarded" for partner in envelope.partners):
-                self.note(cycle, "bonded flag set by a discarded envelope")
-            if envelope.kind == "discarded":
+            if envelope.kind in ("discarded", "sweep"):
                 self._restart_or_skip(index, envelope.fe)
                 continue
+            if any(partner.kind in ("discarded", "sweep") for partner in envelope.partners):
+                self.note(cycle, "bonded flag set by a dropped envelope")
+            if envelope.idle_beside is not None:
+                self.note(envelope.idle_beside, "LLID %d carried on one channel while its recorded envelope on the "
+                          "other channel carried no bytes" % envelope.llid)
             verdict = VERDICT_NONE
             if truncated:
                 self._restart_or_skip(index, envelope.fe)
@@ -937,11 +968,16 @@ def main():
     arguments = parser.parse_args()
     failed = False
     for folder in arguments.folders:
-        model, errors = compare_case(folder)
+        name = os.path.basename(folder.rstrip("/"))
+        try:
+            model, errors = compare_case(folder)
+        except (ModelError, OSError, ValueError) as error:
+            print("FAIL %s: %s" % (name, error))
+            failed = True
+            continue
         status = "FAIL" if errors else "PASS"
         failed |= bool(errors)
-        print("%s %s: %d records, counters %s" % (status, os.path.basename(folder.rstrip("/")),
-                                                  len(model.records), model.final_counters))
+        print("%s %s: %d records, counters %s" % (status, name, len(model.records), model.final_counters))
         for error in errors[:10]:
             print("  " + error)
     return 1 if failed else 0

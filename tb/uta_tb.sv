@@ -192,6 +192,7 @@ module uta_tb;
     logic [31:0] mask;
     logic [31:0] count;
     logic        resp;
+    logic [2:0]  size;
     logic [31:0] line;
   } ahb_op_t;
 
@@ -225,6 +226,16 @@ module uta_tb;
       if (text.substr(i, i + word.len() - 1) == word)
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  // $sscanf returns -1 under Verilator when the text ends before the format does,
+  // so lines with an optional field are counted first and scanned to match.
+  function automatic int count_fields(input string text);
+    int count = 0;
+    for (int i = 0; i < text.len(); i++)
+      if (text.getc(i) != " " && (i == 0 || text.getc(i - 1) == " "))
+        count++;
+    return count;
   endfunction
 
   task automatic open_case_file(input string name, output int file);
@@ -276,6 +287,8 @@ module uta_tb;
     int file;
     int line = 0;
     int fields;
+    int size;
+    bit well_formed;
     string text;
     string rest;
     logic [11:0] addr;
@@ -296,33 +309,43 @@ module uta_tb;
       mask = '0;
       count = '0;
       resp = 1'b0;
+      size = 2;
       fields = 0;
+      well_formed = 1'b0;
       rest = text.substr(text.getc(1) == " " ? 2 : text.getc(2) == " " ? 3 : 4, text.len() - 1);
       if (text.substr(0, 2) == "AT ") begin
         kind = OP_AT;
-        fields = $sscanf(rest, "%d", count) + 3;
+        well_formed = $sscanf(rest, "%d", count) == 1;
       end else if (text.substr(0, 2) == "FR ") begin
         kind = OP_FABRIC_RESET;
-        fields = $sscanf(rest, "%d", count) + 3;
+        well_formed = $sscanf(rest, "%d", count) == 1;
       end else if (text.substr(0, 3) == "IRQ ") begin
         kind = OP_IRQ;
-        fields = $sscanf(rest, "%h", data) + 3;
+        well_formed = $sscanf(rest, "%h", data) == 1;
       end else if (text.substr(0, 1) == "W ") begin
         kind = OP_WRITE;
-        fields = $sscanf(rest, "%h %h %h", addr, data, resp) + 1;
+        fields = count_fields(rest);
+        if (fields == 3)
+          well_formed = $sscanf(rest, "%h %h %h", addr, data, resp) == 3;
+        else if (fields == 4)
+          well_formed = $sscanf(rest, "%h %h %h %d", addr, data, resp, size) == 4;
       end else if (text.substr(0, 1) == "R ") begin
         kind = OP_READ;
-        fields = $sscanf(rest, "%h %h %h %h", addr, data, mask, resp);
+        fields = count_fields(rest);
+        if (fields == 4)
+          well_formed = $sscanf(rest, "%h %h %h %h", addr, data, mask, resp) == 4;
+        else if (fields == 5)
+          well_formed = $sscanf(rest, "%h %h %h %h %d", addr, data, mask, resp, size) == 5;
       end else if (text.substr(0, 1) == "P ") begin
         kind = OP_POLL;
-        fields = $sscanf(rest, "%h %h %h %d", addr, data, mask, count);
+        well_formed = $sscanf(rest, "%h %h %h %d", addr, data, mask, count) == 4;
       end
-      if (fields != 4) begin
+      if (!well_formed || size < 0 || size > 7) begin
         report_error($sformatf("ahb.txt line %0d malformed: %s", line, text));
         $fclose(file);
         return;
       end
-      ahb_ops.push_back('{kind, addr, data, mask, count, resp, line});
+      ahb_ops.push_back('{kind, addr, data, mask, count, resp, size[2:0], line});
     end
     $fclose(file);
     ok = 1'b1;
@@ -504,7 +527,8 @@ module uta_tb;
 
   // Call right after a fabric edge. The transfer completes at a later edge,
   // and the task returns right after it, ready for the next address phase.
-  task automatic ahb_transfer(input logic write, input logic [11:0] addr, input logic [31:0] write_data,
+  task automatic ahb_transfer(input logic write, input logic [11:0] addr, input logic [2:0] size,
+                              input logic [31:0] write_data,
                               output logic [31:0] read_data, output logic resp, output bit ok);
     logic ready;
     logic first_error_cycle = 1'b0;
@@ -517,11 +541,12 @@ module uta_tb;
     htrans = HTRANS_NONSEQ;
     haddr  = addr;
     hwrite = write;
-    hsize  = 3'b010;
+    hsize  = size;
     fabric_step();
 
     htrans     = HTRANS_IDLE;
     hwrite     = 1'b0;
+    hsize      = 3'b010;
     hwdata     = write ? write_data : 32'h0;
     data_phase = 1'b1;
     forever begin
@@ -554,8 +579,8 @@ module uta_tb;
     hwdata = 32'h0;
     ok = 1'b1;
     if (verbose)
-      $display("ahb %s %03h: data %08h resp %0d, %0d wait states",
-               write ? "write" : "read", addr, write ? write_data : read_data, resp, wait_states);
+      $display("ahb %s %03h size %0d: data %08h resp %0d, %0d wait states",
+               write ? "write" : "read", addr, size, write ? write_data : read_data, resp, wait_states);
   endtask
 
   // Any cycle outside a data phase of ours shows an IDLE transfer's response.
@@ -601,22 +626,22 @@ module uta_tb;
         end
 
         OP_WRITE: begin
-          ahb_transfer(1'b1, op.addr, op.data, read_data, resp, ok);
+          ahb_transfer(1'b1, op.addr, op.size, op.data, read_data, resp, ok);
           if (!ok)
             break;
           ahb_checks++;
           if (resp !== op.resp)
-            report_error($sformatf("%s: write %03h got %s, expected %s", where, op.addr,
+            report_error($sformatf("%s: write %03h size %0d got %s, expected %s", where, op.addr, op.size,
                                    resp ? "ERROR" : "OKAY", op.resp ? "ERROR" : "OKAY"));
         end
 
         OP_READ: begin
-          ahb_transfer(1'b0, op.addr, 32'h0, read_data, resp, ok);
+          ahb_transfer(1'b0, op.addr, op.size, 32'h0, read_data, resp, ok);
           if (!ok)
             break;
           ahb_checks++;
           if (resp !== op.resp)
-            report_error($sformatf("%s: read %03h got %s, expected %s", where, op.addr,
+            report_error($sformatf("%s: read %03h size %0d got %s, expected %s", where, op.addr, op.size,
                                    resp ? "ERROR" : "OKAY", op.resp ? "ERROR" : "OKAY"));
           else if (!resp && (read_data & op.mask) !== (op.data & op.mask))
             report_error($sformatf("%s: read %03h expected %08h (mask %08h), received %08h",
@@ -627,7 +652,7 @@ module uta_tb;
           int reads = 0;
           bit matched = 1'b0;
           while (!matched && reads < int'(op.count)) begin
-            ahb_transfer(1'b0, op.addr, 32'h0, read_data, resp, ok);
+            ahb_transfer(1'b0, op.addr, 3'b010, 32'h0, read_data, resp, ok);
             if (!ok)
               break;
             reads++;

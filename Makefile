@@ -1,0 +1,52 @@
+# Upstream traffic analyzer: build, test and sign-off
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+NUM_THREADS ?= 8
+export NUM_THREADS
+
+BUILD := build
+FLOW_DIR := $(BUILD)/uta
+
+.PHONY: all test ci cases model-test lint bench signoff early check-floorplan clean
+
+all: place
+
+# Physical flow stages (setup, synth, floorplan, pdn, place, ci-flow and later ones)
+include flow/flow.mk
+
+# Protocol models, run outside CI
+-include formal/model.mk
+
+# Own checks: four-state reset simulation and the fixed latencies
+include tests/checks.mk
+
+# Reference model and bench cases
+cases:
+	$(PYTHON) model/cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# Bench on the RTL, through the sign-off command
+bench:
+	$(SIGNOFF) run signoff/uta.toml --only lock,design,bench
+
+# Constraints and taps on the placed database
+early: $(FLOW_DIR)/3_place_gp.odb
+	$(SIGNOFF) run signoff/uta.toml --early $(FLOW_DIR)/3_place_gp.odb
+
+check-floorplan: $(FLOW_DIR)/3_place_gp.odb
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/3_place_gp.odb
+
+# The test command of the README, as CI runs it
+test ci:
+	bash scripts/ci.sh
+
+# Whole sign-off from a clean checkout
+signoff: final
+	$(SIGNOFF) run signoff/uta.toml
+
+clean:
+	rm -rf $(BUILD)/uta $(BUILD)/signoff

@@ -70,6 +70,7 @@ module uta
   logic [1:0]       word_burst;
   logic [1:0][1:0]  word_header;
   logic [1:0][1:0]  word_good;
+  logic [1:0]       word_empty;
   logic [1:0][127:0] word_data;
   logic [1:0][31:0] word_stamp;
   logic [1:0][7:0]  word_arrival;
@@ -93,6 +94,7 @@ module uta
     .word_burst(word_burst[0]),
     .word_header(word_header[0]),
     .word_good(word_good[0]),
+    .word_empty(word_empty[0]),
     .word_data(word_data[0]),
     .word_stamp(word_stamp[0]),
     .word_arrival(word_arrival[0])
@@ -117,6 +119,7 @@ module uta
     .word_burst(word_burst[1]),
     .word_header(word_header[1]),
     .word_good(word_good[1]),
+    .word_empty(word_empty[1]),
     .word_data(word_data[1]),
     .word_stamp(word_stamp[1]),
     .word_arrival(word_arrival[1])
@@ -137,10 +140,10 @@ module uta
   logic                   slot_bonded;
   stream_envelope_t [1:0] stream;
   early_close_t [1:0]     early_close;
+  logic [3:0][8:0]        lookahead_llid;
   logic [2:0]             hdr_error_count;
   logic [2:0]             drop_range_count;
   logic [2:0]             drop_sweep_count;
-  logic [2:0]             truncated_count;
 
   uta_merge u_merge (
     .clk(core_clk),
@@ -150,6 +153,7 @@ module uta
     .word_burst(word_burst),
     .word_header(word_header),
     .word_good(word_good),
+    .word_empty(word_empty),
     .word_data(word_data),
     .word_stamp(word_stamp),
     .word_arrival(word_arrival),
@@ -166,14 +170,15 @@ module uta
     .slot_bonded(slot_bonded),
     .stream(stream),
     .early_close(early_close),
+    .lookahead_llid(lookahead_llid),
     .hdr_error_count(hdr_error_count),
     .drop_range_count(drop_range_count),
-    .drop_sweep_count(drop_sweep_count),
-    .truncated_count(truncated_count)
+    .drop_sweep_count(drop_sweep_count)
   );
 
   // Grant queue
   logic [3:0]  delay_max;
+  logic        unused_head_valid;
   logic        head_eligible;
   logic        head_priority;
   logic [8:0]  head_llid;
@@ -212,7 +217,7 @@ module uta
     .cycle(cycle),
     .delay_max(delay_max),
     .sweep_active(sweep_active),
-    .head_valid(),
+    .head_valid(unused_head_valid),
     .head_eligible(head_eligible),
     .head_priority(head_priority),
     .head_llid(head_llid),
@@ -235,6 +240,9 @@ module uta
   logic                inspect_done;
   logic [95:0]         inspect_data;
   state_update_t [3:0] updates;
+  state_update_t [3:0] updates_next;
+  logic [31:0]         crc_a;
+  logic [31:0]         crc_b;
   logic                lookup_valid;
   logic [8:0]          lookup_llid;
   logic                override_valid;
@@ -244,7 +252,7 @@ module uta
   operation_tag_t      c1_tag;
   operation_tag_t      c2_tag;
   logic [31:0]         c2_lane0;
-  logic [31:0]         c3_lane0;
+  logic [31:0]         c2_lane0_start;
   header_result_t      result;
   logic [1:0]          lane0_write;
   logic [1:0][7:0]     lane0_write_row;
@@ -282,6 +290,9 @@ module uta
     .sweep_active(sweep_active),
     .sweep_done(sweep_done),
     .updates(updates),
+    .updates_next(updates_next),
+    .crc_a(crc_a),
+    .crc_b(crc_b),
     .lookup_valid(lookup_valid),
     .lookup_llid(lookup_llid),
     .override_valid(override_valid),
@@ -291,7 +302,7 @@ module uta
     .c1_tag(c1_tag),
     .c2_tag(c2_tag),
     .c2_lane0(c2_lane0),
-    .c3_lane0(c3_lane0),
+    .c2_lane0_start(c2_lane0_start),
     .result(result),
     .lane0_write(lane0_write),
     .lane0_write_row(lane0_write_row),
@@ -306,6 +317,7 @@ module uta
   logic [31:0] request_word1 [4];
   logic [2:0]  frames_good_count;
   logic [2:0]  frames_bad_count;
+  logic [2:0]  truncated_count;
 
   uta_fcs u_fcs (
     .clk(core_clk),
@@ -318,10 +330,11 @@ module uta
     .slot_bonded(slot_bonded),
     .stream(stream),
     .early_close(early_close),
+    .lookahead_llid(lookahead_llid),
     .c1_tag(c1_tag),
     .c2_tag(c2_tag),
     .c2_lane0(c2_lane0),
-    .c3_lane0(c3_lane0),
+    .c2_lane0_start(c2_lane0_start),
     .result(result),
     .lookup_valid(lookup_valid),
     .lookup_llid(lookup_llid),
@@ -330,6 +343,9 @@ module uta
     .restart_llid(restart_llid),
     .restart_flag(restart_flag),
     .updates(updates),
+    .updates_next(updates_next),
+    .crc_a(crc_a),
+    .crc_b(crc_b),
     .lane0_write(lane0_write),
     .lane0_write_row(lane0_write_row),
     .lane0_write_data(lane0_write_data),
@@ -337,7 +353,8 @@ module uta
     .request_word0(request_word0),
     .request_word1(request_word1),
     .frames_good_count(frames_good_count),
-    .frames_bad_count(frames_bad_count)
+    .frames_bad_count(frames_bad_count),
+    .truncated_count(truncated_count)
   );
 
   // Record writer
@@ -359,9 +376,8 @@ module uta
     .rec_ready(rec_ready)
   );
 
-  // Counters and registers; events are registered once, since some come late in their cycle
+  // Counters and registers
   logic [COUNTERS-1:0][2:0] events;
-  logic [COUNTERS-1:0][2:0] count_add;
   logic [COUNTERS-1:0]      counter_clear;
   logic [3:0]               counter_index;
   logic [31:0]              counter_value;
@@ -384,19 +400,11 @@ module uta
     events[CNT_TRUNCATED] = truncated_count;
   end
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      count_add <= '0;
-    end else begin
-      count_add <= events;
-    end
-  end
-
   uta_counters u_counters (
     .clk(core_clk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
-    .count_add(count_add),
+    .count_add(events),
     .clear(counter_clear),
     .read_index(counter_index),
     .read_value(counter_value),
@@ -438,6 +446,9 @@ module uta
   );
 
   // Scan chains are stitched by the flow
+  logic unused_scan_in;
+
+  assign unused_scan_in = ^scan_in;
   assign scan_out = '0;
 
 endmodule

@@ -160,7 +160,8 @@ module uta_ahb_slave (
     request_data <= hwdata[16:0];
   end
 
-  // Read data
+  // Read data. The gate stays open during reset, so that a reset held from power-up,
+  // whose line never falls, still clears hrdata.
   logic        fabric_read;
   logic        core_read;
   logic        read_gclk;
@@ -172,7 +173,7 @@ module uta_ahb_slave (
 
   uta_clock_gate u_gate_read (
     .clk         (clk),
-    .enable      (fabric_read | core_read),
+    .enable      (fabric_read | core_read | ~rst_n),
     .test_enable (scan_en),
     .gclk        (read_gclk)
   );

@@ -31,6 +31,9 @@ module uta_context
   output logic                  sweep_active,
   output logic                  sweep_done,
   input  state_update_t [3:0]   updates,
+  input  state_update_t [3:0]   updates_next,
+  input  logic [31:0]           crc_a,
+  input  logic [31:0]           crc_b,
   output logic                  lookup_valid,
   output logic [8:0]            lookup_llid,
   input  logic                  override_valid,
@@ -40,7 +43,7 @@ module uta_context
   output operation_tag_t        c1_tag,
   output operation_tag_t        c2_tag,
   output logic [31:0]           c2_lane0,
-  output logic [31:0]           c3_lane0,
+  output logic [31:0]           c2_lane0_start,
   output header_result_t        result,
   input  logic [1:0]            lane0_write,
   input  logic [1:0][7:0]       lane0_write_row,
@@ -67,17 +70,18 @@ module uta_context
     logic [31:0] stamp;
     logic [30:0] time_a;
     logic [30:0] time_b;
-    logic found_known;
     logic found;
     logic found_early;
     logic found_overrun;
   } operation_t;
 
-  // Early and overrun against a grant, modulo 2^31
+  // Early and overrun against a grant, modulo 2^31. Only the sign bit of each difference is used.
   function automatic logic [1:0] grant_check(input logic [30:0] burst_time, input logic [30:0] end_time,
                                              input logic [30:0] start, input logic [15:0] length);
+    // verilator lint_off UNUSEDSIGNAL
     logic [30:0] early_difference;
     logic [30:0] overrun_difference;
+    // verilator lint_on UNUSEDSIGNAL
     early_difference = burst_time - start;
     overrun_difference = end_time - start - 31'(length);
     return {early_difference[30], ~overrun_difference[30]};
@@ -201,6 +205,7 @@ module uta_context
   // The header that would take the slot is chosen without the grant queue, whose head
   // decides late whether it goes first
   operation_t header_op;
+  logic       header_found_known;
 
   always_comb begin
     header_request_t request;
@@ -218,7 +223,7 @@ module uta_context
     header_op.stamp = request.stamp;
     header_op.time_a = request.burst_time;
     header_op.time_b = request.end_time;
-    header_op.found_known = from_waiting;
+    header_found_known = from_waiting;
     header_op.found = found[channel];
     {header_op.found_early, header_op.found_overrun} = waiting_check[channel];
   end
@@ -244,7 +249,10 @@ module uta_context
   // C0 lookup: the address register
   operation_kind_t c0_kind;
   operation_t      c0_op;
+  logic            c0_found_known;
   logic            c0_clk;
+  logic            lookup_clk;
+  logic [8:0]      c0_lookup_llid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -258,10 +266,20 @@ module uta_context
 
   always_ff @(posedge c0_clk) begin
     c0_op <= issue_op;
+    c0_found_known <= header_found_known;
+  end
+
+  // A copy of the LLID for the FCS engine's lane-0 capture, apart from the macro address fanout
+  uta_clock_gate u_gate_lookup (
+    .clk(clk), .enable(issue_kind == OP_HEADER), .test_enable(scan_en), .gclk(lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    c0_lookup_llid <= issue_op.llid;
   end
 
   assign lookup_valid = c0_kind == OP_HEADER;
-  assign lookup_llid = c0_op.llid;
+  assign lookup_llid = c0_lookup_llid;
 
   // Context macros: lane L, bank B
   logic [3:0][1:0]       ram_write;
@@ -320,12 +338,14 @@ module uta_context
   operation_t      c1_op;
   logic            c1_override_valid;
   logic [31:0]     c1_override_state;
+  logic            c1_restart;
+  logic [3:0]      c1_match;
   logic            c1_clk;
   operation_t      c0_searched;
 
   always_comb begin
     c0_searched = c0_op;
-    if (!c0_op.found_known) begin
+    if (!c0_found_known) begin
       c0_searched.found = found[c0_op.channel];
       {c0_searched.found_early, c0_searched.found_overrun} =
         grant_check(c0_op.time_a, c0_op.time_b, found_start[c0_op.channel], found_length[c0_op.channel]);
@@ -346,12 +366,15 @@ module uta_context
     c1_op <= c0_searched;
     c1_override_valid <= override_valid;
     c1_override_state <= override_state;
+    c1_restart <= restart_flag;
+    c1_match <= update_match(c0_op.llid, updates_next);
   end
 
   assign c1_tag = '{valid: c1_kind == OP_HEADER, channel: c1_op.channel, seq: c1_op.seq};
 
-  // The restart flag is read in C1. A restart or write-back made in C0 is in the override already.
-  assign restart_llid = c1_op.llid;
+  // The restart flag is read in C0, so that its 512-way select has a whole cycle. A restart or a drain
+  // of the LLID at the end of C0, which the read misses, is in the override already.
+  assign restart_llid = c0_op.llid;
 
   // C2 forwarding
   operation_kind_t c2_kind;
@@ -369,9 +392,21 @@ module uta_context
   logic            history_valid;
   logic [8:0]      history_llid;
   context_t [1:0]  history_context;
-  logic [32:0]     c1_newest;
+  logic [2:0]      c1_take;
+  logic [3:0]      c2_match;
+  logic [31:0]     c1_lane0;
 
-  assign c1_newest = newest_state(c1_op.llid, updates);
+  assign c1_take = newest_of(c1_match, updates);
+
+  always_comb begin
+    if (c1_override_valid) begin
+      c1_lane0 = c1_override_state;
+    end else if (c1_restart) begin
+      c1_lane0 = SEED_INIT;
+    end else begin
+      c1_lane0 = c1_op.llid[8] ? ram_read_data[0][1] : ram_read_data[0][0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -386,28 +421,34 @@ module uta_context
   // Read data came after the falling edge, so only the bank select and the newer states stand before this register
   always_ff @(posedge c2_clk) begin
     c2_op <= c1_op;
+    c2_match <= update_match(c1_op.llid, updates_next);
     c2_read <= c1_op.llid[8] ? {ram_read_data[3][1], ram_read_data[2][1], ram_read_data[1][1]}
                              : {ram_read_data[3][0], ram_read_data[2][0], ram_read_data[1][0]};
-    if (c1_newest[32]) begin
-      c2_lane0 <= c1_newest[31:0];
-    end else if (c1_override_valid) begin
-      c2_lane0 <= c1_override_state;
-    end else if (restart_flag) begin
-      c2_lane0 <= SEED_INIT;
-    end else begin
-      c2_lane0 <= c1_op.llid[8] ? ram_read_data[0][1] : ram_read_data[0][0];
-    end
+    c2_lane0 <= newest_or(c1_take, crc_a, crc_b, c1_lane0);
     c2_forward[3] <= writes(c2_kind) && (c2_op.llid == c1_op.llid);
     c2_forward[2] <= writes(c3_kind) && (c3_op.llid == c1_op.llid);
     c2_forward[1] <= writes(c4_kind) && (c4_llid == c1_op.llid);
     c2_forward[0] <= history_valid && (history_llid == c1_op.llid);
   end
 
+  // A copy of C2's lane 0 for the FCS engine, which may start a slot from it. It drives 48 inputs of
+  // the XOR trees, and keeping them off c2_lane0 saves a level of buffering on the X0 path.
+  logic c2_start_clk;
+
+  uta_clock_gate u_gate_c2_start (
+    .clk(clk), .enable(c1_kind == OP_HEADER), .test_enable(scan_en), .gclk(c2_start_clk)
+  );
+
+  always_ff @(posedge c2_start_clk) begin
+    c2_lane0_start <= newest_or(c1_take, crc_a, crc_b, c1_lane0);
+  end
+
   assign c2_tag = '{valid: c2_kind == OP_HEADER, channel: c2_op.channel, seq: c2_op.seq};
 
   // C3 modify
   context_t    c2_newest_context;
-  logic [32:0] c2_newest;
+  logic [2:0]  c2_take;
+  logic [31:0] c3_lane0;
   logic        c3_clk;
 
   always_comb begin
@@ -424,7 +465,7 @@ module uta_context
     end
   end
 
-  assign c2_newest = newest_state(c2_op.llid, updates);
+  assign c2_take = newest_of(c2_match, updates);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -439,7 +480,7 @@ module uta_context
   always_ff @(posedge c3_clk) begin
     c3_op <= c2_op;
     c3_context <= c2_newest_context;
-    c3_lane0 <= c2_newest[32] ? c2_newest[31:0] : c2_lane0;
+    c3_lane0 <= newest_or(c2_take, crc_a, crc_b, c2_lane0);
   end
 
   always_comb begin

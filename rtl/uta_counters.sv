@@ -14,7 +14,9 @@ module uta_counters
 
   logic [COUNTERS-1:0][31:0] values;
 
-  // Events come from all over the block, so they are registered before the adders
+  // Events come from all over the block, some late in their cycle, so they are registered
+  // before the adders and the interrupt flags. The clears are registered with them to keep
+  // the two in step.
   logic [COUNTERS-1:0][2:0] add;
   logic [COUNTERS-1:0]      clear_held;
 
@@ -31,25 +33,28 @@ module uta_counters
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic        gclk;
     logic [31:0] count;
-    logic [31:0] base;
+    logic [31:0] sum;
 
-    assign counted[i] = |count_add[i];
+    assign counted[i] = |add[i];
+    assign sum = count + 32'(add[i]);
 
+    // The gate also opens in reset, so that a reset held from power-up reaches the counter
     uta_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((|add[i]) | clear_held[i]),
+      .enable      ((|add[i]) | clear_held[i] | ~rst_n),
       .test_enable (scan_en),
       .gclk        (gclk)
     );
 
-    // A clear in the same cycle keeps that cycle's events
-    assign base = clear_held[i] ? 32'd0 : count;
-
+    // A clear keeps the events of its own cycle. It only picks the result, so it stays
+    // off the carry chain.
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n)
         count <= 32'd0;
+      else if (clear_held[i])
+        count <= 32'(add[i]);
       else
-        count <= base + 32'(add[i]);
+        count <= sum;
     end
 
     assign values[i] = count;

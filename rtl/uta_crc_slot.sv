@@ -10,10 +10,12 @@ module uta_crc_slot
 #(
   parameter int FIELD_BYTES = 32
 ) (
-  input  logic [31:0]                      start,
-  input  logic [8*FIELD_BYTES-1:0]         data,
-  input  logic [$clog2(FIELD_BYTES+1)-1:0] count,
-  output logic [31:0]                      state
+  input  logic [31:0]              start,
+  input  logic [FIELD_BYTES-1:0]   start_select,
+  input  logic [31:0]              late_start,
+  input  logic [FIELD_BYTES-1:0]   late_select,
+  input  logic [8*FIELD_BYTES-1:0] data,
+  output logic [31:0]              state
 );
 
   localparam int BLOCK_BYTES = FIELD_BYTES + 4;
@@ -52,13 +54,14 @@ module uta_crc_slot
 
   logic [8*BLOCK_BYTES-1:0] block;
 
+  // Select bit k - 1 is set for a count of k bytes. Of the two starts, at most one is selected, and
+  // the bytes ahead of the data are zero, so both can be ORed in.
   always_comb begin
-    // The bytes ahead of the data are zero, so the start can be ORed in
     block = {data, 32'd0};
     for (int bytes = 1; bytes <= FIELD_BYTES; bytes++) begin
-      if (32'(count) == bytes) begin
-        block[8*(FIELD_BYTES-bytes) +: 32] = block[8*(FIELD_BYTES-bytes) +: 32] | start;
-      end
+      block[8*(FIELD_BYTES-bytes) +: 32] = block[8*(FIELD_BYTES-bytes) +: 32]
+                                         | (start & {32{start_select[bytes-1]}})
+                                         | (late_start & {32{late_select[bytes-1]}});
     end
 
     for (int out = 0; out < 32; out++) begin

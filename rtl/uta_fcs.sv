@@ -1,8 +1,8 @@
 // FCS engine.
-// X0 updates the CRC state of both slots in one cycle. A slot starts from a
-// restart made earlier in the cycle, from the channel's running state, or, for
-// an envelope's first bytes, from its own operation's lane 0, which every
-// holder keeps current by taking each newer state of its LLID as X0 makes it.
+// X0 updates the CRC state of both slots in one cycle. Each slot's start state
+// is chosen in M3 and registered, so X0 starts straight from a register, or
+// from C2's lane 0 for an operation that is still reading its context. Every
+// holder of a CRC state takes each newer state of its LLID as X0 makes it.
 // Closes leave their state in the lane-0 write buffer or set the LLID's restart
 // flag, and update its skip flag. X1 forms the verdict and X2 sends the record
 // requests in close order.
@@ -19,10 +19,11 @@ module uta_fcs
   input  logic                   slot_bonded,
   input  stream_envelope_t [1:0] stream,
   input  early_close_t [1:0]     early_close,
+  input  logic [3:0][8:0]        lookahead_llid,
   input  operation_tag_t         c1_tag,
   input  operation_tag_t         c2_tag,
   input  logic [31:0]            c2_lane0,
-  input  logic [31:0]            c3_lane0,
+  input  logic [31:0]            c2_lane0_start,
   input  header_result_t         result,
   input  logic                   lookup_valid,
   input  logic [8:0]             lookup_llid,
@@ -31,6 +32,9 @@ module uta_fcs
   input  logic [8:0]             restart_llid,
   output logic                   restart_flag,
   output state_update_t [3:0]    updates,
+  output state_update_t [3:0]    updates_next,
+  output logic [31:0]            crc_a,
+  output logic [31:0]            crc_b,
   output logic [1:0]             lane0_write,
   output logic [1:0][7:0]        lane0_write_row,
   output logic [1:0][31:0]       lane0_write_data,
@@ -38,7 +42,8 @@ module uta_fcs
   output logic [31:0]            request_word0 [4],
   output logic [31:0]            request_word1 [4],
   output logic [2:0]             frames_good_count,
-  output logic [2:0]             frames_bad_count
+  output logic [2:0]             frames_bad_count,
+  output logic [2:0]             truncated_count
 );
 
   typedef enum logic [1:0] {
@@ -71,17 +76,41 @@ module uta_fcs
     logic no_grant;
   } verdict_entry_t;
 
+  typedef struct packed {
+    logic close;
+    envelope_kind_t kind;
+    logic [8:0] llid;
+    logic fe;
+    logic truncated;
+    logic [13:0] received;
+    logic bonded;
+    logic [1:0] seq;
+    logic ghost_bytes;
+  } close_port_t;
+
   function automatic logic restarts(input logic close, input logic fe, input envelope_kind_t kind);
     return close && fe && (kind inside {KIND_RECORDED, KIND_GHOST});
   endfunction
 
-  // Start sources and the LLID relations of the closes, found while the slots are in M3. The four
-  // closes carry the LLIDs of the four updates, in the same order.
-  source_t [1:0]   source;
-  logic [1:0]      restart_first;
-  logic [3:0][3:0] same_next;
-  logic [3:0][8:0] next_llid;
-  logic [3:0]      skip_next;
+  // Running and pending states of each channel
+  logic [1:0]       running_valid;
+  logic [1:0][8:0]  running_llid;
+  logic [1:0][31:0] running_state;
+  logic [1:0][31:0] pending_state;
+
+  // Start sources and the LLID relations of the closes, found while the slots are in M3
+  source_t [1:0]    source;
+  logic [1:0]       restart_first;
+  logic [3:0][3:0]  same_next;
+  logic [3:0][8:0]  next_llid;
+  logic [3:0]       skip_next;
+  logic [1:0][31:0] start_next;
+  logic [1:0][3:0]  start_match;
+  logic [1:0]       use_c2;
+  logic [31:0]      a_select;
+  logic [31:0]      a_late_select;
+  logic [15:0]      b_select;
+  logic [15:0]      b_late_select;
 
   always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
@@ -115,18 +144,50 @@ module uta_fcs
                         & (early_close[1].llid == stream[1].llid));
   end
 
+  // Start state for X0. Each holder's next value is taken here: the newest state of the LLID made in
+  // this cycle, or else what the holder keeps. Only C2's lane 0 comes too late, because the context
+  // read lands in it at the end of this cycle, so X0 takes that register itself.
+  always_comb begin
+    for (int channel = 0; channel < 2; channel++) begin
+      logic [2:0] take;
+      logic [31:0] held;
+      take = restart_first[channel] ? 3'b100 : newest_of(start_match[channel], updates);
+      case (source[channel])
+        SOURCE_RUNNING: held = running_state[channel];
+        SOURCE_PENDING: held = (result.valid && result.channel == channel[0]) ? result.lane0 : pending_state[channel];
+        default: held = c2_lane0;
+      endcase
+      use_c2[channel] = (source[channel] == SOURCE_C2) & ~restart_first[channel];
+      start_next[channel] = newest_or(take, crc_a, crc_b, held);
+    end
+  end
+
+  // One-hot window selects of the slots, one set for each start register
+  always_comb begin
+    for (int bytes = 1; bytes <= 32; bytes++) begin
+      a_select[bytes-1] = (32'(slot_a_count) == bytes) & ~use_c2[0];
+      a_late_select[bytes-1] = (32'(slot_a_count) == bytes) & use_c2[0];
+    end
+    for (int bytes = 1; bytes <= 16; bytes++) begin
+      b_select[bytes-1] = (32'(slot_b_count) == bytes) & ~use_c2[1];
+      b_late_select[bytes-1] = (32'(slot_b_count) == bytes) & use_c2[1];
+    end
+  end
+
   // X0 registers
   stream_envelope_t [1:0] x0_stream;
   early_close_t [1:0]     x0_early;
   logic                   x0_bonded;
-  source_t [1:0]          x0_source;
-  logic [1:0]             x0_restart;
   logic [3:0][3:0]        x0_same;
   logic [3:0]             x0_skip;
-  logic [5:0]             x0_a_count;
-  logic [4:0]             x0_b_count;
   logic [255:0]           x0_a_data;
   logic [127:0]           x0_b_data;
+  logic [31:0]            x0_a_start;
+  logic [31:0]            x0_b_start;
+  logic [31:0]            x0_a_select;
+  logic [31:0]            x0_a_late_select;
+  logic [15:0]            x0_b_select;
+  logic [15:0]            x0_b_late_select;
   logic                   x0_a_clk;
   logic                   x0_b_clk;
 
@@ -135,22 +196,14 @@ module uta_fcs
       x0_stream <= '0;
       x0_early <= '0;
       x0_bonded <= 1'b0;
-      x0_source <= '{SOURCE_RUNNING, SOURCE_RUNNING};
-      x0_restart <= '0;
       x0_same <= '0;
       x0_skip <= '0;
-      x0_a_count <= '0;
-      x0_b_count <= '0;
     end else begin
       x0_stream <= stream;
       x0_early <= early_close;
       x0_bonded <= slot_bonded;
-      x0_source <= source;
-      x0_restart <= restart_first;
       x0_same <= same_next;
       x0_skip <= skip_next;
-      x0_a_count <= slot_a_count;
-      x0_b_count <= slot_b_count;
     end
   end
 
@@ -159,162 +212,196 @@ module uta_fcs
 
   always_ff @(posedge x0_a_clk) begin
     x0_a_data <= slot_a_data;
+    x0_a_start <= start_next[0];
+    x0_a_select <= a_select;
+    x0_a_late_select <= a_late_select;
   end
 
   always_ff @(posedge x0_b_clk) begin
     x0_b_data <= slot_b_data;
+    x0_b_start <= start_next[1];
+    x0_b_select <= b_select;
+    x0_b_late_select <= b_late_select;
   end
 
-  // Running and pending states of each channel
-  logic [1:0]       running_valid;
-  logic [1:0][8:0]  running_llid;
-  logic [1:0][31:0] running_state;
-  logic [1:0][8:0]  pending_llid;
-  logic [1:0][31:0] pending_state;
+  // X0 CRC update. States stay in the slots' unwound form everywhere, lane 0 included.
+  uta_crc_slot #(.FIELD_BYTES(32)) u_slot_a (
+    .start(x0_a_start), .start_select(x0_a_select), .late_start(c2_lane0_start), .late_select(x0_a_late_select),
+    .data(x0_a_data), .state(crc_a)
+  );
 
-  // X0 CRC update
-  logic [1:0][31:0] start;
-  logic [31:0]      crc_a;
-  logic [31:0]      crc_b;
+  uta_crc_slot #(.FIELD_BYTES(16)) u_slot_b (
+    .start(x0_b_start), .start_select(x0_b_select), .late_start(c2_lane0_start), .late_select(x0_b_late_select),
+    .data(x0_b_data), .state(crc_b)
+  );
 
-  always_comb begin
+  // Closes of a cycle in merged order: channel 0 truncated ahead, channel 0 stream, then channel 1.
+  // They carry the LLIDs of the four updates, in the same order.
+  function automatic close_port_t [3:0] close_ports(input stream_envelope_t [1:0] slots, input early_close_t [1:0] early);
+    close_port_t [3:0] ports;
     for (int channel = 0; channel < 2; channel++) begin
-      if (x0_restart[channel]) begin
-        start[channel] = SEED_INIT;
-      end else begin
-        case (x0_source[channel])
-          SOURCE_RUNNING: start[channel] = running_state[channel];
-          SOURCE_PENDING: start[channel] = pending_state[channel];
-          SOURCE_C2: start[channel] = c2_lane0;
-          default: start[channel] = c3_lane0;
-        endcase
-      end
+      ports[2*channel] = '{close: early[channel].close, kind: early[channel].kind, llid: early[channel].llid,
+                           fe: early[channel].fe, truncated: 1'b1, received: early[channel].received,
+                           bonded: early[channel].bonded, seq: early[channel].seq, ghost_bytes: 1'b0};
+      ports[2*channel+1] = '{close: slots[channel].close, kind: slots[channel].kind, llid: slots[channel].llid,
+                             fe: slots[channel].fe, truncated: slots[channel].truncated,
+                             received: slots[channel].received, bonded: slots[channel].bonded,
+                             seq: slots[channel].seq,
+                             ghost_bytes: (slots[channel].count != '0) && (slots[channel].kind == KIND_GHOST)};
     end
-  end
+    return ports;
+  endfunction
 
-  // States stay in the slots' unwound form everywhere, lane 0 included
-  uta_crc_slot #(.FIELD_BYTES(32)) u_slot_a (.start(start[0]), .data(x0_a_data), .count(x0_a_count), .state(crc_a));
-  uta_crc_slot #(.FIELD_BYTES(16)) u_slot_b (.start(start[1]), .data(x0_b_data), .count(x0_b_count), .state(crc_b));
-
-  // States made in X0, in merged order
-  logic [1:0] recorded_bytes;
-  logic [1:0] frame_end;
-  logic [1:0] early_restart;
-  logic [3:0] update_restart;
+  // States that X0 will make, and the write-back and flag updates of each close. All of it follows
+  // from M3's registers, so it is decided here and X0 takes it from registers.
+  close_port_t [3:0]   next_port;
+  logic [3:0]          write_next;
+  logic [3:0]          restart_next;
+  state_source_t [3:0] write_source_next;
+  logic [3:0]          skip_set_next;
+  logic [3:0]          skip_clear_next;
+  logic [3:0]          skip_update_next;
 
   always_comb begin
-    for (int channel = 0; channel < 2; channel++) begin
-      recorded_bytes[channel] = (x0_stream[channel].count != '0) & (x0_stream[channel].kind == KIND_RECORDED);
-      frame_end[channel] = restarts(x0_stream[channel].close, x0_stream[channel].fe, x0_stream[channel].kind);
-      early_restart[channel] = restarts(x0_early[channel].close, x0_early[channel].fe, x0_early[channel].kind);
-    end
-
-    updates[0] = '{valid: early_restart[0], llid: x0_early[0].llid, state: SEED_INIT};
-    updates[1] = '{valid: (recorded_bytes[0] & ~x0_bonded) | frame_end[0], llid: x0_stream[0].llid,
-                   state: frame_end[0] ? SEED_INIT : crc_a};
-    updates[2] = '{valid: early_restart[1], llid: x0_early[1].llid, state: SEED_INIT};
-    updates[3] = '{valid: recorded_bytes[1] | frame_end[1], llid: x0_stream[1].llid,
-                   state: frame_end[1] ? SEED_INIT : (x0_bonded ? crc_a : crc_b)};
-    update_restart = {frame_end[1], 1'b1, frame_end[0], 1'b1};
-  end
-
-  // Closes in order: channel 0 truncated ahead, channel 0 stream, then channel 1
-  logic [3:0]             port_close;
-  envelope_kind_t [3:0]   port_kind;
-  logic [3:0][8:0]        port_llid;
-  logic [3:0]             port_fe;
-  logic [3:0]             port_truncated;
-  logic [3:0][13:0]       port_received;
-  logic [3:0]             port_bonded;
-  logic [3:0][1:0]        port_seq;
-
-  always_comb begin
-    for (int channel = 0; channel < 2; channel++) begin
-      port_close[2*channel] = x0_early[channel].close;
-      port_kind[2*channel] = x0_early[channel].kind;
-      port_llid[2*channel] = x0_early[channel].llid;
-      port_fe[2*channel] = x0_early[channel].fe;
-      port_truncated[2*channel] = 1'b1;
-      port_received[2*channel] = x0_early[channel].received;
-      port_bonded[2*channel] = x0_early[channel].bonded;
-      port_seq[2*channel] = x0_early[channel].seq;
-      port_close[2*channel+1] = x0_stream[channel].close;
-      port_kind[2*channel+1] = x0_stream[channel].kind;
-      port_llid[2*channel+1] = x0_stream[channel].llid;
-      port_fe[2*channel+1] = x0_stream[channel].fe;
-      port_truncated[2*channel+1] = x0_stream[channel].truncated;
-      port_received[2*channel+1] = x0_stream[channel].received;
-      port_bonded[2*channel+1] = x0_stream[channel].bonded;
-      port_seq[2*channel+1] = x0_stream[channel].seq;
-    end
-  end
-
-  // State write-back and flags of each close
-  logic [3:0]       action_write;
-  logic [3:0]       action_restart;
-  logic [3:0][31:0] action_state;
-  logic [3:0]       skip_set;
-  logic [3:0]       skip_clear;
-  logic [3:0]       skip_raw;
-  logic [3:0]       skip_update;
-  logic [3:0]       verdict_check;
-
-  always_comb begin
+    logic [1:0] recorded;
+    logic [1:0] frame_end;
+    logic [1:0] early_restart;
     logic [3:0] affects;
     logic [3:0] acts;
     logic [3:0] final_restart;
-    state_source_t [3:0] action_source;
-    logic skip_seen;
+
+    next_port = close_ports(stream, early_close);
+    for (int channel = 0; channel < 2; channel++) begin
+      recorded[channel] = (stream[channel].count != '0) & (stream[channel].kind == KIND_RECORDED);
+      frame_end[channel] = restarts(stream[channel].close, stream[channel].fe, stream[channel].kind);
+      early_restart[channel] = restarts(early_close[channel].close, early_close[channel].fe, early_close[channel].kind);
+    end
+
+    updates_next[0] = '{valid: early_restart[0], llid: early_close[0].llid, restart: 1'b1, slot_b: 1'b0};
+    updates_next[1] = '{valid: (recorded[0] & ~slot_bonded) | frame_end[0], llid: stream[0].llid,
+                        restart: frame_end[0], slot_b: 1'b0};
+    updates_next[2] = '{valid: early_restart[1], llid: early_close[1].llid, restart: 1'b1, slot_b: 1'b0};
+    updates_next[3] = '{valid: recorded[1] | frame_end[1], llid: stream[1].llid, restart: frame_end[1],
+                        slot_b: ~slot_bonded};
 
     for (int port = 0; port < 4; port++) begin
-      affects[port] = port_close[port] && (port_kind[port] inside {KIND_RECORDED, KIND_GHOST});
-      acts[port] = affects[port] && (port_fe[port] || (port_kind[port] == KIND_RECORDED && port_received[port] != '0));
+      affects[port] = next_port[port].close && (next_port[port].kind inside {KIND_RECORDED, KIND_GHOST});
+      acts[port] = affects[port]
+                 && (next_port[port].fe || (next_port[port].kind == KIND_RECORDED && next_port[port].received != '0));
 
       // The LLID's state at the end of the cycle: a restart, a slot result, or, for an envelope
-      // truncated without new bytes, its own running state. The source is known early, the CRC late.
-      action_source[port] = (port < 2) ? FROM_RUNNING0 : FROM_RUNNING1;
+      // truncated without new bytes, its own running state
+      write_source_next[port] = (port < 2) ? FROM_RUNNING0 : FROM_RUNNING1;
       final_restart[port] = 1'b0;
       for (int index = 0; index < 4; index++) begin
-        if (updates[index].valid && x0_same[port][index]) begin
-          final_restart[port] = update_restart[index];
-          action_source[port] = (index == 3 && !x0_bonded) ? FROM_SLOT_B : FROM_SLOT_A;
+        if (updates_next[index].valid && same_next[port][index]) begin
+          final_restart[port] = updates_next[index].restart;
+          write_source_next[port] = (index == 3 && !slot_bonded) ? FROM_SLOT_B : FROM_SLOT_A;
         end
       end
-      case (action_source[port])
-        FROM_RUNNING0: action_state[port] = running_state[0];
-        FROM_RUNNING1: action_state[port] = running_state[1];
-        FROM_SLOT_A: action_state[port] = crc_a;
-        default: action_state[port] = crc_b;
-      endcase
 
-      skip_set[port] = affects[port] && !port_fe[port] && (port_kind[port] == KIND_GHOST || port_truncated[port]);
-      skip_clear[port] = affects[port] && port_fe[port];
+      // Discarded bytes set skip where they pass, ahead of their own close
+      skip_set_next[port] = (affects[port] && !next_port[port].fe
+                             && (next_port[port].kind == KIND_GHOST || next_port[port].truncated))
+                          || (next_port[port].ghost_bytes && !(next_port[port].close && next_port[port].fe));
+      skip_clear_next[port] = affects[port] && next_port[port].fe;
+      skip_update_next[port] = skip_set_next[port] | skip_clear_next[port];
     end
 
     // One write-back and one skip update per LLID and cycle, from its last close
     for (int port = 0; port < 4; port++) begin
-      skip_update[port] = skip_set[port] | skip_clear[port];
-    end
-    for (int port = 0; port < 4; port++) begin
       for (int later = port + 1; later < 4; later++) begin
-        if (x0_same[port][later]) begin
+        if (same_next[port][later]) begin
           if (acts[later]) begin
             acts[port] = 1'b0;
           end
-          if (skip_update[later]) begin
-            skip_update[port] = 1'b0;
+          if (skip_update_next[later]) begin
+            skip_update_next[port] = 1'b0;
           end
         end
       end
-      action_write[port] = acts[port] & ~final_restart[port];
-      action_restart[port] = acts[port] & final_restart[port];
+      write_next[port] = acts[port] & ~final_restart[port];
+      restart_next[port] = acts[port] & final_restart[port];
+    end
+  end
+
+  // X0 copies of the decisions
+  logic [3:0]          action_write;
+  logic [3:0]          action_restart;
+  state_source_t [3:0] action_source;
+  logic [3:0]          skip_set;
+  logic [3:0]          skip_clear;
+  logic [3:0]          skip_update;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      updates <= '0;
+      action_write <= '0;
+      action_restart <= '0;
+      skip_set <= '0;
+      skip_clear <= '0;
+      skip_update <= '0;
+    end else begin
+      updates <= updates_next;
+      action_write <= write_next;
+      action_restart <= restart_next;
+      skip_set <= skip_set_next;
+      skip_clear <= skip_clear_next;
+      skip_update <= skip_update_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    action_source <= write_source_next;
+  end
+
+  // The write buffer gets its own copy of the closes' LLIDs, loaded only for a write-back or a restart.
+  // The shared copy fans out to every LLID compare of X0, and the buffer's match has little time.
+  logic [3:0][8:0] action_llid;
+  logic            action_clk;
+
+  uta_clock_gate u_gate_action (
+    .clk(clk), .enable((write_next | restart_next) != '0), .test_enable(scan_en), .gclk(action_clk)
+  );
+
+  always_ff @(posedge action_clk) begin
+    for (int index = 0; index < 4; index++) begin
+      action_llid[index] <= next_port[index].llid;
+    end
+  end
+
+  // Each slot's LLID is matched against the updates a cycle ahead, while it is in M2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_match <= '0;
+    end else begin
+      start_match[0] <= update_match(lookahead_llid[1], updates_next);
+      start_match[1] <= update_match(lookahead_llid[3], updates_next);
+    end
+  end
+
+  // Closes in X0, their records and verdicts
+  close_port_t [3:0] x0_port;
+  logic [3:0][8:0]   port_llid;
+  logic [1:0]        recorded_bytes;
+  logic [3:0]        skip_raw;
+  logic [3:0]        verdict_check;
+
+  always_comb begin
+    logic skip_seen;
+    x0_port = close_ports(x0_stream, x0_early);
+    for (int index = 0; index < 4; index++) begin
+      port_llid[index] = x0_port[index].llid;
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      recorded_bytes[channel] = (x0_stream[channel].count != '0) & (x0_stream[channel].kind == KIND_RECORDED);
     end
 
-    // Skip flag as left by the earlier closes of the cycle
-    for (int port = 0; port < 4; port++) begin
-      skip_seen = x0_skip[port];
-      for (int earlier = 0; earlier < port; earlier++) begin
-        if (x0_same[port][earlier]) begin
+    // A complete close with FE sees the skip flag as the earlier events of the cycle left it
+    for (int index = 0; index < 4; index++) begin
+      skip_seen = x0_skip[index];
+      for (int earlier = 0; earlier < index; earlier++) begin
+        if (x0_same[index][earlier]) begin
           if (skip_set[earlier]) begin
             skip_seen = 1'b1;
           end
@@ -323,18 +410,47 @@ module uta_fcs
           end
         end
       end
-      verdict_check[port] = port_close[port] && port_kind[port] == KIND_RECORDED && !port_truncated[port]
-                          && port_fe[port] && !skip_seen;
+      verdict_check[index] = x0_port[index].close && x0_port[index].kind == KIND_RECORDED && !x0_port[index].truncated
+                           && x0_port[index].fe && !skip_seen;
     end
   end
 
-  logic buffer_hit;
-  logic [31:0] buffer_state;
+  // Skip flags. The flags are read for M2's LLIDs, which keeps the 512-way select out of M3. M3 then
+  // applies the updates of the cycle before, which the read missed, and those of this cycle.
+  logic [3:0]      m3_skip;
+  logic [3:0][8:0] last_skip_llid;
+  logic [3:0]      last_skip_set;
+  logic [3:0]      last_skip_clear;
 
-  // The skip flags are read in M3 for the next closes, with the updates of this cycle's closes applied
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m3_skip <= '1;
+      last_skip_set <= '0;
+      last_skip_clear <= '0;
+    end else begin
+      m3_skip <= skip_raw;
+      last_skip_set <= skip_set;
+      last_skip_clear <= skip_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_skip_llid <= port_llid;
+  end
+
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      skip_next[port] = skip_raw[port];
+      skip_next[port] = m3_skip[port];
+      for (int earlier = 0; earlier < 4; earlier++) begin
+        if (last_skip_llid[earlier] == next_llid[port]) begin
+          if (last_skip_set[earlier]) begin
+            skip_next[port] = 1'b1;
+          end
+          if (last_skip_clear[earlier]) begin
+            skip_next[port] = 1'b0;
+          end
+        end
+      end
       for (int earlier = 0; earlier < 4; earlier++) begin
         if (port_llid[earlier] == next_llid[port]) begin
           if (skip_set[earlier]) begin
@@ -353,7 +469,7 @@ module uta_fcs
     .rst_n(rst_n),
     .scan_en(scan_en),
     .port_llid(port_llid),
-    .read_llid(next_llid),
+    .read_llid(lookahead_llid),
     .skip_update(skip_update),
     .skip_value(skip_set),
     .restart_set(action_restart),
@@ -364,14 +480,55 @@ module uta_fcs
     .restart(restart_flag)
   );
 
+  // X1 copies of the states that the write-backs of X0 carry. The write buffer takes its entries in X0,
+  // but their data only from these registers, which keeps it off the end of the CRC trees.
+  logic [31:0]          x1_crc_a;
+  logic [31:0]          x1_crc_b;
+  logic [1:0][31:0]     x1_running;
+  state_source_t [3:0]  x1_source;
+  logic [3:0][31:0]     write_state;
+
+  always_ff @(posedge clk) begin
+    x1_crc_a <= crc_a;
+    x1_crc_b <= crc_b;
+    x1_source <= action_source;
+  end
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_x1_running
+    logic x1_running_clk;
+
+    uta_clock_gate u_gate (
+      .clk(clk), .enable(x0_early[channel].close), .test_enable(scan_en), .gclk(x1_running_clk)
+    );
+
+    always_ff @(posedge x1_running_clk) begin
+      x1_running[channel] <= running_state[channel];
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      case (x1_source[port])
+        FROM_RUNNING0: write_state[port] = x1_running[0];
+        FROM_RUNNING1: write_state[port] = x1_running[1];
+        FROM_SLOT_A: write_state[port] = x1_crc_a;
+        default: write_state[port] = x1_crc_b;
+      endcase
+    end
+  end
+
+  logic        buffer_hit;
+  logic [31:0] buffer_state;
+
   uta_lane0_buffer u_buffer (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .closing(x0_port[0].close | x0_port[1].close | x0_port[2].close | x0_port[3].close),
     .action_write(action_write),
     .action_restart(action_restart),
-    .action_llid(port_llid),
-    .action_state(action_state),
+    .action_llid(action_llid),
+    .write_state(write_state),
     .lookup_llid(lookup_llid),
     .lookup_hit(buffer_hit),
     .lookup_state(buffer_state),
@@ -384,7 +541,7 @@ module uta_fcs
   // reset stay open during reset, so that the reset also acts where the reset line never falls.
   for (genvar channel = 0; channel < 2; channel++) begin : g_running
     logic [8:0]  llid_next;
-    logic [32:0] newest;
+    logic [2:0]  take;
     logic        closes;
     logic        load;
     logic        running_clk;
@@ -393,9 +550,9 @@ module uta_fcs
     logic [31:0] running;
 
     assign llid_next = recorded_bytes[channel] ? x0_stream[channel].llid : running_llid[channel];
-    assign newest = newest_state(llid_next, updates);
+    assign take = newest_take(llid_next, updates);
     assign closes = x0_early[channel].close | x0_stream[channel].close;
-    assign load = recorded_bytes[channel] | (running_valid[channel] & (newest[32] | closes)) | ~rst_n;
+    assign load = recorded_bytes[channel] | (running_valid[channel] & ((take != '0) | closes)) | ~rst_n;
 
     uta_clock_gate u_gate (.clk(clk), .enable(load), .test_enable(scan_en), .gclk(running_clk));
 
@@ -407,10 +564,9 @@ module uta_fcs
       end
     end
 
-    // Loaded on every update of its LLID; a close without one leaves it invalid anyway
     always_ff @(posedge running_clk) begin
       llid_state <= llid_next;
-      running <= newest[31:0];
+      running <= newest_or(take, crc_a, crc_b, running);
     end
 
     assign running_valid[channel] = valid_state;
@@ -422,43 +578,44 @@ module uta_fcs
   for (genvar channel = 0; channel < 2; channel++) begin : g_pending
     logic        loads;
     logic [8:0]  llid_next;
-    logic [32:0] newest;
+    logic [2:0]  take;
     logic        pending_clk;
     logic [8:0]  llid_state;
     logic [31:0] pending;
 
     assign loads = result.valid & (result.channel == channel[0]);
-    assign llid_next = loads ? result.llid : pending_llid[channel];
-    assign newest = newest_state(llid_next, updates);
+    assign llid_next = loads ? result.llid : llid_state;
+    assign take = newest_take(llid_next, updates);
 
-    uta_clock_gate u_gate (.clk(clk), .enable(loads | newest[32]), .test_enable(scan_en), .gclk(pending_clk));
+    uta_clock_gate u_gate (.clk(clk), .enable(loads | (take != '0)), .test_enable(scan_en), .gclk(pending_clk));
 
     always_ff @(posedge pending_clk) begin
       llid_state <= llid_next;
-      pending <= newest[32] ? newest[31:0] : result.lane0;
+      pending <= newest_or(take, crc_a, crc_b, loads ? result.lane0 : pending);
     end
 
-    assign pending_llid[channel] = llid_state;
     assign pending_state[channel] = pending;
   end
 
   // Lane 0 for the operation in C0: states not yet in the macro it reads
   always_comb begin
-    logic [32:0] newest;
-    newest = newest_state(lookup_llid, updates);
-    override_valid = lookup_valid;
-    if (newest[32]) begin
-      override_state = newest[31:0];
-    end else if (running_valid[0] && running_llid[0] == lookup_llid) begin
-      override_state = running_state[0];
+    logic [2:0] take;
+    logic [31:0] held;
+    logic held_valid;
+    take = newest_take(lookup_llid, updates);
+    held_valid = 1'b1;
+    if (running_valid[0] && running_llid[0] == lookup_llid) begin
+      held = running_state[0];
     end else if (running_valid[1] && running_llid[1] == lookup_llid) begin
-      override_state = running_state[1];
+      held = running_state[1];
     end else if (buffer_hit) begin
-      override_state = buffer_state;
+      held = buffer_state;
     end else begin
-      override_valid = 1'b0;
-      override_state = '0;
+      held_valid = 1'b0;
+      held = '0;
     end
+    override_valid = lookup_valid & ((take != '0) | held_valid);
+    override_state = newest_or(take, crc_a, crc_b, held);
   end
 
   // Grant verdicts and header stamps of each channel's last four operations
@@ -487,16 +644,12 @@ module uta_fcs
   // X1 and X2. The slot results are compared with the residue in X1, off the X0 path.
   record_t [3:0]    x1_record;
   logic [3:0]       x1_check;
-  logic [31:0]      x1_crc_a;
-  logic [31:0]      x1_crc_b;
   logic             x1_bonded;
   logic [3:0]       x1_good;
   record_t [3:0]    x2_record;
   logic [3:0][1:0]  x2_verdict;
 
   always_ff @(posedge clk) begin
-    x1_crc_a <= crc_a;
-    x1_crc_b <= crc_b;
     x1_bonded <= x0_bonded;
   end
 
@@ -510,16 +663,16 @@ module uta_fcs
       x2_record <= '0;
       x2_verdict <= '0;
     end else begin
-      for (int port = 0; port < 4; port++) begin
-        x1_record[port] <= '{record: port_close[port] && port_kind[port] == KIND_RECORDED,
-                             truncated: port_truncated[port], llid: port_llid[port],
-                             received: port_received[port], bonded: port_bonded[port], seq: port_seq[port]};
-        if (!x1_check[port]) begin
-          x2_verdict[port] <= VERDICT_NONE;
-        end else if (x1_good[port]) begin
-          x2_verdict[port] <= VERDICT_GOOD;
+      for (int index = 0; index < 4; index++) begin
+        x1_record[index] <= '{record: x0_port[index].close && x0_port[index].kind == KIND_RECORDED,
+                              truncated: x0_port[index].truncated, llid: x0_port[index].llid,
+                              received: x0_port[index].received, bonded: x0_port[index].bonded, seq: x0_port[index].seq};
+        if (!x1_check[index]) begin
+          x2_verdict[index] <= VERDICT_NONE;
+        end else if (x1_good[index]) begin
+          x2_verdict[index] <= VERDICT_GOOD;
         end else begin
-          x2_verdict[port] <= VERDICT_BAD;
+          x2_verdict[index] <= VERDICT_BAD;
         end
       end
       x1_check <= verdict_check;
@@ -527,9 +680,11 @@ module uta_fcs
     end
   end
 
+  // Record requests and their counts
   always_comb begin
     frames_good_count = '0;
     frames_bad_count = '0;
+    truncated_count = '0;
     for (int port = 0; port < 4; port++) begin
       verdict_entry_t entry;
       entry = table_entry[port / 2][x2_record[port].seq];
@@ -543,6 +698,9 @@ module uta_fcs
       end
       if (x2_record[port].record && x2_verdict[port] == VERDICT_BAD) begin
         frames_bad_count = frames_bad_count + 3'd1;
+      end
+      if (x2_record[port].record && x2_record[port].truncated) begin
+        truncated_count = truncated_count + 3'd1;
       end
     end
   end

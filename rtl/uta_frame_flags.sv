@@ -108,12 +108,13 @@ module uta_frame_flags (
       end
     end
 
-    // Open during reset, so that the reset also acts where the reset line never falls
+    // Open during reset, so that the reset also acts where the reset line never falls. The reset
+    // sets every skip flag, since it may have cut a frame of any LLID.
     uta_clock_gate u_gate (.clk(clk), .enable(group_load), .test_enable(scan_en), .gclk(group_clk));
 
     always_ff @(posedge group_clk or negedge rst_n) begin
       if (!rst_n) begin
-        skip_state <= '0;
+        skip_state <= '1;
         restart_state <= '0;
       end else begin
         skip_state <= skip_next;

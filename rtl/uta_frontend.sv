@@ -25,6 +25,7 @@ module uta_frontend
   output logic         word_burst,
   output logic [1:0]   word_header,
   output logic [1:0]   word_good,
+  output logic         word_empty,
   output logic [127:0] word_data,
   output logic [31:0]  word_stamp,
   output logic [7:0]   word_arrival
@@ -34,6 +35,7 @@ module uta_frontend
     logic burst;
     logic [1:0] header;
     logic [1:0] good;
+    logic empty;
     logic [31:0] stamp;
     logic [127:0] data;
   } entry_t;
@@ -97,6 +99,7 @@ module uta_frontend
   logic [31:0]  f1_stamp;
   logic         f1_clk;
   logic [1:0]   f1_good;
+  logic         f1_empty;
   entry_t       f1_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -128,12 +131,15 @@ module uta_frontend
       length_ok[lane] = |f1_data[64*lane+16 +: 14];
     end
 
-    // A header in lane 0 next to another header has no room for a byte
+    // A header in lane 0 next to another header has no room for a byte. It is still marked when
+    // it is otherwise good, because its envelope counts as discarded.
     f1_good[0] = f1_header[0] & hcs_ok[0] & length_ok[0] & ~f1_header[1];
     f1_good[1] = f1_header[1] & hcs_ok[1] & length_ok[1];
+    f1_empty = f1_header[0] & hcs_ok[0] & length_ok[0] & f1_header[1];
   end
 
-  assign f1_entry = '{burst: f1_burst, header: f1_header, good: f1_good, stamp: f1_stamp, data: f1_data};
+  assign f1_entry = '{burst: f1_burst, header: f1_header, good: f1_good, empty: f1_empty, stamp: f1_stamp,
+                      data: f1_data};
 
   // Deskew FIFO, written every cycle in ring order
   logic [POINTER_BITS-1:0] write_pointer;
@@ -183,13 +189,17 @@ module uta_frontend
 
   // Delay d reads the entry written d cycles ago; at the full depth that is the one overwritten now.
   // The read pointer is found a cycle ahead, from the next write pointer and the delay in force then.
+  logic [4:0] read_index;
+
+  assign read_index = 5'(write_pointer_next) + 5'(DESKEW_DEPTH) - 5'(delay_next);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
-    end else if (write_pointer_next >= delay_next[POINTER_BITS-1:0]) begin
-      read_pointer <= write_pointer_next - delay_next[POINTER_BITS-1:0];
+    end else if (read_index >= 5'(DESKEW_DEPTH)) begin
+      read_pointer <= POINTER_BITS'(read_index - 5'(DESKEW_DEPTH));
     end else begin
-      read_pointer <= write_pointer_next + POINTER_BITS'(DESKEW_DEPTH) - delay_next[POINTER_BITS-1:0];
+      read_pointer <= POINTER_BITS'(read_index);
     end
   end
 
@@ -228,6 +238,7 @@ module uta_frontend
   assign word_burst = f2_entry.burst;
   assign word_header = f2_entry.header;
   assign word_good = f2_entry.good;
+  assign word_empty = f2_entry.empty;
   assign word_stamp = f2_entry.stamp;
   assign word_data = f2_entry.data;
 

@@ -1,10 +1,11 @@
 // Grant checker
 //
 // Grants are sampled at the notch in G0, stamped with the local cycle and carried
-// through G1 and G2 into a queue kept in arrival order, with the head at entry 0.
-// The head is offered to the issue stage once both channels' merge words are later
-// than its arrival. Each channel's header searches the queue for the newest grant of
-// its LLID that arrived no later than the header, and the result is registered.
+// through G1 and G2 to the tail of a circular queue. A pop only moves the head pointer,
+// and the head's age and the queue occupancy are registered a cycle ahead, so the issue
+// stage sees the release and priority flags almost straight from flops. Each channel's
+// header searches the queue for the newest grant of its LLID that arrived no later than
+// the header, and the result is registered.
 module uta_grant
   import uta_pkg::GRANT_QUEUE_DEPTH;
 (
@@ -40,6 +41,12 @@ module uta_grant
 );
 
   localparam int DEPTH = GRANT_QUEUE_DEPTH;
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int DELAY_VALUES = 1 << $bits(delay_max);
+
+  typedef logic [INDEX_BITS-1:0] index_t;
+  typedef logic [COUNT_BITS-1:0] count_t;
 
   typedef struct packed {
     logic [8:0]  llid;
@@ -112,39 +119,63 @@ module uta_grant
   end
 
   // Queue control
-  grant_t [DEPTH-1:0] entry;
-  logic   [DEPTH-1:0] valid;
-  logic   [DEPTH-1:0] valid_next;
+  index_t             head;
+  index_t             tail;
+  index_t             head_after;
+  index_t             tail_after;
+  count_t             count;
+  logic [DEPTH-1:0]   valid;
+  logic [DEPTH-1:0]   valid_next;
   logic               pop;
   logic               full;
   logic               push;
+  logic               control_gclk;
+  logic               stay_push;
+  count_t             stay_count;
+  count_t             advance_count;
 
-  assign pop = head_pop & valid[0];
-  assign full = valid[DEPTH-1] & ~pop;
+  assign head_after = (head == index_t'(DEPTH - 1)) ? '0 : head + index_t'(1);
+  assign tail_after = (tail == index_t'(DEPTH - 1)) ? '0 : tail + index_t'(1);
+  assign pop = head_pop & (count != count_t'(0));
+  assign full = (count == count_t'(DEPTH)) & ~pop;
   assign push = g2_valid & ~full;
 
+  // Occupancy after this cycle, without and with a pop
+  assign stay_push = g2_valid & (count != count_t'(DEPTH));
+  assign stay_count = count + count_t'(stay_push);
+  assign advance_count = count - count_t'(1) + count_t'(g2_valid);
+
+  // A full queue that pops writes the new grant over the old head, so the set comes last
   always_comb begin
-    case ({push, pop})
-      2'b10:   valid_next = {valid[DEPTH-2:0], 1'b1};
-      2'b01:   valid_next = {1'b0, valid[DEPTH-1:1]};
-      default: valid_next = valid;
-    endcase
+    valid_next = valid;
+    if (pop)
+      valid_next[head] = 1'b0;
+    if (push)
+      valid_next[tail] = 1'b1;
   end
 
-  logic valid_gclk;
-
-  uta_clock_gate u_gate_valid (
+  // The gate also opens in reset, so that a reset held from power-up reaches these flops
+  uta_clock_gate u_gate_control (
     .clk         (clk),
-    .enable      (push ^ pop),
+    .enable      (push | pop | ~rst_n),
     .test_enable (scan_en),
-    .gclk        (valid_gclk)
+    .gclk        (control_gclk)
   );
 
-  always_ff @(posedge valid_gclk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge control_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
       valid <= '0;
-    else
+    end else begin
+      if (pop)
+        head <= head_after;
+      if (push)
+        tail <= tail_after;
+      count <= pop ? advance_count : stay_count;
       valid <= valid_next;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -155,93 +186,130 @@ module uta_grant
   end
 
   // Queue entries
+  grant_t entry [DEPTH];
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic   above;
-    logic   below;
-    logic   take_new;
-    logic   shift;
     logic   gclk;
-    grant_t next;
     grant_t stored;
-
-    assign above = (i == DEPTH - 1) ? 1'b0 : valid[(i + 1) % DEPTH];
-    assign below = (i == 0) ? 1'b1 : valid[(i + DEPTH - 1) % DEPTH];
-
-    // On a pop the newest entry moves down one place, so the new grant lands on it
-    assign take_new = push & (pop ? valid[i] & ~above : ~valid[i] & below);
-    assign shift = pop & above;
-    assign next = take_new ? g2 : entry[(i + 1) % DEPTH];
 
     uta_clock_gate u_gate (
       .clk         (clk),
-      .enable      (take_new | shift),
+      .enable      (push & (tail == index_t'(i))),
       .test_enable (scan_en),
       .gclk        (gclk)
     );
 
     always_ff @(posedge gclk) begin
-      stored <= next;
+      stored <= g2;
     end
 
     assign entry[i] = stored;
   end
 
   // Head
-  logic [7:0] head_age;
-  logic [7:0] release_age;
+  grant_t head_entry;
 
-  assign head_valid = valid[0];
-  assign head_llid = entry[0].llid;
-  assign head_start = entry[0].start;
-  assign head_length = entry[0].length;
-  assign head_age = cycle - entry[0].arrival;
-  assign release_age = 8'd4 + 8'(delay_max);
-  assign head_eligible = valid[0] & (head_age >= release_age) & ~sweep_active;
-  assign head_priority = head_eligible & valid[DEPTH/2 - 1];
+  assign head_entry = entry[head];
+  assign head_valid = count != count_t'(0);
+  assign head_llid = head_entry.llid;
+  assign head_start = head_entry.start;
+  assign head_length = head_entry.length;
 
-  // Search, one port per channel
-  localparam int LEVELS = $clog2(DEPTH);
-  localparam int LEAVES = 1 << LEVELS;
+  // Release flags and priority level for the next cycle, worked out both with and without
+  // a pop. head_pop comes late from the issue stage, so it only picks between the two.
+  logic [7:0]              stay_arrival;
+  logic [7:0]              advance_arrival;
+  logic [7:0]              stay_age;
+  logic [7:0]              advance_age;
+  logic [DELAY_VALUES-1:0] stay_released;
+  logic [DELAY_VALUES-1:0] advance_released;
+  logic [DELAY_VALUES-1:0] released;
+  logic                    half_full;
+
+  // An empty queue takes the arriving grant as its head
+  assign stay_arrival = (count == count_t'(0)) ? g2.arrival : head_entry.arrival;
+  assign advance_arrival = (count == count_t'(1)) ? g2.arrival : entry[head_after].arrival;
+
+  // The cycle count advances by one every cycle, so the next cycle's age is taken
+  // against cycle + 1
+  assign stay_age = cycle + 8'd1 - stay_arrival;
+  assign advance_age = cycle + 8'd1 - advance_arrival;
+
+  for (genvar d = 0; d < DELAY_VALUES; d++) begin : g_release
+    assign stay_released[d] = (stay_count != count_t'(0)) & (stay_age >= 8'(4 + d));
+    assign advance_released[d] = (advance_count != count_t'(0)) & (advance_age >= 8'(4 + d));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released <= '0;
+      half_full <= 1'b0;
+    end else if (pop) begin
+      released <= advance_released;
+      half_full <= advance_count >= count_t'(DEPTH / 2);
+    end else begin
+      released <= stay_released;
+      half_full <= stay_count >= count_t'(DEPTH / 2);
+    end
+  end
+
+  assign head_eligible = released[delay_max] & ~sweep_active;
+  assign head_priority = head_eligible & half_full;
+
+  // Search, one port per channel. Entries below the tail were written after those at or
+  // above it, so the newest match is the highest one below the tail, else the highest
+  // one above.
+  logic [DEPTH-1:0] below_tail;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_below_tail
+    assign below_tail[i] = index_t'(i) < tail;
+  end
 
   for (genvar c = 0; c < 2; c++) begin : g_search
-    logic [2*LEAVES-1:1] node_hit;
-    logic [30:0]         node_start [2*LEAVES];
-    logic [15:0]         node_length [2*LEAVES];
-    logic                gclk;
-    logic                hit;
-    logic [30:0]         start_held;
-    logic [15:0]         length_held;
+    logic [DEPTH-1:0] match;
+    logic [DEPTH-1:0] recent;
+    logic [DEPTH-1:0] older;
+    logic [DEPTH-1:0] newest;
+    logic [30:0]      start_select;
+    logic [15:0]      length_select;
+    logic             gclk;
+    logic             hit;
+    logic [30:0]      start_held;
+    logic [15:0]      length_held;
 
-    for (genvar i = 0; i < LEAVES; i++) begin : g_leaf
-      if (i < DEPTH) begin : g_entry
-        logic [7:0] lead;
+    for (genvar i = 0; i < DEPTH; i++) begin : g_match
+      logic [7:0] lead;
 
-        assign lead = search_arrival[c] - entry[i].arrival;
-        assign node_hit[LEAVES + i] = valid[i] & (entry[i].llid == search_llid[c]) & (lead < 8'd128);
-        assign node_start[LEAVES + i] = entry[i].start;
-        assign node_length[LEAVES + i] = entry[i].length;
-      end else begin : g_pad
-        assign node_hit[LEAVES + i] = 1'b0;
-        assign node_start[LEAVES + i] = '0;
-        assign node_length[LEAVES + i] = '0;
+      assign lead = search_arrival[c] - entry[i].arrival;
+      assign match[i] = valid[i] & (entry[i].llid == search_llid[c]) & (lead < 8'd128);
+    end
+
+    assign recent = match & below_tail;
+    assign older = match & ~below_tail;
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_newest
+      if (i == DEPTH - 1) begin : g_top
+        assign newest[i] = recent[i] | (older[i] & (recent == '0));
+      end else begin : g_inner
+        assign newest[i] = recent[i] ? (recent[DEPTH-1:i+1] == '0)
+                                     : older[i] & (older[DEPTH-1:i+1] == '0) & (recent == '0);
       end
     end
 
-    // Pairwise tree in which the newer entry (higher index) wins
-    for (genvar k = 1; k < LEAVES; k++) begin : g_node
-      assign node_hit[k] = node_hit[2*k + 1] | node_hit[2*k];
-      assign node_start[k] = node_hit[2*k + 1] ? node_start[2*k + 1] : node_start[2*k];
-      assign node_length[k] = node_hit[2*k + 1] ? node_length[2*k + 1] : node_length[2*k];
+    always_comb begin
+      start_select = '0;
+      length_select = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        start_select = start_select | ({31{newest[i]}} & entry[i].start);
+        length_select = length_select | ({16{newest[i]}} & entry[i].length);
+      end
     end
-
-    assign node_start[0] = '0;
-    assign node_length[0] = '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
         hit <= 1'b0;
       else
-        hit <= search_valid[c] & node_hit[1];
+        hit <= search_valid[c] & (match != '0);
     end
 
     uta_clock_gate u_gate (
@@ -252,8 +320,8 @@ module uta_grant
     );
 
     always_ff @(posedge gclk) begin
-      start_held <= node_start[1];
-      length_held <= node_length[1];
+      start_held <= start_select;
+      length_held <= length_select;
     end
 
     assign found[c] = hit;

@@ -6,18 +6,19 @@
 // the state. Restarts take no entry, so writes come at most one per operation
 // slot on average, and four entries take the bursts of up to four closes.
 module uta_lane0_buffer (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            scan_en,
-  input  logic [3:0]      action_write,
-  input  logic [3:0]      action_restart,
-  input  logic [3:0][8:0] action_llid,
-  input  logic [3:0][31:0] action_state,
-  input  logic [8:0]      lookup_llid,
-  output logic            lookup_hit,
-  output logic [31:0]     lookup_state,
-  output logic [1:0]      write,
-  output logic [1:0][7:0] write_row,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             closing,
+  input  logic [3:0]       action_write,
+  input  logic [3:0]       action_restart,
+  input  logic [3:0][8:0]  action_llid,
+  input  logic [3:0][31:0] write_state,
+  input  logic [8:0]       lookup_llid,
+  output logic             lookup_hit,
+  output logic [31:0]      lookup_state,
+  output logic [1:0]       write,
+  output logic [1:0][7:0]  write_row,
   output logic [1:0][31:0] write_data
 );
 
@@ -26,6 +27,18 @@ module uta_lane0_buffer (
   logic [ENTRIES-1:0]       valid;
   logic [ENTRIES-1:0][8:0]  llid;
   logic [ENTRIES-1:0][31:0] state;
+
+  // An entry takes its place and LLID in the close cycle, and its state in the cycle after, from the
+  // close's X1 register. In that cycle it already drains and forwards, so its state is bypassed.
+  logic [ENTRIES-1:0]       fresh;
+  logic [ENTRIES-1:0][1:0]  fresh_port;
+  logic [ENTRIES-1:0][31:0] stored;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      state[entry] = fresh[entry] ? write_state[fresh_port[entry]] : stored[entry];
+    end
+  end
 
   // Drain
   logic [ENTRIES-1:0] issued;
@@ -68,8 +81,8 @@ module uta_lane0_buffer (
   logic [3:0][ENTRIES-1:0]  allocate;
   logic [ENTRIES-1:0]       valid_next;
   logic [ENTRIES-1:0][8:0]  llid_next;
-  logic [ENTRIES-1:0][31:0] state_next;
-  logic [ENTRIES-1:0]       touched;
+  logic [ENTRIES-1:0]       fresh_next;
+  logic [ENTRIES-1:0][1:0]  port_next;
 
   always_comb begin
     renewed = '0;
@@ -105,46 +118,57 @@ module uta_lane0_buffer (
     for (int entry = 0; entry < ENTRIES; entry++) begin
       valid_next[entry] = (valid[entry] & ~issued[entry] & ~dropped[entry]) | renewed[entry];
       llid_next[entry] = llid[entry];
-      state_next[entry] = state[entry];
+      fresh_next[entry] = 1'b0;
+      port_next[entry] = fresh_port[entry];
       for (int action = 0; action < 4; action++) begin
         if (allocate[action][entry]) begin
           valid_next[entry] = 1'b1;
           llid_next[entry] = action_llid[action];
         end
         if (allocate[action][entry] || (match[action][entry] && action_write[action])) begin
-          state_next[entry] = action_state[action];
+          fresh_next[entry] = 1'b1;
+          port_next[entry] = 2'(action);
         end
       end
-      touched[entry] = issued[entry] | renewed[entry] | dropped[entry] | (allocate[0][entry] | allocate[1][entry]
-                     | allocate[2][entry] | allocate[3][entry]);
     end
   end
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic        entry_clk;
     logic        valid_state;
+    logic        fresh_state;
+    logic [1:0]  port_state;
     logic [8:0]  llid_state;
-    logic [31:0] stored;
+    logic [31:0] stored_state;
 
-    // Open during reset, so that the reset also acts where the reset line never falls
-    uta_clock_gate u_gate (.clk(clk), .enable(touched[entry] | ~rst_n), .test_enable(scan_en), .gclk(entry_clk));
+    // The gate opens for any close of the cycle rather than for the entry's own action, which comes
+    // too late for the gate. It is also open during reset, so that the reset acts where the reset line
+    // never falls.
+    uta_clock_gate u_gate (
+      .clk(clk), .enable(valid[entry] | fresh[entry] | closing | ~rst_n), .test_enable(scan_en), .gclk(entry_clk)
+    );
 
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_state <= 1'b0;
+        fresh_state <= 1'b0;
       end else begin
         valid_state <= valid_next[entry];
+        fresh_state <= fresh_next[entry];
       end
     end
 
     always_ff @(posedge entry_clk) begin
       llid_state <= llid_next[entry];
-      stored <= state_next[entry];
+      port_state <= port_next[entry];
+      stored_state <= state[entry];
     end
 
     assign valid[entry] = valid_state;
+    assign fresh[entry] = fresh_state;
+    assign fresh_port[entry] = port_state;
     assign llid[entry] = llid_state;
-    assign state[entry] = stored;
+    assign stored[entry] = stored_state;
   end
 
 endmodule

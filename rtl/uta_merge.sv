@@ -15,6 +15,7 @@ module uta_merge
   input  logic [1:0]              word_burst,
   input  logic [1:0][1:0]         word_header,
   input  logic [1:0][1:0]         word_good,
+  input  logic [1:0]              word_empty,
   input  logic [1:0][127:0]       word_data,
   input  logic [1:0][31:0]        word_stamp,
   input  logic [1:0][7:0]         word_arrival,
@@ -31,10 +32,10 @@ module uta_merge
   output logic                    slot_bonded,
   output stream_envelope_t [1:0]  stream,
   output early_close_t [1:0]      early_close,
+  output logic [3:0][8:0]         lookahead_llid,
   output logic [2:0]              hdr_error_count,
   output logic [2:0]              drop_range_count,
-  output logic [2:0]              drop_sweep_count,
-  output logic [2:0]              truncated_count
+  output logic [2:0]              drop_sweep_count
 );
 
   // The open envelope; rest counts the payload EQs after the next one
@@ -66,6 +67,12 @@ module uta_merge
   logic [1:0][7:0]   m0_arrival;
   logic [1:0]        m0_in_range;
   logic [1:0][9:0]   m0_end_offset;
+  logic [1:0]        m0_request;
+  logic [1:0][15:0]  m0_llid;
+  logic [1:0][13:0]  m0_length;
+  logic [1:0]        m0_fe;
+  logic [1:0][10:0]  m0_rest;
+  logic [1:0]        m0_empty;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,11 +82,13 @@ module uta_merge
     end
   end
 
-  // The good header's range check and end offset are found on the way into M0, so that its
-  // operation request comes straight from registers
+  // The good header's fields, range check and end offset are found on the way into M0, so that its
+  // operation request, grant search and envelope tracking start from registers
   for (genvar channel = 0; channel < 2; channel++) begin : g_m0
     logic         m0_clk;
     logic         word_lane;
+    logic [15:0]  word_llid;
+    logic         word_in_range;
     logic [13:0]  word_length;
     logic         burst;
     logic [1:0]   marks;
@@ -89,8 +98,16 @@ module uta_merge
     logic [7:0]   arrival;
     logic         in_range_state;
     logic [9:0]   end_offset_state;
+    logic         request_state;
+    logic [15:0]  llid_state;
+    logic [13:0]  length_state;
+    logic         fe_state;
+    logic [10:0]  rest_state;
+    logic         empty_state;
 
     assign word_lane = word_good[channel][1];
+    assign word_llid = word_data[channel][64*word_lane +: 16];
+    assign word_in_range = word_llid[15:9] == '0;
     assign word_length = word_data[channel][64*word_lane+16 +: 14];
 
     uta_clock_gate u_gate (.clk(clk), .enable(word_valid[channel]), .test_enable(scan_en), .gclk(m0_clk));
@@ -102,8 +119,14 @@ module uta_merge
       data <= word_data[channel];
       stamp <= word_stamp[channel];
       arrival <= word_arrival[channel];
-      in_range_state <= word_data[channel][64*word_lane+9 +: 7] == '0;
+      in_range_state <= word_in_range;
       end_offset_state <= 10'((15'(word_length) + 15'd7 + {11'd0, word_lane, 3'd0}) >> 4);
+      request_state <= (word_good[channel] != '0) & word_in_range;
+      llid_state <= word_llid;
+      length_state <= word_length;
+      fe_state <= word_data[channel][64*word_lane+30];
+      rest_state <= 11'((word_length - 14'd1) >> 3);
+      empty_state <= word_empty[channel] & (word_data[channel][15:9] == '0);
     end
 
     assign m0_burst[channel] = burst;
@@ -114,6 +137,12 @@ module uta_merge
     assign m0_arrival[channel] = arrival;
     assign m0_in_range[channel] = in_range_state;
     assign m0_end_offset[channel] = end_offset_state;
+    assign m0_request[channel] = m0_valid[channel] & request_state;
+    assign m0_llid[channel] = llid_state;
+    assign m0_length[channel] = length_state;
+    assign m0_fe[channel] = fe_state;
+    assign m0_rest[channel] = rest_state;
+    assign m0_empty[channel] = m0_valid[channel] & empty_state;
   end
 
   // Channel state
@@ -125,7 +154,6 @@ module uta_merge
 
   // Good headers and their operation requests
   logic [1:0]       opens;
-  logic [1:0]       opens_lane;
   logic [1:0][15:0] opens_llid;
   logic [1:0][13:0] opens_length;
   logic [1:0]       opens_fe;
@@ -138,11 +166,10 @@ module uta_merge
       logic [30:0] burst_start;
 
       opens[channel] = m0_valid[channel] & |m0_good[channel];
-      opens_lane[channel] = m0_good[channel][1];
-      opens_llid[channel] = m0_data[channel][64*opens_lane[channel] +: 16];
-      opens_length[channel] = m0_data[channel][64*opens_lane[channel]+16 +: 14];
-      opens_fe[channel] = m0_data[channel][64*opens_lane[channel]+30];
-      opens_rest[channel] = 11'((opens_length[channel] - 14'd1) >> 3);
+      opens_llid[channel] = m0_llid[channel];
+      opens_length[channel] = m0_length[channel];
+      opens_fe[channel] = m0_fe[channel];
+      opens_rest[channel] = m0_rest[channel];
 
       for (int lane = 0; lane < 2; lane++) begin
         if (m0_valid[channel] && m0_header[channel][lane] && !m0_good[channel][lane]) begin
@@ -157,7 +184,7 @@ module uta_merge
         burst_start = m0_stamp[channel][30:0];
       end
 
-      header_valid[channel] = opens[channel] & m0_in_range[channel] & ~sweep_active;
+      header_valid[channel] = m0_request[channel] & ~sweep_active;
       header[channel].llid = opens_llid[channel][8:0];
       header[channel].length = opens_length[channel];
       header[channel].stamp = m0_stamp[channel];
@@ -202,8 +229,10 @@ module uta_merge
       env.kind = resolve(envelope[channel].kind, waiting_served[channel]);
       live = m0_valid[channel];
 
-      if (!m0_in_range[channel] || sweep_active) begin
+      if (!m0_in_range[channel]) begin
         new_kind = KIND_DROPPED;
+      end else if (sweep_active) begin
+        new_kind = KIND_GHOST;
       end else if (header_served[channel]) begin
         new_kind = KIND_RECORDED;
       end else begin
@@ -248,6 +277,10 @@ module uta_merge
                                kind: new_kind, seq: next_seq[channel], first: 1'b1, close: lane0_last, truncated: 1'b0,
                                fe: opened.fe, received: 14'(lane0_last ? opened_tail_bytes : 4'd8), bonded: 1'b0};
         stream_llid[channel] = opened.llid;
+      end else if (m0_empty[channel]) begin
+        m0_stream[channel] = '{count: 5'd0, lane: 1'b0, llid: m0_data[channel][8:0], kind: KIND_GHOST, seq: '0,
+                               first: 1'b0, close: 1'b1, truncated: 1'b1, fe: m0_data[channel][30], received: '0,
+                               bonded: 1'b0};
       end
 
       envelope_next[channel] = env;
@@ -285,19 +318,12 @@ module uta_merge
   always_comb begin
     drop_range_count = '0;
     drop_sweep_count = '0;
-    truncated_count = '0;
     for (int channel = 0; channel < 2; channel++) begin
       if (opens[channel] && !m0_in_range[channel]) begin
         drop_range_count = drop_range_count + 3'd1;
       end
-      if (opens[channel] && m0_in_range[channel] && sweep_active) begin
+      if (m0_request[channel] && sweep_active) begin
         drop_sweep_count = drop_sweep_count + 3'd1;
-      end
-      if (m0_early[channel].close) begin
-        truncated_count = truncated_count + 3'd1;
-      end
-      if (m0_stream[channel].close && m0_stream[channel].truncated) begin
-        truncated_count = truncated_count + 3'd1;
       end
     end
   end
@@ -494,6 +520,9 @@ module uta_merge
       slot_b_count = m3_count[1];
     end
   end
+
+  // The FCS engine reads the skip flags a cycle ahead
+  assign lookahead_llid = {m2_stream[1].llid, m2_early[1].llid, m2_stream[0].llid, m2_early[0].llid};
 
   assign slot_bonded = m3_bonded;
   assign stream = m3_stream;

@@ -1,7 +1,7 @@
 // Shared sizes and counter indices of the analyzer
 package uta_pkg;
 
-  localparam int DESKEW_DEPTH = 12;
+  localparam int DESKEW_DEPTH = 8;
   localparam int GRANT_QUEUE_DEPTH = DESKEW_DEPTH + 4;
 
   // Event counters
@@ -101,24 +101,13 @@ package uta_pkg;
     logic no_grant;
   } header_result_t;
 
-  // A CRC state made in X0
+  // A CRC state made in X0: a restart, or the result of slot A or slot B
   typedef struct packed {
     logic valid;
     logic [8:0] llid;
-    logic [31:0] state;
+    logic restart;
+    logic slot_b;
   } state_update_t;
-
-  // Newest of this cycle's states for an LLID, as {hit, state}; the updates are in merged order
-  function automatic logic [32:0] newest_state(input logic [8:0] llid, input state_update_t [3:0] updates);
-    logic [32:0] found;
-    found = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (updates[i].valid && updates[i].llid == llid) begin
-        found = {1'b1, updates[i].state};
-      end
-    end
-    return found;
-  endfunction
 
   function automatic logic [31:0] crc32_shift(input logic [31:0] state);
     return state[0] ? ((state >> 1) ^ CRC_POLYNOMIAL) : (state >> 1);
@@ -140,5 +129,39 @@ package uta_pkg;
   // CRC states are stored taken back over four zero bytes, as the FCS engine injects them
   localparam logic [31:0] SEED_INIT = crc32_unwind(CRC_INIT);
   localparam logic [31:0] SEED_RESIDUE = crc32_unwind(CRC_RESIDUE);
+
+  // The updates of an LLID among this cycle's. They can be found a cycle early, from the updates that
+  // M3 prepares, where the LLID is known a cycle early too.
+  function automatic logic [3:0] update_match(input logic [8:0] llid, input state_update_t [3:0] updates);
+    logic [3:0] match;
+    for (int i = 0; i < 4; i++) begin
+      match[i] = updates[i].valid && (updates[i].llid == llid);
+    end
+    return match;
+  endfunction
+
+  // The newest of this cycle's states for an LLID, one-hot as {restart, slot B, slot A}, or none. The
+  // updates are in merged order.
+  function automatic logic [2:0] newest_of(input logic [3:0] match, input state_update_t [3:0] updates);
+    logic [2:0] take;
+    take = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (match[i]) begin
+        take = updates[i].restart ? 3'b100 : (updates[i].slot_b ? 3'b010 : 3'b001);
+      end
+    end
+    return take;
+  endfunction
+
+  function automatic logic [2:0] newest_take(input logic [8:0] llid, input state_update_t [3:0] updates);
+    return newest_of(update_match(llid, updates), updates);
+  endfunction
+
+  // The state taken, or the holder's other value. The slot results come last in the cycle, so they
+  // are kept to one AND-OR level here.
+  function automatic logic [31:0] newest_or(input logic [2:0] take, input logic [31:0] crc_a, input logic [31:0] crc_b,
+                                            input logic [31:0] other);
+    return ({32{take[0]}} & crc_a) | ({32{take[1]}} & crc_b) | ({32{take[2]}} & SEED_INIT) | ({32{take == '0}} & other);
+  endfunction
 
 endpackage

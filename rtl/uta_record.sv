@@ -142,12 +142,13 @@ module uta_record (
     end
   end
 
-  // Write pointer
+  // Write pointer. This gate and those of the other reset banks below stay open during
+  // reset, so that a reset held from power-up, whose line never falls, still acts.
   logic write_gclk;
 
   uta_clock_gate u_gate_write (
     .clk         (clk),
-    .enable      (write),
+    .enable      (write | ~rst_n),
     .test_enable (scan_en),
     .gclk        (write_gclk)
   );
@@ -200,7 +201,7 @@ module uta_record (
 
   uta_clock_gate u_gate_read (
     .clk         (clk),
-    .enable      (read_issue),
+    .enable      (read_issue | ~rst_n),
     .test_enable (scan_en),
     .gclk        (read_gclk)
   );
@@ -300,7 +301,7 @@ module uta_record (
 
   uta_clock_gate u_gate_out (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_load | ~rst_n),
     .test_enable (scan_en),
     .gclk        (out_gclk)
   );
@@ -333,7 +334,7 @@ module uta_record (
 
   uta_clock_gate u_gate_held (
     .clk         (clk),
-    .enable      (write ^ leave),
+    .enable      ((write ^ leave) | ~rst_n),
     .test_enable (scan_en),
     .gclk        (held_gclk)
   );

@@ -131,14 +131,15 @@ module uta_reg_file
     end
   end
 
-  // CTRL
+  // CTRL. The gates of this and every other bank with a reset value stay open during
+  // reset, so that a reset held from power-up, whose line never falls, still sets 0x3.
   logic       ctrl_gclk;
   logic [1:0] enable_field;
   logic [3:0] delay_field [2];
 
   uta_clock_gate u_gate_ctrl (
     .clk         (clk),
-    .enable      (write_ctrl),
+    .enable      (write_ctrl | ~rst_n),
     .test_enable (scan_en),
     .gclk        (ctrl_gclk)
   );
@@ -170,7 +171,7 @@ module uta_reg_file
 
   uta_clock_gate u_gate_status (
     .clk         (clk),
-    .enable      ((|irq_set) | write_irq_status),
+    .enable      ((|irq_set) | write_irq_status | ~rst_n),
     .test_enable (scan_en),
     .gclk        (status_gclk)
   );
@@ -188,7 +189,7 @@ module uta_reg_file
 
   uta_clock_gate u_gate_irq_enable (
     .clk         (clk),
-    .enable      (write_irq_enable),
+    .enable      (write_irq_enable | ~rst_n),
     .test_enable (scan_en),
     .gclk        (irq_enable_gclk)
   );
@@ -213,7 +214,7 @@ module uta_reg_file
 
   uta_clock_gate u_gate_select (
     .clk         (clk),
-    .enable      (write_ctx_select),
+    .enable      (write_ctx_select | ~rst_n),
     .test_enable (scan_en),
     .gclk        (select_gclk)
   );
@@ -235,7 +236,7 @@ module uta_reg_file
 
   uta_clock_gate u_gate_lanes (
     .clk         (clk),
-    .enable      ((state == INSPECT) & inspect_done),
+    .enable      (((state == INSPECT) & inspect_done) | ~rst_n),
     .test_enable (scan_en),
     .gclk        (lanes_gclk)
   );

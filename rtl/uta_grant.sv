@@ -186,7 +186,7 @@ module uta_grant
   end
 
   // Queue entries
-  grant_t entry [DEPTH];
+  grant_t [DEPTH-1:0] entry;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic   gclk;

@@ -68,7 +68,8 @@
       "+case=registers",
       "+case=reset_core",
       "+case=reset_fabric",
-      "+case=deskew"
+      "+case=deskew",
+      "+case=flags"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1453,6 +1453,7 @@ def build_registers():
     case.read(ADDR_COUNTER + 4 * COUNTER["HDR_ERROR"])
     case.read(ADDR_COUNTER + 4 * COUNTER["RECORDS"])
     case.read(ADDR_COUNTER + 4 * COUNTER["GRANTS"])
+    case.write(ADDR_COUNTER + 4 * COUNTER["RECORDS"], 0x00000001)
 
     # more traffic counts from zero
     t += 700
@@ -1463,6 +1464,37 @@ def build_registers():
     ch1.finish()
     case.at(t + 200)
     case.irq()
+
+    # a counter cleared by the last write before an event must count it
+    # Each counter is read as the access right after its clear, so a clear left active shows.
+    for name in ("RECORDS", "HDR_ERROR", "DROP_RANGE", "GRANTS", "GRANT_REPLACED", "GRANT_RANGE",
+                 "FRAMES_GOOD", "TRUNCATED"):
+        t += 300
+        case.at(t)
+        case.write(ADDR_COUNTER + 4 * COUNTER[name], 0x00000001)
+        ch0.burst(t + 80)
+        case.grant(t + 70, 0x0AB, case.time(t), 400)
+        case.grant(t + 72, 0x0200, case.time(t), 400)
+        ch0.header(0x1F3, 10, 1, hcs_ok=False)
+        ch0.idle()
+        ch0.envelope(0x0201, 8, fe=1)
+        ch0.envelope(0x0CD, 24, fe=0, sent=1)
+        ch0.envelope(0x0AB, 16, fe=1)
+        ch0.finish()
+        case.at(t + 200)
+        case.read(ADDR_COUNTER + 4 * COUNTER[name], expect=2 if name == "RECORDS" else 1)
+
+    # the same for IRQ_STATUS, whose bits the traffic sets again after a clear of all of them
+    t += 300
+    case.at(t)
+    case.write(ADDR_IRQ_STATUS, model.IRQ_MASK)
+    ch1.burst(t + 80)
+    ch1.header(0x1F4, 10, 1, hcs_ok=False)
+    ch1.idle()
+    ch1.envelope(0x0AB, 16, fe=1)
+    ch1.finish()
+    case.at(t + 200)
+    case.read(ADDR_IRQ_STATUS, mask=model.IRQ_MASK)
     case.finish(case.epilogue())
     return case
 
@@ -1631,9 +1663,32 @@ def build_deskew():
         lag.finish()
         return max(lead.cycle, lag.cycle - skew)
 
+    truncations = []
+
+    def header_marks(channel, first_llid, t):
+        """Headers in every FIFO entry: truncating in either lane, with FE set and clear, and bad."""
+        channel.burst(t)
+        for index in range(DEPTH + 2):
+            envelope = channel.envelope(first_llid + index, 16 + 8 * (index % 3), fe=index % 2, sent=1)
+            truncations.append(envelope)
+            case.expect_record(envelope, truncated=1, length=8)
+        channel.header(0x1FF, 8, 1, hcs_ok=False)
+        for index in range(DEPTH + 2):
+            envelope = channel.envelope(first_llid + 0x10 + index, 24 + 8 * (index % 2), fe=(index + 1) % 2, sent=1)
+            truncations.append(envelope)
+            case.expect_record(envelope, truncated=1, length=8)
+        channel.header(0x1FF, 8, 1, hcs_ok=False)
+        channel.finish()
+        for index in range(DEPTH + 1):
+            channel.header(first_llid + index, 8, 1, hcs_ok=False)
+            channel.idle()
+        channel.finish()
+        return channel.cycle + 40
+
     # channel 1 lags by the FIFO depth, taken out by the largest delay on channel 0
     ch0.delay = DEPTH
     t = bonded_frames(ch0, ch1, 10, DEPTH, 0x20, TRAFFIC_START) + 40
+    t = header_marks(ch0, 0x120, t)
 
     # largest delay to 0 on channel 0, written twice while busy
     # The short burst after the gap lies wholly inside the FIFO while F1 and F2 are empty, and it
@@ -1688,6 +1743,7 @@ def build_deskew():
     t += 80
     ch0.delay, ch1.delay = 0, DEPTH
     t = bonded_frames(ch1, ch0, 6, DEPTH, 0xA0, t) + 40
+    t = header_marks(ch1, 0x150, t)
 
     # channel 1 disabled while busy
     case.at(t + 15)
@@ -1714,15 +1770,116 @@ def build_deskew():
     t = bonded_frames(ch1, ch0, 4, DEPTH, 0xD0, t)
 
     case.expect_counter("FRAMES_BAD", 0)
-    case.expect_counter("TRUNCATED", 0)
+    case.expect_counter("TRUNCATED", len(truncations))
+    case.expect_counter("HDR_ERROR", 2 * (DEPTH + 3))
     case.prime()
+    case.finish(case.epilogue())
+    return case
+
+
+def build_flags():
+    """Skip and restart flags of every LLID, set and cleared on each of the four close ports."""
+    case = Case("flags", 12)
+    case.prologue()
+    ch0, ch1 = case.channel
+    spacing = 4
+
+    def chain(channel, llids, step, t):
+        """One envelope per LLID, spacing cycles apart; returns the envelopes."""
+        envelopes = []
+        channel.burst(t) if channel.cycle <= t else channel.resume(t)
+        for index, llid in enumerate(llids):
+            cycle = t + spacing * index
+            if step == "check":
+                channel.resume(cycle)
+                envelopes.append(channel.one_word(llid, 8, fe=1))
+            elif step in ("early", "early_fe"):
+                # truncated by the next lane-0 header, before any byte of that word
+                channel.resume(cycle)
+                envelopes.append(channel.envelope(llid, 16, fe=int(step == "early_fe"), sent=1))
+            else:
+                # header in lane 1, one EQ, then truncated by the next lane-1 header after those bytes
+                if index == 0:
+                    channel.resume(cycle)
+                    channel.idle()
+                envelopes.append(channel.envelope(llid, 16, fe=int(step == "stream_fe"), sent=1,
+                                                  gaps={0: spacing - 1}))
+        return envelopes
+
+    def close_chain(channel, step):
+        """A bad header ends the chain's last envelope in the lane that its step needs."""
+        if step.startswith("stream"):
+            channel.header(0x3FF, 8, 1, hcs_ok=False)
+        else:
+            channel.resume(channel.cycle + spacing - 1)
+            channel.header(0x3FF, 8, 1, hcs_ok=False)
+            channel.idle()
+        channel.finish()
+
+    def round_(halves, set_step, second_step, t):
+        """Set skip, then either check it and clear it, or clear it by a truncation, then check."""
+        length = spacing * len(halves[0]) + 8
+        steps = ((set_step, None), (second_step, NONE), ("check", GOOD))
+        for step, verdict in steps:
+            for channel, llids in zip(case.channel, halves):
+                envelopes = chain(channel, llids, step, t)
+                if step != "check":
+                    close_chain(channel, step)
+                for envelope in envelopes:
+                    if step == "check":
+                        case.expect_record(envelope, verdict=verdict, truncated=0)
+                    else:
+                        case.expect_record(envelope, verdict=NONE, truncated=1, length=8)
+            t += length
+        return t + 8
+
+    t = TRAFFIC_START
+    for group in range(16):
+        llids = [32 * group + position for position in range(32)]
+        even, odd = llids[0::2], llids[1::2]
+        # Both halves run in the same cycles on the two channels, then swap channels.
+        for halves in ((even, odd), (odd, even)):
+            t = round_(halves, "early", "early_fe", t)
+        for halves in ((even, odd), (odd, even)):
+            t = round_(halves, "early", "check", t)
+            t = round_(halves, "stream", "check", t)
+
+    # two write-backs of one bank in each of two cycles fill the lane-0 write buffer, and the next
+    # header of one LLID on each channel follows while its entry waits to drain
+    for bank in (0, 1):
+        llids = iter(range(0x100 * bank, 0x100 * bank + 0x100))
+        for offset in range(2, 8):
+            for targets in ((0, 2), (1, 3)):
+                for stagger in (0, 1):
+                    first0, first1, second0, second1 = (next(llids) for _ in range(4))
+                    ch1.burst(t)
+                    ch0.burst(t + 1)
+                    parts = [ch0.envelope(first0, 32, fe=0), ch0.envelope(second0, 8, fe=0),
+                             ch1.envelope(first1, 48, fe=0), ch1.envelope(second1, 8, fe=0)]
+                    # The record queue refuses the fourth record, but its write-back still stands.
+                    for envelope in parts[:3]:
+                        case.expect_record(envelope, verdict=NONE)
+                    case.expect_record(parts[3], absent=True)
+                    ch0.finish()
+                    ch1.finish()
+                    ch1.resume(t + 4 + offset)
+                    case.expect_record(ch1.one_word(parts[targets[1]].llid, 8, fe=1), verdict=GOOD)
+                    ch0.resume(t + 4 + offset + stagger)
+                    case.expect_record(ch0.one_word(parts[targets[0]].llid, 8, fe=1), verdict=GOOD)
+                    ch0.finish()
+                    ch1.finish()
+                    t += 20
+
+    case.expect_counter("FRAMES_BAD", 0)
+    case.expect_counter("DROP_LATE", 0)
+    case.expect_counter("DROP_RECORD", 48)
     case.finish(case.epilogue())
     return case
 
 
 BUILDERS = (
     build_workload, build_protocol, build_errors, build_grants, build_forwarding, build_bursts,
-    build_backpressure, build_registers, build_reset_core, build_reset_fabric, build_deskew,
+    build_backpressure, build_registers, build_reset_core, build_reset_fabric, build_deskew, build_flags,
 )
 
 

@@ -1,0 +1,1 @@
+# uta: ECO edits on the routed database (none yet)

@@ -15,6 +15,7 @@ all: place
 
 # Physical flow stages (setup, synth, floorplan, pdn, place, ci-flow and later ones)
 include flow/flow.mk
+-include flow/backend.mk
 
 # Protocol models, run outside CI
 -include formal/model.mk

@@ -65,9 +65,11 @@ In a cycle, each channel carries payload bytes of at most one envelope, and thos
 FCS engine
 ~~~~~~~~~~
 
-The FCS engine updates each slot's CRC state over up to 32 bytes in one cycle. The bytes are right-aligned into a block of 36 bytes with zeros ahead of them, and the start state, first taken back over four zero bytes by a fixed XOR matrix, is placed in the four bytes just ahead of the first data byte. The CRC of that block from a zero state is then the CRC of the data from the start state, so one XOR tree serves every length. Zeros processed from a zero state leave it at zero, so the leading zeros have no effect.
+The FCS engine updates each slot's CRC state over up to 32 bytes in one cycle (X0). The bytes are right-aligned into a block of 36 bytes with zeros ahead of them, and the start state is placed in the four bytes just ahead of the first data byte. The CRC of that block from a zero state is then the CRC of the data from the start state, so one XOR tree serves every length. Zeros processed from a zero state leave it at zero, so the leading zeros have no effect.
 
-The start state of a slot is the newest state of its LLID. X0 takes it, in this order of priority, from the following sources.
+This only works with the start state taken back over four zero bytes first. We keep every CRC state in that unwound form, in the engine's registers, in the write buffer and in lane 0 of the context memory, and fold the unwinding into the rows of the XOR trees, so the one-cycle loop has no extra matrix. The start value 0xFFFFFFFF is held as 0x9226F562, and the residue 0xDEBB20E3 becomes 0xFFFFFFFF. X1 compares the slot results with it, off the X0 path.
+
+The start state of a slot is the newest state of its LLID. It comes from the first of these sources that holds the LLID.
 
 1. A restart earlier in the same cycle (a frame end on channel 0, or a truncated or discarded close with FE), which gives 0xFFFFFFFF.
 2. The newest state made for the LLID in the previous cycle: a slot's result, or a restart that followed it. Where both slots held the LLID, slot B's result is the newer.
@@ -75,11 +77,17 @@ The start state of a slot is the newest state of its LLID. X0 takes it, in this 
 4. A lane-0 write of the same LLID that is still in the lane-0 write buffer.
 5. The lane-0 data of the envelope's own context operation.
 
-Every register that holds a CRC state for an LLID takes each newer state of that LLID as it is made: the in-flight operations in C0 to C3, the pending start state of each channel's envelope, and each channel's running state. This is what makes the fifth source safe. An envelope's operation may read lane 0 before an earlier envelope of the LLID has written it back, and the written state then replaces the one that the operation carries, however long the envelope waits for its first payload word.
+We do not choose among these in X0. Every register that holds a CRC state for an LLID takes each newer state of that LLID as X0 makes it: the operations in C0 to C3, the pending start state of each channel (the lane 0 of its latest operation once that has left C3), and each channel's running state. The second source is then already in whichever register the slot reads, and an operation that read lane 0 before an earlier envelope of its LLID wrote it back gets the written state as well, however long its envelope waits for its first payload word. Once an envelope's bytes have begun, the slot reads its channel's running state. For the first bytes it reads the envelope's own operation, in C2 or C3, or the pending state. M3 takes that register's next value, or 0xFFFFFFFF for a restart earlier in the cycle, and registers it, so X0 starts straight from a register. The one exception is an operation in C1 during M3, which happens only when its header waited a cycle and the first EQ follows the header in lane 1 of the same word. Its context read reaches C2's lane-0 register only at the end of that cycle, so X0 takes a copy of that register itself.
 
-Lane-0 writes go through a write buffer of four entries, which drains one write per bank per cycle through port 0 of the lane-0 macros. An entry enters at the end of its close cycle, drives port 0 in a later cycle and lands at the falling edge after that. It stays in the buffer, as a forwarding source, through the cycle in which it drives port 0, and a new write of the same LLID replaces an older one that is still queued. An operation in C0 takes the newest entry of its LLID from the buffer in place of its read, because an entry can wait in the buffer past the close cycle, and its write can then meet the operation's read on the same row. The buffer takes up to four writes in a cycle, so it never refuses one, because closes can come four to a cycle only in short bursts.
+A restart writes nothing to lane 0. Two one-word frames of LLIDs in one bank can end in every cycle, one per channel, while port 0 takes one write per bank per cycle, so restarts written back would soon fill any write buffer. Instead each LLID has a restart flag beside the FCS engine. A restart sets the flag and drops a queued write of the LLID, and the flag is cleared when the write buffer drains a later state of the LLID into the macro. A restart in the same cycle wins over the drain. An operation reads the flag of its LLID in C0 and takes 0x9226F562 in place of the lane-0 read when the flag is set.
 
-The skip flags of the frame check are kept in 512 flip-flops beside the FCS engine, outside the context memory, since every bit of a context is taken. The core reset sets them all.
+A close that leaves any other state writes it back through a lane-0 write buffer of four entries, which drains one write per bank per cycle through port 0 of the lane-0 macros. An entry enters at the end of its close cycle, drives port 0 in a later cycle and lands at the falling edge after that. It stays in the buffer, as a forwarding source, through the cycle in which it drives port 0, and a new write of the same LLID replaces a queued one. The entry takes its place and LLID in the close cycle, but its state only in the next cycle, from the X1 copies of the slot results and running states. In that cycle the state is bypassed to port 0 and to lookups. This keeps the buffer's muxes off the end of the XOR trees. The buffer takes up to four writes in a cycle and never refuses one, because closes come four to a cycle only in short bursts.
+
+The skip flags of the frame check are also kept in 512 flip-flops beside the engine, outside the context memory, since every bit of a context is taken. The core reset sets them all. The events of a cycle update the flags in merged order, and a discarded envelope's bytes set the flag of their LLID where they pass, ahead of the envelope's own close. A complete close with FE sees its flag as the earlier events of the cycle left it. The flags are read one cycle ahead, for M2's LLIDs, and M3 applies the updates made in M2's cycle and in its own. This keeps the 512-way select out of M3.
+
+What a cycle's closes do (which state each one writes back, which restart flags are set and how the skip flags change) depends on the envelopes alone and not on the CRC results. M3 works it out a cycle early, and X0 acts on registered values.
+
+Each header operation carries a 2-bit sequence tag, counted per channel, and the merge gives the same tag to the envelope. M3 finds the operation of an envelope's first bytes in C1 or C2 by this tag. C3 leaves the header stamp and the grant verdicts in a table of four entries per channel, at the tag, and X2 reads them when it sends the record request. Four entries are enough. An envelope closes at the latest in the M0 cycle of the next header on its channel, and its X2 comes six cycles later. By then the table has taken at most the operations of headers from that cycle and the next, which hold the two following tags. X2 sends the requests of a cycle in close order, and counts `FRAMES_GOOD`, `FRAMES_BAD` and `TRUNCATED` on them.
 
 Context pipeline
 ----------------
@@ -127,26 +135,28 @@ The pipeline runs one operation per cycle, in order.
    * - I
      - issue: the slot goes to a grant, a header or an inspection, and the address register is loaded
    * - C0
-     - lookup: the registered address goes to port 1 of both banks
+     - lookup: the registered address goes to port 1 of both banks, lane-0 states that the read may miss are captured, and the restart flag is read
    * - C1
-     - read: data comes after the falling edge, passes the bank mux, and is registered at the next rising edge
+     - read: data comes after the falling edge, passes the bank mux, and is registered at the next rising edge with the newest lane 0
    * - C2
      - forwarding: the newest lanes 1 to 3 for the LLID are taken from C3, C4 and the two write-history registers
    * - C3
-     - modify: byte count, last time, grant verdicts, grant replacement
+     - modify: byte count, last time, grant verdicts, grant replacement, and the header's stamp and verdicts to the tag table
    * - C4
      - write: lanes 1 to 3 through port 0
 
 A C4 write is latched at the end of C4 and lands in the following cycle, so it is visible to a lookup five cycles after its own lookup. A lookup one to four cycles later takes the value by forwarding. At spacings of one and two the source is C3 or C4. At three and four the operation has left C4, and at four the read even meets the write on the same row, so the last two writes are kept in two write-history registers (index and lanes 1 to 3) for C2 to compare, newest first. An operation of the same LLID one cycle later thus sees the update. From its lookup to the cycle in which the next lookup of the same LLID sees its result, the loop is five cycles, as the frozen plan fixes.
 
-Lane 0 is written only by the FCS engine, at an envelope's close, through the lane-0 macros' port 0, which the C4 write never uses.
+Lane 0 is written only by the FCS engine, at an envelope's close, through the lane-0 macros' port 0, which the C4 write never uses. A header operation reads lane 0 as well and carries the CRC state to C3, where it becomes its channel's pending start state. The read can miss a state that has not reached the macro yet, so the operation in C0 captures, newest first, a state that X0 makes for its LLID in that cycle, the running state of an open envelope of the LLID, and the newest entry of the LLID in the lane-0 write buffer. It also reads the restart flag of its LLID in C0. A restart or a drain at the end of C0 would change the flag too late for that read, but either one is in the capture already. C2 registers the newest of a state that X0 makes in C1, the C0 capture, the restart value and the read. From then on the operation takes each newer state as X0 makes it.
 
-A header reaches M0 in cycle m and its operation is issued in m or m + 1, which gives C3 in m + 4 or m + 5. The header's payload reaches X0 in m + 4 at the earliest, when the context's lane-0 data is in C2 or C3. The grant verdicts join the record in X1 and X2. The issue rules, the grant queue and the order against envelopes are given in the interface document.
+The capture from the write buffer is needed because an entry can wait behind another write of its bank. For example, envelope A of LLID 5 closes in X0 in cycle t while a second write of bank 0 is queued ahead of it. A's write drives port 0 in t + 2, and an operation of LLID 5 that is in C0 in t + 2 reads the row at the same falling edge as the write lands, so its read data is undefined. It takes A's state from the buffer instead, in C0.
+
+A header reaches M0 in cycle m and its operation is issued in m or m + 1, which gives C3 in m + 4 or m + 5. The header's payload reaches X0 in m + 4 at the earliest, when the context's lane-0 data is in C2 or C3. The grant verdicts join the record in X2 from the tag table. The issue rules, the grant queue and the order against envelopes are given in the interface document.
 
 Sweep
 ~~~~~
 
-After a core reset, the context pipeline writes every row of all eight macros through port 0 in 256 cycles, with lane 0 at 0xFFFFFFFF and lanes 1 to 3 at zero. No operation issues during the sweep.
+After a core reset, the context pipeline writes every row of all eight macros through port 0 in 256 cycles, with lane 0 at 0x9226F562 (0xFFFFFFFF in the unwound form) and lanes 1 to 3 at zero. No operation issues during the sweep.
 
 Grant queue
 -----------
@@ -201,6 +211,50 @@ Units
    * - Wrappers
      - `uta_sram_256x32`, `uta_clock_gate`, `uta_sync`, `uta_reset_sync`
      - the SRAM macro, the scan clock gate, the two-stage synchronizer, the reset synchronizer
+
+Size
+----
+
+The cell counts below come from a trial synthesis with `DESKEW_DEPTH` at 8. Yosys maps the RTL onto sky130_fd_sc_hd at the ss corner, before scan insertion and placement. Each unit's count includes its clock gates, and the ten macros are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - Channel front ends (two)
+     - 6,182
+     - 3,700
+   * - Bonding merge
+     - 5,509
+     - 1,856
+   * - FCS engine
+     - 20,375
+     - 2,780
+   * - Context pipeline
+     - 4,684
+     - 1,371
+   * - Grant checker
+     - 3,879
+     - 1,101
+   * - Record writer
+     - 1,277
+     - 266
+   * - Counters
+     - 2,039
+     - 468
+   * - Registers
+     - 599
+     - 277
+   * - Top level and reset synchronizers
+     - 53
+     - 16
+   * - Total
+     - 44,597
+     - 11,835
+
+The FCS engine is the largest unit. About 9,100 of its cells are the skip and restart flags, 1,024 flip-flops that four closes can write in one cycle, and about 5,100 are the two XOR trees. The design stays above the planned 36,000 cells even at the smallest accepted depth, so the deskew FIFO is built with 8 words (102.4 ns of skew). Each word of depth costs about 680 cells over the two front ends.
 
 Test
 ----

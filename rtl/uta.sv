@@ -141,6 +141,7 @@ module uta
   stream_envelope_t [1:0] stream;
   early_close_t [1:0]     early_close;
   logic [3:0][8:0]        lookahead_llid;
+  logic [2:0]             lookahead_restart;
   logic [2:0]             hdr_error_count;
   logic [2:0]             drop_range_count;
   logic [2:0]             drop_sweep_count;
@@ -171,6 +172,7 @@ module uta
     .stream(stream),
     .early_close(early_close),
     .lookahead_llid(lookahead_llid),
+    .lookahead_restart(lookahead_restart),
     .hdr_error_count(hdr_error_count),
     .drop_range_count(drop_range_count),
     .drop_sweep_count(drop_sweep_count)
@@ -251,8 +253,10 @@ module uta
   logic                restart_flag;
   operation_tag_t      c1_tag;
   operation_tag_t      c2_tag;
+  logic [8:0]          c2_llid;
   logic [31:0]         c2_lane0;
-  logic [31:0]         c2_lane0_start;
+  logic [2:0][31:0]    c2_lane0_start;
+  logic [2:0]          c2_lane0_load;
   header_result_t      result;
   logic [1:0]          lane0_write;
   logic [1:0][7:0]     lane0_write_row;
@@ -301,8 +305,10 @@ module uta
     .restart_flag(restart_flag),
     .c1_tag(c1_tag),
     .c2_tag(c2_tag),
+    .c2_llid(c2_llid),
     .c2_lane0(c2_lane0),
     .c2_lane0_start(c2_lane0_start),
+    .c2_lane0_load(c2_lane0_load),
     .result(result),
     .lane0_write(lane0_write),
     .lane0_write_row(lane0_write_row),
@@ -331,10 +337,13 @@ module uta
     .stream(stream),
     .early_close(early_close),
     .lookahead_llid(lookahead_llid),
+    .lookahead_restart(lookahead_restart),
     .c1_tag(c1_tag),
     .c2_tag(c2_tag),
+    .c2_llid(c2_llid),
     .c2_lane0(c2_lane0),
     .c2_lane0_start(c2_lane0_start),
+    .c2_lane0_load(c2_lane0_load),
     .result(result),
     .lookup_valid(lookup_valid),
     .lookup_llid(lookup_llid),

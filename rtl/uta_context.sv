@@ -42,8 +42,10 @@ module uta_context
   input  logic                  restart_flag,
   output operation_tag_t        c1_tag,
   output operation_tag_t        c2_tag,
+  output logic [8:0]            c2_llid,
   output logic [31:0]           c2_lane0,
-  output logic [31:0]           c2_lane0_start,
+  output logic [2:0][31:0]      c2_lane0_start,
+  input  logic [2:0]            c2_lane0_load,
   output header_result_t        result,
   input  logic [1:0]            lane0_write,
   input  logic [1:0][7:0]       lane0_write_row,
@@ -269,7 +271,8 @@ module uta_context
     c0_found_known <= header_found_known;
   end
 
-  // A copy of the LLID for the FCS engine's lane-0 capture, apart from the macro address fanout
+  // A copy of the LLID for the FCS engine's lane-0 capture and restart flag, apart from the macro
+  // address fanout
   uta_clock_gate u_gate_lookup (
     .clk(clk), .enable(issue_kind == OP_HEADER), .test_enable(scan_en), .gclk(lookup_clk)
   );
@@ -374,7 +377,7 @@ module uta_context
 
   // The restart flag is read in C0, so that its 512-way select has a whole cycle. A restart or a drain
   // of the LLID at the end of C0, which the read misses, is in the override already.
-  assign restart_llid = c0_op.llid;
+  assign restart_llid = c0_lookup_llid;
 
   // C2 forwarding
   operation_kind_t c2_kind;
@@ -431,19 +434,24 @@ module uta_context
     c2_forward[0] <= history_valid && (history_llid == c1_op.llid);
   end
 
-  // A copy of C2's lane 0 for the FCS engine, which may start a slot from it. It drives 48 inputs of
-  // the XOR trees, and keeping them off c2_lane0 saves a level of buffering on the X0 path.
-  logic c2_start_clk;
+  // Copies of C2's lane 0 for the FCS engine, which may start a slot from one. Each drives a third of
+  // the 32 tree inputs that take it, which keeps buffering off the X0 path. The engine says which
+  // copy to load, so they cannot be merged.
+  for (genvar copy = 0; copy < 3; copy++) begin : g_c2_start
+    logic        start_clk;
+    logic [31:0] stored;
 
-  uta_clock_gate u_gate_c2_start (
-    .clk(clk), .enable(c1_kind == OP_HEADER), .test_enable(scan_en), .gclk(c2_start_clk)
-  );
+    uta_clock_gate u_gate (.clk(clk), .enable(c2_lane0_load[copy]), .test_enable(scan_en), .gclk(start_clk));
 
-  always_ff @(posedge c2_start_clk) begin
-    c2_lane0_start <= newest_or(c1_take, crc_a, crc_b, c1_lane0);
+    always_ff @(posedge start_clk) begin
+      stored <= newest_or(c1_take, crc_a, crc_b, c1_lane0);
+    end
+
+    assign c2_lane0_start[copy] = stored;
   end
 
   assign c2_tag = '{valid: c2_kind == OP_HEADER, channel: c2_op.channel, seq: c2_op.seq};
+  assign c2_llid = c2_op.llid;
 
   // C3 modify
   context_t    c2_newest_context;

@@ -8,12 +8,15 @@
 module uta_crc_slot
   import uta_pkg::*;
 #(
-  parameter int FIELD_BYTES = 32
+  parameter int FIELD_BYTES = 32,
+  parameter int LATE_BYTES = 24
 ) (
   input  logic [31:0]              start,
+  input  logic [31:0]              start_long,
   input  logic [FIELD_BYTES-1:0]   start_select,
   input  logic [31:0]              late_start,
-  input  logic [FIELD_BYTES-1:0]   late_select,
+  input  logic [31:0]              late_start_long,
+  input  logic [LATE_BYTES-1:0]    late_select,
   input  logic [8*FIELD_BYTES-1:0] data,
   output logic [31:0]              state
 );
@@ -54,14 +57,19 @@ module uta_crc_slot
 
   logic [8*BLOCK_BYTES-1:0] block;
 
-  // Select bit k - 1 is set for a count of k bytes. Of the two starts, at most one is selected, and
-  // the bytes ahead of the data are zero, so both can be ORed in.
+  // Select bit k - 1 is set for a count of k bytes. Of the starts, at most one is selected, and the
+  // bytes ahead of the data are zero, so all can be ORed in. Each start comes in two copies, one for
+  // short slots and one for long ones, to halve its fanout. The late start only comes with counts up
+  // to LATE_BYTES.
   always_comb begin
     block = {data, 32'd0};
     for (int bytes = 1; bytes <= FIELD_BYTES; bytes++) begin
       block[8*(FIELD_BYTES-bytes) +: 32] = block[8*(FIELD_BYTES-bytes) +: 32]
-                                         | (start & {32{start_select[bytes-1]}})
-                                         | (late_start & {32{late_select[bytes-1]}});
+                                         | ((bytes <= 16 ? start : start_long) & {32{start_select[bytes-1]}});
+    end
+    for (int bytes = 1; bytes <= LATE_BYTES; bytes++) begin
+      block[8*(FIELD_BYTES-bytes) +: 32] = block[8*(FIELD_BYTES-bytes) +: 32]
+                                         | ((bytes <= 12 ? late_start : late_start_long) & {32{late_select[bytes-1]}});
     end
 
     for (int out = 0; out < 32; out++) begin

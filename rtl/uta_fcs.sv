@@ -4,8 +4,7 @@
 // from C2's lane 0 for an operation that is still reading its context. Every
 // holder of a CRC state takes each newer state of its LLID as X0 makes it.
 // Closes leave their state in the lane-0 write buffer or set the LLID's restart
-// flag, and update its skip flag. X1 forms the verdict and X2 sends the record
-// requests in close order.
+// flag and update its skip flag, and X2 sends their record requests in order.
 module uta_fcs
   import uta_pkg::*;
 (
@@ -20,10 +19,13 @@ module uta_fcs
   input  stream_envelope_t [1:0] stream,
   input  early_close_t [1:0]     early_close,
   input  logic [3:0][8:0]        lookahead_llid,
+  input  logic [2:0]             lookahead_restart,
   input  operation_tag_t         c1_tag,
   input  operation_tag_t         c2_tag,
+  input  logic [8:0]             c2_llid,
   input  logic [31:0]            c2_lane0,
-  input  logic [31:0]            c2_lane0_start,
+  input  logic [2:0][31:0]       c2_lane0_start,
+  output logic [2:0]             c2_lane0_load,
   input  header_result_t         result,
   input  logic                   lookup_valid,
   input  logic [8:0]             lookup_llid,
@@ -108,9 +110,9 @@ module uta_fcs
   logic [1:0][3:0]  start_match;
   logic [1:0]       use_c2;
   logic [31:0]      a_select;
-  logic [31:0]      a_late_select;
+  logic [23:0]      a_late_select;
   logic [15:0]      b_select;
-  logic [15:0]      b_late_select;
+  logic [7:0]       b_late_select;
 
   always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
@@ -134,14 +136,18 @@ module uta_fcs
       end
     end
 
-    restart_first[0] = restarts(early_close[0].close, early_close[0].fe, early_close[0].kind)
-                     & (early_close[0].llid == stream[0].llid);
-    restart_first[1] = (restarts(early_close[0].close, early_close[0].fe, early_close[0].kind)
-                        & (early_close[0].llid == stream[1].llid))
-                     | (restarts(stream[0].close, stream[0].fe, stream[0].kind)
-                        & (stream[0].llid == stream[1].llid))
-                     | (restarts(early_close[1].close, early_close[1].fe, early_close[1].kind)
-                        & (early_close[1].llid == stream[1].llid));
+  end
+
+  // Restarts ahead of each channel's bytes in the same cycle, found while the slots are in M2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_first <= '0;
+    end else begin
+      restart_first[0] <= lookahead_restart[0] & (lookahead_llid[0] == lookahead_llid[1]);
+      restart_first[1] <= (lookahead_restart[0] & (lookahead_llid[0] == lookahead_llid[3]))
+                        | (lookahead_restart[1] & (lookahead_llid[1] == lookahead_llid[3]))
+                        | (lookahead_restart[2] & (lookahead_llid[2] == lookahead_llid[3]));
+    end
   end
 
   // Start state for X0. Each holder's next value is taken here: the newest state of the LLID made in
@@ -162,17 +168,27 @@ module uta_fcs
     end
   end
 
-  // One-hot window selects of the slots, one set for each start register
+  // One-hot window selects of the slots, one set for each start register. An operation is still in C1
+  // here only when its header waited a cycle and its first EQ is in lane 1 of the header word, so
+  // those bytes number 8 at most, or 24 with channel 1's bytes bonded on. The late start needs no
+  // wider windows, which keeps its fanout down.
   always_comb begin
     for (int bytes = 1; bytes <= 32; bytes++) begin
       a_select[bytes-1] = (32'(slot_a_count) == bytes) & ~use_c2[0];
+    end
+    for (int bytes = 1; bytes <= 24; bytes++) begin
       a_late_select[bytes-1] = (32'(slot_a_count) == bytes) & use_c2[0];
     end
     for (int bytes = 1; bytes <= 16; bytes++) begin
       b_select[bytes-1] = (32'(slot_b_count) == bytes) & ~use_c2[1];
+    end
+    for (int bytes = 1; bytes <= 8; bytes++) begin
       b_late_select[bytes-1] = (32'(slot_b_count) == bytes) & use_c2[1];
     end
   end
+
+  // C2's lane 0 is copied for the late starts: slot A up to 12 bytes, slot A above, and slot B
+  assign c2_lane0_load = {use_c2[1], use_c2[0] & (slot_a_count > 6'd12), use_c2[0] & (slot_a_count <= 6'd12)};
 
   // X0 registers
   stream_envelope_t [1:0] x0_stream;
@@ -183,12 +199,14 @@ module uta_fcs
   logic [255:0]           x0_a_data;
   logic [127:0]           x0_b_data;
   logic [31:0]            x0_a_start;
+  logic [31:0]            x0_a_start_long;
   logic [31:0]            x0_b_start;
   logic [31:0]            x0_a_select;
-  logic [31:0]            x0_a_late_select;
+  logic [23:0]            x0_a_late_select;
   logic [15:0]            x0_b_select;
-  logic [15:0]            x0_b_late_select;
+  logic [7:0]             x0_b_late_select;
   logic                   x0_a_clk;
+  logic                   x0_a_long_clk;
   logic                   x0_b_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -217,6 +235,15 @@ module uta_fcs
     x0_a_late_select <= a_late_select;
   end
 
+  // Copy of slot A's start for counts above 16, on its own gate
+  uta_clock_gate u_gate_x0_a_long (
+    .clk(clk), .enable(slot_a_count > 6'd16), .test_enable(scan_en), .gclk(x0_a_long_clk)
+  );
+
+  always_ff @(posedge x0_a_long_clk) begin
+    x0_a_start_long <= start_next[0];
+  end
+
   always_ff @(posedge x0_b_clk) begin
     x0_b_data <= slot_b_data;
     x0_b_start <= start_next[1];
@@ -225,14 +252,14 @@ module uta_fcs
   end
 
   // X0 CRC update. States stay in the slots' unwound form everywhere, lane 0 included.
-  uta_crc_slot #(.FIELD_BYTES(32)) u_slot_a (
-    .start(x0_a_start), .start_select(x0_a_select), .late_start(c2_lane0_start), .late_select(x0_a_late_select),
-    .data(x0_a_data), .state(crc_a)
+  uta_crc_slot #(.FIELD_BYTES(32), .LATE_BYTES(24)) u_slot_a (
+    .start(x0_a_start), .start_long(x0_a_start_long), .start_select(x0_a_select), .late_start(c2_lane0_start[0]),
+    .late_start_long(c2_lane0_start[1]), .late_select(x0_a_late_select), .data(x0_a_data), .state(crc_a)
   );
 
-  uta_crc_slot #(.FIELD_BYTES(16)) u_slot_b (
-    .start(x0_b_start), .start_select(x0_b_select), .late_start(c2_lane0_start), .late_select(x0_b_late_select),
-    .data(x0_b_data), .state(crc_b)
+  uta_crc_slot #(.FIELD_BYTES(16), .LATE_BYTES(8)) u_slot_b (
+    .start(x0_b_start), .start_long(x0_b_start), .start_select(x0_b_select), .late_start(c2_lane0_start[2]),
+    .late_start_long(c2_lane0_start[2]), .late_select(x0_b_late_select), .data(x0_b_data), .state(crc_b)
   );
 
   // Closes of a cycle in merged order: channel 0 truncated ahead, channel 0 stream, then channel 1.
@@ -541,6 +568,7 @@ module uta_fcs
   // reset stay open during reset, so that the reset also acts where the reset line never falls.
   for (genvar channel = 0; channel < 2; channel++) begin : g_running
     logic [8:0]  llid_next;
+    logic [3:0]  match;
     logic [2:0]  take;
     logic        closes;
     logic        load;
@@ -550,8 +578,19 @@ module uta_fcs
     logic [31:0] running;
 
     assign llid_next = recorded_bytes[channel] ? x0_stream[channel].llid : running_llid[channel];
-    assign take = newest_take(llid_next, updates);
+    assign take = newest_of(match, updates);
     assign closes = x0_early[channel].close | x0_stream[channel].close;
+
+    // The LLID is known a cycle ahead, from M3's slot, so the updates are matched then
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        match <= '0;
+      end else if ((stream[channel].count != '0) && (stream[channel].kind == KIND_RECORDED)) begin
+        match <= update_match(stream[channel].llid, updates_next);
+      end else begin
+        match <= update_match(llid_next, updates_next);
+      end
+    end
     assign load = recorded_bytes[channel] | (running_valid[channel] & ((take != '0) | closes)) | ~rst_n;
 
     uta_clock_gate u_gate (.clk(clk), .enable(load), .test_enable(scan_en), .gclk(running_clk));
@@ -574,10 +613,12 @@ module uta_fcs
     assign running_state[channel] = running;
   end
 
-  // Pending start state: the lane 0 of the channel's latest operation after C3
+  // Pending start state: the lane 0 of the channel's latest operation after C3. Its LLID is known a
+  // cycle ahead, from C2, so the updates are matched then.
   for (genvar channel = 0; channel < 2; channel++) begin : g_pending
     logic        loads;
     logic [8:0]  llid_next;
+    logic [3:0]  match;
     logic [2:0]  take;
     logic        pending_clk;
     logic [8:0]  llid_state;
@@ -585,7 +626,15 @@ module uta_fcs
 
     assign loads = result.valid & (result.channel == channel[0]);
     assign llid_next = loads ? result.llid : llid_state;
-    assign take = newest_take(llid_next, updates);
+    assign take = newest_of(match, updates);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        match <= '0;
+      end else begin
+        match <= update_match((c2_tag.valid && c2_tag.channel == channel[0]) ? c2_llid : llid_next, updates_next);
+      end
+    end
 
     uta_clock_gate u_gate (.clk(clk), .enable(loads | (take != '0)), .test_enable(scan_en), .gclk(pending_clk));
 

@@ -33,6 +33,7 @@ module uta_merge
   output stream_envelope_t [1:0]  stream,
   output early_close_t [1:0]      early_close,
   output logic [3:0][8:0]         lookahead_llid,
+  output logic [2:0]              lookahead_restart,
   output logic [2:0]              hdr_error_count,
   output logic [2:0]              drop_range_count,
   output logic [2:0]              drop_sweep_count
@@ -521,8 +522,14 @@ module uta_merge
     end
   end
 
-  // The FCS engine reads the skip flags a cycle ahead
+  // The FCS engine reads the skip flags and finds the restarts of each cycle a cycle ahead
   assign lookahead_llid = {m2_stream[1].llid, m2_early[1].llid, m2_stream[0].llid, m2_early[0].llid};
+
+  // Only the closes that can come ahead of some bytes of the cycle
+  assign lookahead_restart[0] = m2_early[0].close & m2_early[0].fe & (m2_early[0].kind inside {KIND_RECORDED, KIND_GHOST});
+  assign lookahead_restart[1] = m2_stream[0].close & m2_stream[0].fe
+                              & (m2_stream[0].kind inside {KIND_RECORDED, KIND_GHOST});
+  assign lookahead_restart[2] = m2_early[1].close & m2_early[1].fe & (m2_early[1].kind inside {KIND_RECORDED, KIND_GHOST});
 
   assign slot_bonded = m3_bonded;
   assign stream = m3_stream;

@@ -279,9 +279,10 @@ module latency_tb;
   logic [31:0] slot_state [$];
 
   always @(negedge core_clk) begin
-    if (slot_probing && dut.u_fcs.u_slot_a.count != '0) begin
+    if (slot_probing && dut.u_fcs.x0_stream[0].count != '0) begin
       slot_cycle.push_back(cycle);
-      slot_start.push_back(dut.u_fcs.u_slot_a.start);
+      slot_start.push_back(dut.u_fcs.u_slot_a.late_select != '0 ? dut.u_fcs.u_slot_a.late_start
+                                                                : dut.u_fcs.u_slot_a.start);
       slot_state.push_back(dut.u_fcs.u_slot_a.state);
     end
   end

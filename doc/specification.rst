@@ -212,6 +212,70 @@ Units
      - `uta_sram_256x32`, `uta_clock_gate`, `uta_sync`, `uta_reset_sync`
      - the SRAM macro, the scan clock gate, the two-stage synchronizer, the reset synchronizer
 
+Floorplan
+---------
+
+The block is an L: a bounding box with a notch at its northeast corner, a quarter of the box, which the GATE parser fills. The notch has no rows, no power straps and a routing blockage on every layer. Utilization is counted as the sign-off command counts it, cells, taps and macros over the core, taken over the L alone.
+
+The L's area comes from the netlist after scan replacement, at 45% utilization. Taps fill a fixed share of every row, one 0.46 um tap for each 28 um, which is 1.6%. So the L's area is (cells + macros x (1 - 0.016)) / (0.45 - 0.016). The width is set by the macros: a 40 um margin, the west column of macros, the south row of four macros with 60 um channels, and a 300 um strip east of the row for the record writer, the AHB slave and the south pins. The height then gives the L its area, and the notch takes half the width and half the height.
+
+.. list-table:: Floorplan at the first placement
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard-cell area after scan replacement
+     - 0.580 mm2
+   * - Macro area (ten SRAMs of 479.78 x 397.50 um)
+     - 1.907 mm2
+   * - L area
+     - 5.666 mm2
+   * - Bounding box
+     - 2,980.3 x 2,535.0 um
+   * - Notch
+     - 1,490.4 x 1,267.5 um, 25% of the box
+   * - Utilization over the L after placement
+     - 45.7%
+
+The macros follow the data flow.
+
+- Context lanes 0 and 1 stand in a column along the west side, from the southwest corner up. Each lane's bank 0 is placed R0 and its bank 1 above it MX, so that the two read ports (`dout1`) face each other across a 60 um channel, where the lane's bank mux and C1 register sit.
+- Lanes 2 and 3 stand in a row along the south side, east of the column, R0 with their read ports facing north into the logic and their write ports facing a 60 um channel along the south edge. The half-cycle read is the critical one, so it gets the short way, and write data has a full cycle.
+- No macro is rotated by 90 degrees, because the supply pins are vertical met4 bars at both ends of each macro, which the horizontal met5 straps must cross.
+- The record macros stand above the east end of the row, with their read ports toward the record writer.
+- Macros keep 60 um channels between each other and 40 um to the core edge, under placement blockages, because every macro has pins on all four sides. A macro's top edge lies 0.8 um above a multiple of 6.9 um.
+
+The channel pins take the west edge above the context column, and the front ends sit beside them. The GATE pins take the notch's south edge and `gate_time` its west edge. The south edge east of the context row takes the record stream, AHB-Lite, interrupt, clock, reset and scan pins. Signal pins are on met2 and met3. The floorplan script places macros and pins by query and derives every position from the outline and the macros' LEF sizes.
+
+Signals route on met1 to met4. The power grid has met1 rails, met4 straps and met5 straps, with met5 straps across the macros joining their met4 supply pins. The block's supply pins are the met5 strap ends on the west and east edges, so the IR check sees the drop along the straps. Each macro is taken at 4 mW for IR.
+
+Timing budgets
+--------------
+
+All budgets are at ss, 1.60 V, 100 C, with 5% on-chip variation on cells and nets and a further 10% on the SRAMs, whose only view is typical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Channel input (5.1 ns outside)
+     - 12.8 - 5.1 - 0.4 = 7.3 ns to the F0 registers beside the west pins
+   * - GATE input (4.5 ns outside)
+     - 7.9 ns to G0 at the notch
+   * - Record output (7.0 ns outside)
+     - 5.4 ns from the output register to the pin; `rec_ready` has 5.4 ns to the hold enable
+   * - AHB-Lite (10 ns each way)
+     - 9.4 ns inside the 20 ns period; outputs come from registers
+   * - Context read
+     - 12.8 / 2 - 0.4 - the macro's clock-to-output with its 10% derate, about 5.3 ns for the dout buffers, bank mux and wires
+   * - Context loop
+     - five stages of one cycle; the forwarding select in C2 and the modify in C3 are the critical arc
+   * - FCS update
+     - one cycle from the X0 start register through the 288-bit XOR trees
+   * - Clock-domain crossings and reset inputs
+     - 12.8 ns, bounded by set_max_delay
+
 Size
 ----
 
@@ -224,19 +288,19 @@ The cell counts below come from a trial synthesis with `DESKEW_DEPTH` at 8. Yosy
      - Cells
      - Flip-flops
    * - Channel front ends (two)
-     - 6,182
+     - 6,138
      - 3,700
    * - Bonding merge
-     - 5,509
+     - 5,499
      - 1,856
    * - FCS engine
-     - 20,375
-     - 2,780
+     - 20,002
+     - 2,850
    * - Context pipeline
-     - 4,684
-     - 1,371
+     - 4,760
+     - 1,467
    * - Grant checker
-     - 3,879
+     - 3,613
      - 1,101
    * - Record writer
      - 1,277
@@ -251,10 +315,10 @@ The cell counts below come from a trial synthesis with `DESKEW_DEPTH` at 8. Yosy
      - 53
      - 16
    * - Total
-     - 44,597
-     - 11,835
+     - 43,980
+     - 12,001
 
-The FCS engine is the largest unit. About 9,100 of its cells are the skip and restart flags, 1,024 flip-flops that four closes can write in one cycle, and about 5,100 are the two XOR trees. The design stays above the planned 36,000 cells even at the smallest accepted depth, so the deskew FIFO is built with 8 words (102.4 ns of skew). Each word of depth costs about 680 cells over the two front ends.
+The FCS engine is the largest unit. About 9,100 of its cells are the skip and restart flags, 1,024 flip-flops that four closes can write in one cycle, and about 4,800 are the two XOR trees. The design stays above the planned 36,000 cells even at the smallest accepted depth, so the deskew FIFO is built with 8 words (102.4 ns of skew). Each word of depth costs about 680 cells over the two front ends.
 
 Test
 ----

@@ -279,46 +279,35 @@ All budgets are at ss, 1.60 V, 100 C, with 5% on-chip variation on cells and net
 Size
 ----
 
-The cell counts below come from a trial synthesis with `DESKEW_DEPTH` at 8. Yosys maps the RTL onto sky130_fd_sc_hd at the ss corner, before scan insertion and placement. Each unit's count includes its clock gates, and the ten macros are not counted.
+The cell counts below come from the flow's synthesis of commit 46ea46d with `DESKEW_DEPTH` at 8 (run synth-d8 of the run table). Yosys maps the RTL onto sky130_fd_sc_hd at the ss corner, before scan replacement and placement. Each unit's count includes its clock gates, and the ten macros are not counted. The netlist holds 12,004 flip-flops and 134 clock gates, and the flat count is 48,287 cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Cells
-     - Flip-flops
    * - Channel front ends (two)
-     - 6,138
-     - 3,700
+     - 6,608
    * - Bonding merge
-     - 5,499
-     - 1,856
-   * - FCS engine
-     - 20,002
-     - 2,850
+     - 5,926
+   * - FCS engine, with the CRC slots, lane-0 write buffer and flags
+     - 22,696
    * - Context pipeline
-     - 4,760
-     - 1,467
+     - 5,334
    * - Grant checker
-     - 3,613
-     - 1,101
+     - 4,366
    * - Record writer
-     - 1,277
-     - 266
+     - 1,314
    * - Counters
-     - 2,039
-     - 468
+     - 2,161
    * - Registers
-     - 599
-     - 277
+     - 642
    * - Top level and reset synchronizers
-     - 53
-     - 16
+     - 50
    * - Total
-     - 43,980
-     - 12,001
+     - 49,097
 
-The FCS engine is the largest unit. About 9,100 of its cells are the skip and restart flags, 1,024 flip-flops that four closes can write in one cycle, and about 4,800 are the two XOR trees. The design stays above the planned 36,000 cells even at the smallest accepted depth, so the deskew FIFO is built with 8 words (102.4 ns of skew). Each word of depth costs about 680 cells over the two front ends.
+The FCS engine is the largest unit. 10,637 of its cells are the skip and restart flags, 1,024 flip-flops that four closes can write in one cycle, and 5,459 are the two XOR trees. The design stays above the planned 36,000 cells even at the smallest accepted depth, so the deskew FIFO is built with 8 words (102.4 ns of skew), and the planned size of the block is corrected to about 49,000 cells. Each word of depth costs about 680 cells over the two front ends.
 
 Test
 ----

@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is a run that decided something, with the commit of its sources. WNS, TNS and hold are for `core_clk` at ss_100C_1v60 (setup) and the worst corner in the run (hold), in ns. Before the clock tree, clocks are ideal. A dash means that the run did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-d12
+     - before f50fe76
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 55,384 cells
+     - first synthesis
+   * - synth-d8
+     - 46ea46d
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 49,097 cells
+     - first synthesis
+   * - ci-46ea46d
+     - 46ea46d
+     - global placement
+     - +1.11
+     - 0
+     - +0.10 (ss, ideal)
+     - -
+     - -
+     - 45.7% of 5.678 mm2
+     - first placement
+   * - place-46ea46d
+     - 46ea46d
+     - detailed placement
+     - +1.15
+     - 0
+     - +0.10 (ss, ideal)
+     - -
+     - -
+     - 45.9% of 5.678 mm2
+     - first placement
+
+The records:
+
+- `2026-12-22-first-synthesis.rst`: the cell count per unit and the deskew depth.
+- `2026-12-22-first-placement.rst`: the first placement of the full design from an empty build folder.

@@ -1,0 +1,61 @@
+# uta: upstream traffic analyzer
+
+`uta` is the upstream traffic analyzer of our EPON analyzer ASIC. It takes both upstream wavelengths of the PON after the front ends' PCS and FEC (one 128-bit word per channel per core cycle, 10 Gb/s each at 78.125 MHz), deskews and merges them, checks the FCS of every frame, keeps a 128-bit context for each of 512 LLIDs, checks bursts against the GATE grants, and writes one two-word record per envelope to the DMA engine. Software reads counters and registers over AHB-Lite. The block is closed flat on sky130hd with ten 256x32 SRAMs (`sky130_sram_1kbyte_1rw1r_32x256_8`), which replace the five withdrawn 512x32 macros of the frozen plan.
+
+![Placed layout, commit 46ea46d, run place-46ea46d](runs/layout.png)
+
+The block is not signed off. It has been built through detailed placement from an empty build folder, and the function checks of the sign-off command pass. Clock trees, routing, GDS and the whole sign-off run are open. The figures below name the commit and the run of the run table (`runs/index.rst`) that made them.
+
+| Target (specification) | Measured | Commit, run | Status |
+|---|---|---|---|
+| core_clk 12.8 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | WNS +1.15 ns, TNS 0 after detailed placement, ideal clocks | 46ea46d, place-46ea46d | open: met before the clock tree, not yet routed or extracted |
+| fabric_clk 20 ns, 0.6 ns setup uncertainty | WNS +3.56 ns after detailed placement, ideal clocks | 46ea46d, place-46ea46d | open: not yet routed or extracted |
+| Scan shift at 25 MHz (40 ns) | not measured | | open: chains not stitched in the committed flow |
+| Hold uncertainty 50 ps, hold also at ff | +0.10 ns at ss with ideal clocks | 46ea46d, place-46ea46d | open: no clock tree yet, ff not timed |
+| Port budgets: channels 5.1 ns, GATE 4.5 ns, record stream 7.0 ns, AHB 10 ns | in the SDC at the mean clock arrival; the early sign-off's sdc and constrained checks pass | 46ea46d, ci-46ea46d | met in the constraints; slack as above |
+| Starting utilization 45% | 45.7% over the L after global placement (5.678 mm2 L, 2,980 x 2,540 um box, notch 25%) | 46ea46d, ci-46ea46d | met |
+| Static IR drop 3% per rail | not measured | | open |
+| Context loop at most 5 cycles, FCS update 1 cycle | 5 cycles and 1 cycle (`make latency`) | 46ea46d | met |
+| No withdrawn 512x32 macro in any netlist or DEF | none in the netlist or the placed database | 46ea46d, ci-46ea46d | met so far; the routed DEF does not exist yet |
+| Throughput `bench_line_rate_pct` at least 100 | 100.00 | 46ea46d, ci-46ea46d | met |
+| Size about 36,000 cells (plan) | 48,287 cells flat at `DESKEW_DEPTH` 8 (49,097 by unit) | 46ea46d, synth-d8 | planned size corrected to about 49,000; skew tolerance 102.4 ns |
+| Mutants 85% and 70% | 90% of 30 and 75% of 20 | 46ea46d, ci-46ea46d | met |
+| Coverage 90% of lines and branches | 99.5% of lines, 99.0% of branches | 46ea46d RTL, `signoff run --only coverage` | met |
+| SIGNOFF PASS | the whole run has not been made | | open |
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/specification.rst` | the plan: architecture, memories, clocks, floorplan, budgets, sizes |
+| `doc/interface.rst` | ports, time base, envelope and record formats, registers, resets, requests that meet |
+| `doc/design_review.rst` | review findings, fixes and the tests that cover them |
+| `doc/verification.rst` | reference model, bench cases and what each covers |
+| `doc/models.rst` | the Murphi protocol models and what they decided |
+| `doc/integration.rst` | notes for chip integration |
+| `runs/` | run table, run records, layout picture and report excerpts |
+
+## Tools
+
+The project needs the installed EDA tools of the `chip` machine (Yosys with read_slang, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, Magic, Netgen), the sky130A PDK in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`, Python 3 with pytest, and the sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts as signed off. `rumur` (Debian package) runs the protocol models.
+
+## Use
+
+The test command, which CI runs:
+
+    make test
+
+It runs the model's unit checks, `signoff run signoff/uta.toml --only lock,design,bench,mutants`, the flow through global placement (`make ci-flow`), `signoff run signoff/uta.toml --early` on the placed database, and the floorplan check.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make cases` | regenerate the bench cases from the reference model |
+| `make synth`, `floorplan`, `pdn`, `place` | flow stages, each saving its database under `build/uta/` |
+| `make model` | the Murphi models (outside CI) |
+| `make xprop` | four-state reset simulation of the synthesized netlist in Icarus |
+| `make latency` | the two fixed latencies, measured on the RTL |
+| `make signoff` | the whole build and sign-off from a clean checkout |
+
+`build/` holds every generated file. It may be a link to a cache folder, and `make` rebuilds everything in it from the committed files.

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a floorplanned or placed uta database and the flow's settings to the plan.
-
-The database is read in OpenROAD (openroad -python), the settings from
-flow/uta/setup.tcl. Every rule prints PASS or FAIL, and any FAIL or a
-database that can't be read ends the run with exit code 1.
-"""
+"""Hold a placed uta database and the flow's settings to the floorplan and scan plan."""
 
 import argparse
 import itertools

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Fail when a netlist, DEF or OpenROAD database uses a withdrawn SRAM.
-
-Verilog and DEF files are searched as text. A database (.odb) is read in
-OpenROAD, and the masters of its instances are checked.
-"""
+"""Fail when a netlist, DEF or OpenROAD database uses a withdrawn SRAM."""
 
 import argparse
 import os

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Build the memory list of the installed SRAM kit, without withdrawn shapes.
-
-Writes memories.tcl for the flow and run-time copies of the views under
-OUT/views: each LEF with an antenna gate area on its input pins, and each
-Liberty file without the 0.04 ns pin transition limit.
-"""
+"""Build the memory list and run-time views from the installed SRAM kit, without withdrawn shapes."""
 
 import argparse
 import os

@@ -1,107 +1,244 @@
-# Clock tree stage: trees for both clocks, SRAM clocks on the register tree, repair at both corners
+# Clock tree stage: our own tree for both clocks, then repair at both corners
 source flow/lib/backend.tcl
 load_backend_stage $build_dir/4_scan.odb
-estimate_parasitics -placement
 
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set hilbert_cell [expr {max([$die dx], [$die dy]) / 1024.0 + 1}]
 
-# The tree builder gives macros a tree of their own, which clocks them well
-# ahead of the registers. Their clock pins leave the net until the register
-# tree stands.
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin {clk0 clk1} {
-    set iterm [$inst findITerm $pin]
-    lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
-  }
-}
+# The stock tree builder puts the 128 clock gates on a macro tree of their
+# own and pads the register tree to match. On this die that gave 4 to 6 ns
+# of skew, so the tree is built here instead: one cell (a clock gate or a
+# leaf buffer) ahead of every flop, and a balanced H-tree above them.
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
-  -sink_clustering_max_diameter $clock_sink_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -repair_clock_nets
-
-# Leaf nets of a clock that no gate stops: nets driven by a tree buffer that
-# clock at least one flop, with only buffers up to the port
-proc ungated_port {net} {
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+proc hilbert_index {n x y} {
+  set index 0
+  for {set step [expr {$n / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+    set rx [expr {($x & $step) > 0}]
+    set ry [expr {($y & $step) > 0}]
+    incr index [expr {$step * $step * ((3 * $rx) ^ $ry)}]
+    if {!$ry} {
+      if {$rx} {
+        set x [expr {$n - 1 - $x}]
+        set y [expr {$n - 1 - $y}]
       }
+      lassign [list $y $x] x y
     }
-    if {$driver eq "" || [[$driver getMTerm] getName] ne "X"} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
-  return ""
+  return $index
 }
 
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match *clk* [$net getName]]} {
-    continue
+# Input pins as {iterm x y}, cut into runs of at most size pins along a
+# Hilbert curve, each with its centroid: {x y {iterm ...}}
+proc compact_groups {pins size} {
+  global hilbert_cell
+  set ranked {}
+  foreach pin $pins {
+    lassign $pin iterm x y
+    lappend ranked [list [hilbert_index 1024 [expr {int($x / $hilbert_cell)}] [expr {int($y / $hilbert_cell)}]] $iterm $x $y]
   }
-  set driver ""
-  set clocks_flop 0
+  set ranked [lsort -integer -index 0 $ranked]
+  set count [llength $ranked]
+  set group_count [expr {($count + $size - 1) / $size}]
+  set groups {}
+  for {set group 0} {$group < $group_count} {incr group} {
+    set members [lrange $ranked [expr {$group * $count / $group_count}] [expr {($group + 1) * $count / $group_count - 1}]]
+    set sum_x 0
+    set sum_y 0
+    set iterms {}
+    foreach member $members {
+      lassign $member index iterm x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend iterms $iterm
+    }
+    lappend groups [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $iterms]
+  }
+  return $groups
+}
+
+proc input_pins {net} {
+  set pins {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] findMTerm Q] ne "NULL"} {
-      set clocks_flop 1
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list $iterm $x $y]
     }
   }
-  if {$driver eq "" || !$clocks_flop || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set port [ungated_port $net]
-  if {$port ne ""} {
-    lassign [[$driver getInst] getLocation] x y
-    dict lappend leaves $port [list $x $y $net]
+  return $pins
+}
+
+proc centered_inst {master_name name x y} {
+  global block
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc move_pins {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 
-# Each SRAM clock pin joins the nearest such leaf of its own clock.
-foreach entry $macro_clock_pins {
-  lassign $entry iterm port
-  if {![dict exists $leaves $port]} {
-    utl::error FLW 40 "no ungated leaf of $port for [[$iterm getInst] getName]"
+# A buffer at x y that takes its input from input_net and drives iterms.
+# The net may not share the buffer's name, which a Verilog netlist forbids.
+proc drive_with_buffer {master_name name x y input_net iterms} {
+  set buffer [centered_inst $master_name $name $x $y]
+  set net [clock_net ${name}_clock]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $net
+  move_pins $iterms $net
+  return $buffer
+}
+
+# Leaf level: gates split into clones of at most clock_group_size flops,
+# placed at their flops' centroid, and ungated flops and SRAM clock pins in
+# groups of that size behind leaf buffers.
+set clones 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] findMTerm GCLK] eq "NULL"} {
+    continue
   }
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach leaf [dict get $leaves $port] {
-    lassign $leaf x y net
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
+  $gate swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set index 0
+  foreach group [compact_groups [input_pins $gated_net] $clock_group_size] {
+    lassign $group x y iterms
+    set master [$gate getMaster]
+    if {$index == 0} {
+      $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    } else {
+      set clone [centered_inst $clock_gate_cell "[$gate getName]_$index" $x $y]
+      foreach pin {CLK GATE SCE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [clock_net "[$gated_net getName]_$index"]
+      [$clone findITerm GCLK] connect $net
+      move_pins $iterms $net
+      incr clones
+    }
+    incr index
+  }
+}
+puts "clock gates: $clones clones"
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports [get_full_name [get_property $clock sources]]
+}
+foreach port $clock_ports {
+  set net [[$block findBTerm $port] getNet]
+  set ungated {}
+  set index 0
+  foreach pin [input_pins $net] {
+    lassign $pin iterm x y
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+      lappend ungated $pin
     }
   }
-  $iterm connect [lindex $best 1]
-  puts [format "%s/%s on %s, %.0f um from its buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [[lindex $best 1] getName] [expr {[lindex $best 0] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+  foreach group [compact_groups $ungated $clock_group_size] {
+    lassign $group x y iterms
+    drive_with_buffer $clock_leaf_buffer ${port}_leaf_$index $x $y $net $iterms
+    incr index
+  }
+  puts "$port: $index leaf buffers"
 }
+
+# Trunk: a binary H-tree over the box of the leaf cells, halving the longer
+# side at each level, with empty branches left out. Each tap drives its leaf
+# cells through tap buffers, so every path has the same number of cells.
+proc h_tree {port pins x0 y0 x1 y1 levels input_net} {
+  global clock_trunk_buffer clock_tap_buffer clock_tap_fanout tree_count
+  set inside {}
+  foreach pin $pins {
+    lassign $pin iterm x y
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      lappend inside $pin
+    }
+  }
+  if {![llength $inside]} {
+    return
+  }
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set node [drive_with_buffer $clock_trunk_buffer ${port}_trunk_[incr tree_count] $x $y $input_net {}]
+  set node_net [[$node findITerm X] getNet]
+  if {$levels == 0} {
+    foreach group [compact_groups $inside $clock_tap_fanout] {
+      lassign $group group_x group_y iterms
+      drive_with_buffer $clock_tap_buffer ${port}_tap_[incr tree_count] $group_x $group_y $node_net $iterms
+    }
+    return
+  }
+  if {$x1 - $x0 >= $y1 - $y0} {
+    h_tree $port $inside $x0 $y0 $x $y1 [expr {$levels - 1}] $node_net
+    h_tree $port $inside $x $y0 $x1 $y1 [expr {$levels - 1}] $node_net
+  } else {
+    h_tree $port $inside $x0 $y0 $x1 $y [expr {$levels - 1}] $node_net
+    h_tree $port $inside $x0 $y $x1 $y1 [expr {$levels - 1}] $node_net
+  }
+}
+
+foreach port $clock_ports {
+  set net [[$block findBTerm $port] getNet]
+  set pins [input_pins $net]
+  set x0 [lindex $pins 0 1]
+  set y0 [lindex $pins 0 2]
+  set x1 $x0
+  set y1 $y0
+  foreach pin $pins {
+    lassign $pin iterm x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x + 1)}]
+    set y1 [expr {max($y1, $y + 1)}]
+  }
+  set levels [expr {max(0, round(log(double([llength $pins]) / $clock_tap_target) / log(2)))}]
+
+  # The port drives a buffer at its pin, which drives the long way to the
+  # centre of the tree.
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_buffer [centered_inst $clock_trunk_buffer ${port}_pin_buffer $pin_x [expr {[$box yMax] + 3 * $dbu}]]
+  set root_net [clock_net ${port}_root]
+  set tree_count 0
+  h_tree $port $pins $x0 $y0 $x1 $y1 $levels $root_net
+  [$pin_buffer findITerm A] connect $net
+  [$pin_buffer findITerm X] connect $root_net
+  puts "$port: [llength $pins] leaf cells, $levels levels, $tree_count trunk and tap buffers"
+}
+
+# Leaf cells stand where their flops are, often inside macro halos or on
+# top of other cells.
+move_out_of_blockages
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
 
 # Port budgets now follow the tree
 set ::clock_tree_built 1
 read_constraints $sdc
 constrain_scan_outputs
 estimate_parasitics -placement
-report_clock_skew -setup > $report_dir/5_cts.skew.txt
-report_clock_skew -hold >> $report_dir/5_cts.skew.txt
+report_clock_latency -scenes slow > $report_dir/5_cts.latency.txt
+report_clock_latency -scenes fast >> $report_dir/5_cts.latency.txt
 report_corners 5_cts_before_repair
 
+# Gate clones and the scan enable share their enables now, which need buffers.
+repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 
 move_out_of_blockages

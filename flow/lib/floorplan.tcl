@@ -43,64 +43,58 @@ source flow/$::env(BLOCK)/floorplan.tcl
 
 # Rows under hard blockages go, so that no tap stands where no cell may,
 # which the legality check counts as a cell off its row.
-proc cut_rows_under_blockages {min_width} {
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0.0} {
-      set box [$blockage getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set min_row_width [expr {round($tap_distance * $dbu)}]
+set boxes {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0.0} {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set row_x0 [$row_box xMin]
+  set row_x1 [$row_box xMax]
+  set covered {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y0 < [$row_box yMax] && $y1 > [$row_box yMin] && $x0 < $row_x1 && $x1 > $row_x0} {
+      lappend covered [list $x0 $x1]
     }
   }
-  set cut 0
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    set row_x0 [$row_box xMin]
-    set row_x1 [$row_box xMax]
-    set covered {}
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {$y0 < [$row_box yMax] && $y1 > [$row_box yMin] && $x0 < $row_x1 && $x1 > $row_x0} {
-        lappend covered [list $x0 $x1]
-      }
+  if {![llength $covered]} {
+    continue
+  }
+  set pieces {}
+  set start $row_x0
+  foreach span [lsort -integer -index 0 $covered] {
+    lassign $span x0 x1
+    if {$x0 > $start} {
+      lappend pieces [list $start $x0]
     }
-    if {![llength $covered]} {
-      continue
-    }
-    set pieces {}
-    set start $row_x0
-    foreach span [lsort -integer -index 0 $covered] {
-      lassign $span x0 x1
-      if {$x0 > $start} {
-        lappend pieces [list $start $x0]
-      }
-      set start [expr {max($start, $x1)}]
-    }
-    if {$start < $row_x1} {
-      lappend pieces [list $start $row_x1]
-    }
-    set name [$row getName]
-    set site [$row getSite]
-    set orient [$row getOrient]
-    set spacing [$row getSpacing]
-    set y [$row_box yMin]
-    odb::dbRow_destroy $row
-    incr cut
-    set index 0
-    foreach piece $pieces {
-      lassign $piece x0 x1
-      set x0 [expr {$row_x0 + int(ceil(double($x0 - $row_x0) / $spacing)) * $spacing}]
-      set count [expr {($x1 - $x0) / $spacing}]
-      if {$count * $spacing >= $min_width} {
-        odb::dbRow_create $block ${name}_[incr index] $site $x0 $y $orient HORIZONTAL $count $spacing
-      }
+    set start [expr {max($start, $x1)}]
+  }
+  if {$start < $row_x1} {
+    lappend pieces [list $start $row_x1]
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set y [$row_box yMin]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece x0 x1
+    set x0 [expr {$row_x0 + int(ceil(double($x0 - $row_x0) / $spacing)) * $spacing}]
+    set count [expr {($x1 - $x0) / $spacing}]
+    if {$count * $spacing >= $min_row_width} {
+      odb::dbRow_create $block ${name}_[incr index] $site $x0 $y $orient HORIZONTAL $count $spacing
     }
   }
-  puts "cut_rows_under_blockages: $cut rows cut"
 }
 
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-cut_rows_under_blockages [expr {round($tap_distance * $dbu)}]
 tapcell -tapcell_master $tap_cell -distance $tap_distance
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

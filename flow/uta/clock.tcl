@@ -5,12 +5,19 @@
 set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk fabric_clk}
 set scan_buffer sky130_fd_sc_hd__buf_2
 
-# Tree
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_sink_cluster_size 20
-set clock_sink_cluster_diameter 60
-set clock_buffer_distance 100
+# Leaf level: every flop hangs on a clock gate or a leaf buffer with at most
+# this many flops, so that every register sees one cell between the tree and
+# its clock pin. Gates are upsized and cloned to get there.
+set clock_group_size 14
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+
+# Trunk: an H-tree over the leaf cells, with about this many leaf cells on
+# each tap, and tap buffers driving at most clock_tap_fanout of them
+set clock_tap_target 12
+set clock_tap_fanout 8
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
 
 # Timing repair after the tree. The hold margin covers the gap between the
 # placement estimate and the extracted fast corner.

@@ -1,0 +1,81 @@
+# Physical flow of uta after placement: scan, cts, route, final, gds, views and scan-sim
+
+KLAYOUT ?= klayout
+BACKEND_THREADS ?= 6
+BACKEND_COMMON := flow/lib/backend.tcl flow/$(FLOW_BLOCK)/clock.tcl $(FLOW_COMMON) constraints/func.sdc
+
+.PHONY: scan cts groute route final gds views scan-sim
+
+scan: $(FLOW_DIR)/4_scan.odb
+cts: $(FLOW_DIR)/5_cts.odb
+groute: $(FLOW_DIR)/6_groute.odb
+route: $(FLOW_DIR)/6_route.odb
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+gds: $(FLOW_DIR)/6_final.gds
+views: $(FLOW_DIR)/handoff/stamp
+
+# The stages after placement share the machine, so they keep to their own
+# thread count whatever the earlier stages use.
+BACKEND_ENV := BLOCK=$(FLOW_BLOCK) NUM_THREADS=$(BACKEND_THREADS)
+
+define backend_stage
+	@mkdir -p $(FLOW_LOGS)
+	$(BACKEND_ENV) $(OPENROAD) -no_splash -exit -threads $(BACKEND_THREADS) flow/lib/$(1).tcl > $(FLOW_LOGS)/$(2).log 2>&1 \
+	  || (tail -n 20 $(FLOW_LOGS)/$(2).log; exit 1)
+endef
+
+$(FLOW_STAMPS)/scan.sha: $(FLOW_DIR)/3_place.odb flow/lib/scan.tcl $(BACKEND_COMMON) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/4_scan.odb: $(FLOW_STAMPS)/scan.sha
+	$(call backend_stage,scan,4_scan)
+
+$(FLOW_STAMPS)/cts.sha: $(FLOW_DIR)/4_scan.odb flow/lib/cts.tcl $(BACKEND_COMMON) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_STAMPS)/cts.sha
+	$(call backend_stage,cts,5_cts)
+
+$(FLOW_STAMPS)/groute.sha: $(FLOW_DIR)/5_cts.odb flow/lib/global_route.tcl $(BACKEND_COMMON) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/6_groute.odb: $(FLOW_STAMPS)/groute.sha
+	$(call backend_stage,global_route,6_groute)
+
+$(FLOW_STAMPS)/route.sha: $(FLOW_DIR)/6_groute.odb flow/lib/route.tcl $(BACKEND_COMMON) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/6_route.odb: $(FLOW_STAMPS)/route.sha
+	$(call backend_stage,route,6_route)
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_DIR)/6_route.odb flow/lib/final.tcl flow/$(FLOW_BLOCK)/eco.tcl $(BACKEND_COMMON) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/final.sha
+	$(call backend_stage,final,6_final)
+
+# KLayout streams the DEF with the kit's cell layouts and the SRAM's.
+$(FLOW_STAMPS)/gds.sha: $(FLOW_DIR)/6_final.odb scripts/stream_gds.py FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_STAMPS)/gds.sha
+	@mkdir -p $(FLOW_LOGS)
+	$(KLAYOUT) -b -zz -r scripts/stream_gds.py -rd def_file=$(FLOW_DIR)/6_final.def -rd gds_file=$@ \
+	  -rd memory_list=$(FLOW_DIR)/memories.tcl > $(FLOW_LOGS)/6_gds.log 2>&1 \
+	  || (tail -n 20 $(FLOW_LOGS)/6_gds.log; exit 1)
+
+# Hand-off views: each Liberty corner in a session of its own
+$(FLOW_STAMPS)/views.sha: $(FLOW_DIR)/6_final.odb flow/lib/views.tcl constraints/shift.sdc $(BACKEND_COMMON) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/handoff/stamp: $(FLOW_STAMPS)/views.sha
+	@mkdir -p $(FLOW_LOGS) $(@D)
+	for view in abstract shift slow fast; do \
+	  VIEW=$$view $(BACKEND_ENV) $(OPENROAD) -no_splash -exit -threads $(BACKEND_THREADS) flow/lib/views.tcl \
+	    > $(FLOW_LOGS)/7_views_$$view.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/7_views_$$view.log; exit 1; }; \
+	done
+	touch $@
+
+# Scan shift through every chain of the final netlist
+scan-sim: $(FLOW_DIR)/handoff/stamp
+	bash tests/scan/run.sh

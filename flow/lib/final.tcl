@@ -1,0 +1,34 @@
+# Final stage: ECO edits, fill, supplies, the final database and DEF, a picture and extracted timing
+source flow/lib/backend.tcl
+set ::clock_tree_built 1
+load_backend_stage $build_dir/6_route.odb
+
+source flow/$::env(BLOCK)/eco.tcl
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+foreach net_name [list $power_net $ground_net] {
+  check_power_grid -net $net_name -error_file $report_dir/grid_$net_name.txt
+}
+report_design_area
+
+# Database and DEF go first, since extraction drops the router's patches.
+write_stage 6_final
+write_def $build_dir/6_final.def
+
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $report_dir/final.png
+
+# Timing on extracted parasitics, each corner with the kit's RC rules
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach {corner rules} {slow max fast min typical nom} {
+  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $build_dir/6_final_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final_$corner.spef
+}
+report_slow_timing 6_final
+report_corners 6_final
+report_wire_length -summary > $report_dir/6_final.wire_length.txt

@@ -1,0 +1,107 @@
+# Hand-off views of the final database, one kind per session (VIEW: abstract, shift, slow or fast)
+source flow/lib/backend.tcl
+set ::clock_tree_built 1
+
+set view $::env(VIEW)
+set handoff_dir $build_dir/handoff
+file mkdir $handoff_dir
+
+# Liberty views see one corner only. With both loaded, the fast view takes
+# the slow clock-to-output, which hides hold misses at the top.
+read_lef $tech_lef
+read_lef $cell_lef
+dict for {name views} $memories {
+  read_lef [dict get $views run_lef]
+}
+set corner [expr {$view eq "fast" ? $fast_corner : $slow_corner}]
+read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+dict for {macro views} $memories {
+  read_liberty [dict get $views run_lib]
+}
+read_db $build_dir/6_final.odb
+apply_dont_use
+
+# The driving cell of each input would land in every arc of the model, so
+# the views are timed from a copy of the SDC without it.
+proc read_without_drivers {sdc copy} {
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set channel [open $copy w]
+  puts $channel [regsub -all -line {^set_driving_cell .*$} $text {}]
+  close $channel
+  read_constraints $copy
+}
+
+switch $view {
+  abstract {
+    read_spef $build_dir/6_final_slow.spef
+    read_constraints $sdc
+    constrain_scan_outputs
+    write_sdc -no_timestamp $handoff_dir/uta_func.sdc
+    write_verilog -remove_cells [get_lib_cells {*/sky130_fd_sc_hd__fill_* */sky130_fd_sc_hd__tapvpwrvgnd_*}] $handoff_dir/uta.v
+    foreach corner {slow fast typical} {
+      file copy -force $build_dir/6_final_$corner.spef $handoff_dir/uta_$corner.spef
+    }
+
+    # The notch carries obstructions on every layer in the database. The
+    # abstract leaves it free, so the GATE parser can stand in it.
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set notch {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbObstruction_destroy $obstruction
+      }
+    }
+    if {$notch eq ""} {
+      utl::error FLW 70 "no obstruction marks the notch"
+    }
+    set raw $handoff_dir/uta_raw.lef
+    write_abstract_lef -bloat_occupied_layers $raw
+
+    # Obstructions that reach into the notch are cut back to the L.
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [lmap value $notch {expr {double($value) / $dbu}}] notch_x0 notch_y0
+    set channel [open $raw]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set kept {}
+    foreach line $lines {
+      if {![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+        lappend kept $line
+        continue
+      }
+      if {$x1 <= $notch_x0 || $y1 <= $notch_y0} {
+        lappend kept $line
+        continue
+      }
+      if {$y0 < $notch_y0} {
+        lappend kept [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent $x0 $y0 $x1 $notch_y0]
+      }
+      if {$x0 < $notch_x0} {
+        lappend kept [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent $x0 [expr {max($y0, $notch_y0)}] $notch_x0 $y1]
+      }
+    }
+    set channel [open $handoff_dir/uta.lef w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+    file delete $raw
+  }
+  shift {
+    read_constraints constraints/shift.sdc
+    write_sdc -no_timestamp $handoff_dir/uta_shift.sdc
+  }
+  slow -
+  fast {
+    read_spef $build_dir/6_final_$view.spef
+    read_without_drivers $sdc $handoff_dir/func_no_drivers.sdc
+    constrain_scan_outputs
+    write_timing_model -library_name uta_$corner -cell_name uta $handoff_dir/uta_$corner.lib
+  }
+  default {
+    utl::error FLW 71 "unknown view $view"
+  }
+}

@@ -56,8 +56,19 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - -
      - 45.9% of 5.678 mm2
      - first placement
+   * - scan-trial
+     - working tree between 96da1b2 and 64bf53b
+     - scan stitching
+     - +0.72
+     - 0
+     - +0.09 (ff, ideal)
+     - -
+     - -
+     - -
+     - back-end trial
 
 The records:
 
 - `2026-12-22-first-synthesis.rst`: the cell count per unit and the deskew depth.
 - `2026-12-22-first-placement.rst`: the first placement of the full design from an empty build folder.
+- `2026-12-22-backend-trial.rst`: scan stitching and the first clock-tree attempts.

@@ -10,7 +10,7 @@ The block is not signed off. It has been built through detailed placement from a
 |---|---|---|---|
 | core_clk 12.8 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | WNS +1.15 ns, TNS 0 after detailed placement, ideal clocks | 46ea46d, place-46ea46d | open: met before the clock tree, not yet routed or extracted |
 | fabric_clk 20 ns, 0.6 ns setup uncertainty | WNS +3.56 ns after detailed placement, ideal clocks | 46ea46d, place-46ea46d | open: not yet routed or extracted |
-| Scan shift at 25 MHz (40 ns) | not measured | | open: chains not stitched in the committed flow |
+| Scan shift at 25 MHz (40 ns), eight chains | 7 core_clk chains of 1,688 flops and one fabric_clk chain of 71, stitched by placement; shift timing not measured | working tree before 64bf53b, scan-trial | open: shift mode not timed, scan shift simulation not run |
 | Hold uncertainty 50 ps, hold also at ff | +0.10 ns at ss with ideal clocks | 46ea46d, place-46ea46d | open: no clock tree yet, ff not timed |
 | Port budgets: channels 5.1 ns, GATE 4.5 ns, record stream 7.0 ns, AHB 10 ns | in the SDC at the mean clock arrival; the early sign-off's sdc and constrained checks pass | 46ea46d, ci-46ea46d | met in the constraints; slack as above |
 | Starting utilization 45% | 45.7% over the L after global placement (5.678 mm2 L, 2,980 x 2,540 um box, notch 25%) | 46ea46d, ci-46ea46d | met |
@@ -52,7 +52,8 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make cases` | regenerate the bench cases from the reference model |
-| `make synth`, `floorplan`, `pdn`, `place` | flow stages, each saving its database under `build/uta/` |
+| `make synth`, `floorplan`, `pdn`, `place` | flow stages through placement, each saving its database under `build/uta/` |
+| `make scan`, `cts`, `route`, `final`, `views`, `scan-sim` | back-end stages, hand-off views and the scan shift simulation (not yet run to completion) |
 | `make model` | the Murphi models (outside CI) |
 | `make xprop` | four-state reset simulation of the synthesized netlist in Icarus |
 | `make latency` | the two fixed latencies, measured on the RTL |

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed uta database and the flow's settings to the floorplan and scan plan."""
+"""Hold a placed uta database and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import itertools

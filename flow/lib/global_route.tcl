@@ -121,19 +121,26 @@ if {[file exists $congestion_report]} {
   macro_edge_overflow $congestion_report
 }
 
-# Repair on global-route parasitics. Cells that move are routed again.
+# Repair on global-route parasitics, then legalize and route again only
+# what moved. Repair inside the incremental window reroutes after every
+# change, which stalled for 25 minutes at this size.
 estimate_parasitics -global_routing
 report_corners 6_groute_before_repair
-global_route -start_incremental
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+global_route -start_incremental
+move_out_of_blockages
 set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
+
+# One short row lies between the halos of the two context lanes, and the
+# buffers that repair adds there can only leave it eastward past the macro,
+# which is farther than the legalizer searches by default.
+detailed_placement -max_displacement {1000 100}
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_groute_repair.congestion.rpt
 
 # Diodes where the router's estimate breaks the antenna ratio with a 30%
 # margin. The SRAM LEF copy carries gate areas, so its pins count too.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 
 check_constraints

@@ -2,6 +2,7 @@
 source flow/lib/backend.tcl
 load_stage $build_dir/3_place.odb
 set_wire_estimates
+close_narrow_gaps
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

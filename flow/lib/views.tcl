@@ -39,7 +39,6 @@ switch $view {
     read_constraints $sdc
     constrain_scan_outputs
     write_sdc -no_timestamp $handoff_dir/uta_func.sdc
-    write_verilog -remove_cells [get_lib_cells {*/sky130_fd_sc_hd__fill_* */sky130_fd_sc_hd__tapvpwrvgnd_*}] $handoff_dir/uta.v
     foreach corner {slow fast typical} {
       file copy -force $build_dir/6_final_$corner.spef $handoff_dir/uta_$corner.spef
     }
@@ -62,9 +61,10 @@ switch $view {
     set raw $handoff_dir/uta_raw.lef
     write_abstract_lef -bloat_occupied_layers $raw
 
-    # Obstructions that reach into the notch are cut back to the L.
+    # Obstructions that reach into the notch are cut back to the L, and the
+    # bloated ones back to the outline.
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    lassign [lmap value $notch {expr {double($value) / $dbu}}] notch_x0 notch_y0
+    lassign [lmap value $notch {expr {double($value) / $dbu}}] notch_x0 notch_y0 width height
     set channel [open $raw]
     set lines [split [read $channel] "\n"]
     close $channel
@@ -74,6 +74,11 @@ switch $view {
         lappend kept $line
         continue
       }
+      set x0 [expr {max($x0, 0.0)}]
+      set y0 [expr {max($y0, 0.0)}]
+      set x1 [expr {min($x1, $width)}]
+      set y1 [expr {min($y1, $height)}]
+      set line [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent $x0 $y0 $x1 $y1]
       if {$x1 <= $notch_x0 || $y1 <= $notch_y0} {
         lappend kept $line
         continue
@@ -89,6 +94,14 @@ switch $view {
     puts -nonewline $channel [join $kept "\n"]
     close $channel
     file delete $raw
+
+    # The netlist leaves out taps and fill, which have no logic.
+    foreach inst [$block getInsts] {
+      if {[regexp {__(fill|tapvpwrvgnd)_} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    write_verilog $handoff_dir/uta.v
   }
   shift {
     read_constraints constraints/shift.sdc

@@ -30,8 +30,9 @@ proc hilbert_index {n x y} {
 }
 
 # Input pins as {iterm x y}, cut into runs of at most size pins along a
-# Hilbert curve, each with its centroid: {x y {iterm ...}}
-proc compact_groups {pins size} {
+# Hilbert curve, each within spread of its first pin and with its
+# centroid: {x y {iterm ...}}
+proc compact_groups {pins size spread} {
   global hilbert_cell
   set ranked {}
   foreach pin $pins {
@@ -39,11 +40,25 @@ proc compact_groups {pins size} {
     lappend ranked [list [hilbert_index 1024 [expr {int($x / $hilbert_cell)}] [expr {int($y / $hilbert_cell)}]] $iterm $x $y]
   }
   set ranked [lsort -integer -index 0 $ranked]
-  set count [llength $ranked]
-  set group_count [expr {($count + $size - 1) / $size}]
+  set runs {}
+  set run {}
+  foreach member $ranked {
+    lassign $member index iterm x y
+    if {[llength $run] && ([llength $run] >= $size || abs($x - $first_x) + abs($y - $first_y) > $spread)} {
+      lappend runs $run
+      set run {}
+    }
+    if {![llength $run]} {
+      set first_x $x
+      set first_y $y
+    }
+    lappend run $member
+  }
+  if {[llength $run]} {
+    lappend runs $run
+  }
   set groups {}
-  for {set group 0} {$group < $group_count} {incr group} {
-    set members [lrange $ranked [expr {$group * $count / $group_count}] [expr {($group + 1) * $count / $group_count - 1}]]
+  foreach members $runs {
     set sum_x 0
     set sum_y 0
     set iterms {}
@@ -114,7 +129,7 @@ foreach gate [$block getInsts] {
   $gate swapMaster [[ord::get_db] findMaster $clock_gate_cell]
   set gated_net [[$gate findITerm GCLK] getNet]
   set index 0
-  foreach group [compact_groups [input_pins $gated_net] $clock_group_size] {
+  foreach group [compact_groups [input_pins $gated_net] $clock_group_size [expr {$clock_group_spread * $dbu}]] {
     lassign $group x y iterms
     set master [$gate getMaster]
     if {$index == 0} {
@@ -149,7 +164,7 @@ foreach port $clock_ports {
       lappend ungated $pin
     }
   }
-  foreach group [compact_groups $ungated $clock_group_size] {
+  foreach group [compact_groups $ungated $clock_group_size [expr {$clock_group_spread * $dbu}]] {
     lassign $group x y iterms
     drive_with_buffer $clock_leaf_buffer ${port}_leaf_$index $x $y $net $iterms
     incr index
@@ -161,7 +176,7 @@ foreach port $clock_ports {
 # side at each level, with empty branches left out. Each tap drives its leaf
 # cells through tap buffers, so every path has the same number of cells.
 proc h_tree {port pins x0 y0 x1 y1 levels input_net} {
-  global clock_trunk_buffer clock_tap_buffer clock_tap_fanout tree_count
+  global clock_trunk_buffer clock_tap_buffer clock_tap_fanout clock_tap_spread dbu tree_count
   set inside {}
   foreach pin $pins {
     lassign $pin iterm x y
@@ -177,7 +192,7 @@ proc h_tree {port pins x0 y0 x1 y1 levels input_net} {
   set node [drive_with_buffer $clock_trunk_buffer ${port}_trunk_[incr tree_count] $x $y $input_net {}]
   set node_net [[$node findITerm X] getNet]
   if {$levels == 0} {
-    foreach group [compact_groups $inside $clock_tap_fanout] {
+    foreach group [compact_groups $inside $clock_tap_fanout [expr {$clock_tap_spread * $dbu}]] {
       lassign $group group_x group_y iterms
       drive_with_buffer $clock_tap_buffer ${port}_tap_[incr tree_count] $group_x $group_y $node_net $iterms
     }

@@ -9,6 +9,12 @@ set scan_buffer sky130_fd_sc_hd__buf_2
 # this many flops, so that every register sees one cell between the tree and
 # its clock pin. Gates are upsized and cloned to get there.
 set clock_group_size 14
+
+# A leaf group also ends where its next flop lies farther than this from
+# its first one (um, along x plus y). Without it the last group of a gate
+# collected the stragglers of the whole unit, up to 2.3 mm of wire and
+# 1.6 ns of slew.
+set clock_group_spread 150
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 
@@ -16,6 +22,7 @@ set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 # each tap, and tap buffers driving at most clock_tap_fanout of them
 set clock_tap_target 12
 set clock_tap_fanout 8
+set clock_tap_spread 400
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
 

@@ -45,9 +45,20 @@ check-floorplan: $(FLOW_DIR)/3_place_gp.odb
 test ci:
 	bash scripts/ci.sh
 
-# Whole sign-off from a clean checkout
-signoff: final
-	$(SIGNOFF) run signoff/uta.toml
+# Whole sign-off from a clean checkout: the build to GDS and the hand-off
+# views, the sign-off command, then our own checks. Every step runs, and the
+# target fails at the end if any of them failed.
+SIGNOFF_OUT ?= build/signoff/whole
+
+signoff: final gds views $(FLOW_DIR)/3_place_gp.odb
+	@status=0; \
+	$(SIGNOFF) run signoff/uta.toml --out $(SIGNOFF_OUT) || status=1; \
+	bash tests/scan/run.sh || status=1; \
+	bash tests/xprop/run.sh || status=1; \
+	bash tests/latency/run.sh || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/3_place_gp.odb || status=1; \
+	$(PYTHON) scripts/check_no_withdrawn.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/handoff/uta.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.odb || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/uta $(BUILD)/signoff

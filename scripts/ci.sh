@@ -8,8 +8,8 @@ step() { echo; echo "== $*"; }
 step "reference model"
 python3 -m pytest -q model/test_model.py
 
-step "bench and mutants on the RTL"
-signoff run signoff/uta.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step "bench, coverage and mutants on the RTL"
+signoff run signoff/uta.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 step "flow through global placement"
 make ci-flow

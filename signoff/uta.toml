@@ -2,6 +2,10 @@
 include = "signoff/uta.limits.toml"
 design = "design.json"
 
+# About 60,000 placed cells: the gate-level runs, equivalence and the decks
+# need three times the tools' usual time
+patience = 3
+
 # An earlier database can be judged with -D final=build/uta/6_groute
 [vars]
 final = "build/uta/6_final"

@@ -23,6 +23,10 @@ The block is not signed off. It has been built through detailed placement from a
 | Coverage 90% of lines and branches | 99.5% of lines, 99.0% of branches | 46ea46d RTL, `signoff run --only coverage` | met |
 | SIGNOFF PASS | the whole run has not been made | | open |
 
+## RTL freeze
+
+The RTL is frozen at commit 96da1b2, the last commit that changed `rtl/` or `design.json`. From here on an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it names that reason. Coverage (99.5% of lines and 99.0% of branches, 90% required) is part of the CI run from the commit that declares the freeze.
+
 ## Documents
 
 | Document | Contents |
@@ -45,7 +49,7 @@ The test command, which CI runs:
 
     make test
 
-It runs the model's unit checks, `signoff run signoff/uta.toml --only lock,design,bench,mutants`, the flow through global placement (`make ci-flow`), `signoff run signoff/uta.toml --early` on the placed database, and the floorplan check.
+It runs the model's unit checks, `signoff run signoff/uta.toml --only lock,design,bench,coverage,mutants`, the flow through global placement (`make ci-flow`), `signoff run signoff/uta.toml --early` on the placed database, and the floorplan check.
 
 Other targets:
 

@@ -1,1 +1,61 @@
-# uta: ECO edits on the routed database (none yet)
+# uta: timing ECO on the routed database, ahead of fill
+
+# Extracted parasitics at both corners
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach {corner rules} {slow max fast min} {
+  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $build_dir/6_eco_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_eco_$corner.spef
+}
+report_corners 6_eco_before
+
+set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+  puts "6_eco: nothing to repair"
+  return
+}
+
+# Cells as they stand, to find what the repair touches
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Hold first, since its buffers cost setup, then setup. The margins are
+# small because these are the extracted figures that sign-off sees.
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.02 -repair_tns 100
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# Every net on a new, moved or resized cell loses its wires and is routed
+# again, since the router keeps whatever wiring a net already has.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [lsearch -exact {POWER GROUND} [$net getSigType]] < 0} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "6_eco: [dict size $touched] nets routed again"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1

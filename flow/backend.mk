@@ -16,7 +16,7 @@ views: $(FLOW_DIR)/handoff/stamp
 
 # The stages after placement share the machine, so they keep to their own
 # thread count whatever the earlier stages use.
-BACKEND_ENV := BLOCK=$(FLOW_BLOCK) NUM_THREADS=$(BACKEND_THREADS)
+BACKEND_ENV := BLOCK=$(FLOW_BLOCK) NUM_THREADS=$(BACKEND_THREADS) $(if $(ROUTE_END_ITER),ROUTE_END_ITER=$(ROUTE_END_ITER))
 
 define backend_stage
 	@mkdir -p $(FLOW_LOGS)

@@ -1,5 +1,13 @@
 # uta: timing ECO on the routed database, ahead of fill
 
+# A detailed route on a database with router violations starts over on each
+# of them, which takes hours here, so such a database gets no ECO.
+set route_report $report_dir/6_route.drc.rpt
+if {[file exists $route_report] && [regexp -line {^\s*violation type:} [read [open $route_report]]]} {
+  utl::warn FLW 60 "6_eco: skipped, the router left violations (see $route_report)"
+  return
+}
+
 # Extracted parasitics at both corners
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 foreach {corner rules} {slow max fast min} {

@@ -28,8 +28,12 @@ lengths=$(awk 'NR > 1 { printf "+length%d=%d ", $1, $3 }' "$chains")
 chain_count=$(awk 'NR > 1' "$chains" | wc -l)
 [ "$chain_count" -eq 8 ] || fail "$chains lists $chain_count chains, not 8"
 listed=$(awk 'NR > 1 { total += $3 } END { print total }' "$chains")
-flops=$(grep -cE '^\s*sky130_fd_sc_hd__sdf[a-z]+_[0-9]+ ' "$netlist")
+flops=$(grep -cE '^\s*sky130_fd_sc_hd__se?df[a-z]+_[0-9]+ ' "$netlist")
 [ "$listed" -eq "$flops" ] || fail "the chains hold $listed flops, the netlist $flops scan flops"
+
+# Full scan: no plain flop, latch or clock gate without a test enable
+plain=$(grep -cE '^\s*sky130_fd_sc_hd__(e?df[a-z]+|dl[rx][a-z]+|dlclkp)_[0-9]+ ' "$netlist")
+[ "$plain" -eq 0 ] || fail "the netlist has $plain sequential cells outside the chains"
 
 mkdir -p "$work"
 
@@ -44,7 +48,7 @@ if [ $status -ne 0 ] || grep -qi "error" "$work/compile.log"; then
   fail "compile error, see $work/compile.log"
 fi
 
-timeout 1800 vvp -n "$work/scan.vvp" $lengths > "$work/sim.log" 2>&1
+timeout 600 vvp -n "$work/scan.vvp" $lengths > "$work/sim.log" 2>&1
 status=$?
 grep -E "^(chain|SCAN)" "$work/sim.log"
 [ $status -ne 124 ] || fail "simulation timed out"

@@ -6,6 +6,7 @@ module scan_tb;
   localparam int   CHAINS = 8;
   localparam real  SHIFT_PERIOD_NS = 40.0;
   localparam int   CHECKED_BITS = 256;
+  localparam int   SLACK_CYCLES = 64;
   localparam int   ERROR_LIMIT = 5;
   localparam int   MAX_CYCLES = 8192;
 
@@ -59,18 +60,37 @@ module scan_tb;
   // Chain lengths, from the stitching report
   int length [CHAINS];
   int longest;
+  int cycles;
   int given;
 
   // One pseudo-random bit stream per chain
   logic [31:0] state [CHAINS];
   logic        sent [CHAINS][MAX_CYCLES];
+  logic        seen [CHAINS][MAX_CYCLES];
 
   function automatic logic [31:0] next_state(logic [31:0] value);
     return {value[30:0], value[31] ^ value[21] ^ value[1] ^ value[0]};
   endfunction
 
-  int errors [CHAINS];
-  int checked [CHAINS];
+  // A shift count of n puts the bit sent in cycle c on scan_out in cycle
+  // c + n - 1. The count fits when every bit from then on arrived intact.
+  function automatic int wrong_bits(int chain, int count, bit first_only);
+    int wrong = 0;
+    for (int cycle = count - 1; cycle < cycles; cycle++) begin
+      if (seen[chain][cycle] !== sent[chain][cycle - count + 1]) begin
+        wrong++;
+        if (first_only) begin
+          return wrong;
+        end
+      end
+    end
+    return wrong;
+  endfunction
+
+  int measured [CHAINS];
+  int fitting;
+  int errors;
+  int shown;
   int failed;
 
   initial begin
@@ -81,55 +101,74 @@ module scan_tb;
       end
       length[chain] = given;
       state[chain] = 32'h1234_5678 ^ (32'h9E37_79B9 * (chain + 1));
-      errors[chain] = 0;
-      checked[chain] = 0;
     end
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       longest = (length[chain] > longest) ? length[chain] : longest;
     end
-    if (longest + CHECKED_BITS > MAX_CYCLES) begin
+    cycles = longest + SLACK_CYCLES + CHECKED_BITS;
+    if (cycles > MAX_CYCLES) begin
       $display("SCAN FAIL: chains of %0d flops are longer than this bench takes", longest);
       $finish;
     end
 
-    // New bits after each rising edge, and scan_out sampled before the next
-    // one: after edge m, scan_out shows the bit sent before edge m - L + 1.
-    for (int cycle = 0; cycle < longest + CHECKED_BITS; cycle++) begin
+    // New bits go in after each falling edge, and scan_out is sampled just
+    // before the next one, half a period after the rising edge.
+    for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         state[chain] = next_state(state[chain]);
         scan_in[chain] = state[chain][0];
         sent[chain][cycle] = state[chain][0];
       end
       @(posedge clock);
-      #(SHIFT_PERIOD_NS / 2.0);
+      #(SHIFT_PERIOD_NS / 2.0 - 1.0);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (cycle >= length[chain] - 1 && checked[chain] < CHECKED_BITS) begin
-          if (scan_out[chain] !== sent[chain][cycle - length[chain] + 1]) begin
-            if (errors[chain] < ERROR_LIMIT) begin
-              $display("chain %0d: cycle %0d, scan_out %b, expected %b", chain, cycle, scan_out[chain],
-                       sent[chain][cycle - length[chain] + 1]);
-            end
-            errors[chain]++;
+        seen[chain][cycle] = scan_out[chain];
+      end
+      @(negedge clock);
+    end
+
+    // Measure each chain as the one shift count that fits
+    failed = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      fitting = 0;
+      measured[chain] = 0;
+      for (int count = 1; count <= cycles - CHECKED_BITS + 1; count++) begin
+        if (wrong_bits(chain, count, 1'b1) == 0) begin
+          fitting++;
+          measured[chain] = count;
+        end
+      end
+      errors = wrong_bits(chain, length[chain], 1'b0);
+      if (fitting > 1) begin
+        $display("chain %0d: length %0d, %0d shift counts fit", chain, length[chain], fitting);
+      end else if (fitting == 0) begin
+        $display("chain %0d: length %0d, no shift count up to %0d fits, %0d of %0d bits wrong at the listed length",
+                 chain, length[chain], cycles - CHECKED_BITS + 1, errors, cycles - length[chain] + 1);
+      end else if (measured[chain] != length[chain]) begin
+        $display("chain %0d: length %0d, measured %0d, %0d of %0d bits wrong at the listed length",
+                 chain, length[chain], measured[chain], errors, cycles - length[chain] + 1);
+      end else begin
+        $display("chain %0d: length %0d, measured %0d, %0d bits checked, %0d wrong",
+                 chain, length[chain], measured[chain], cycles - measured[chain] + 1, errors);
+      end
+      if (fitting != 1 || measured[chain] != length[chain]) begin
+        failed++;
+        shown = 0;
+        for (int cycle = length[chain] - 1; cycle < cycles && shown < ERROR_LIMIT; cycle++) begin
+          if (seen[chain][cycle] !== sent[chain][cycle - length[chain] + 1]) begin
+            $display("chain %0d: cycle %0d, scan_out %b, expected %b", chain, cycle, seen[chain][cycle],
+                     sent[chain][cycle - length[chain] + 1]);
+            shown++;
           end
-          checked[chain]++;
         end
       end
     end
 
-    failed = 0;
-    begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        $display("chain %0d: length %0d, %0d bits checked, %0d wrong", chain, length[chain], checked[chain], errors[chain]);
-        if (errors[chain] != 0 || checked[chain] != CHECKED_BITS) begin
-          failed++;
-        end
-      end
-      if (failed == 0) begin
-        $display("SCAN PASS: %0d chains shift their own length", CHAINS);
-      end else begin
-        $display("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
-      end
+    if (failed == 0) begin
+      $display("SCAN PASS: %0d chains shift their own length", CHAINS);
+    end else begin
+      $display("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
     end
     $finish;
   end

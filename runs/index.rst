@@ -66,9 +66,70 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - -
      - -
      - back-end trial
+   * - cts-f8b29d6
+     - f8b29d6
+     - clock tree
+     - +0.03
+     - 0
+     - +0.05 (ff)
+     - -
+     - -
+     - -
+     - first routing
+   * - groute-f8b29d6
+     - f8b29d6
+     - global route
+     - -0.04
+     - -0.08
+     - +0.02 (ff)
+     - 63
+     - -
+     - 61,351 cells
+     - first routing
+   * - route-f8b29d6
+     - f8b29d6
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - -
+     - 253
+     - -
+     - first routing
+   * - cts-1342c5d
+     - 1342c5d
+     - clock tree
+     - +0.18
+     - 0
+     - +0.05 (ff)
+     - -
+     - -
+     - -
+     - first routing
+   * - groute-1342c5d
+     - 1342c5d
+     - global route
+     - +0.11
+     - 0
+     - +0.04 (ff)
+     - 69
+     - -
+     - -
+     - first routing
+   * - route-1342c5d
+     - 1342c5d
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - -
+     - 290
+     - -
+     - first routing
 
 The records:
 
 - `2026-12-22-first-synthesis.rst`: the cell count per unit and the deskew depth.
 - `2026-12-22-first-placement.rst`: the first placement of the full design from an empty build folder.
 - `2026-12-22-backend-trial.rst`: scan stitching and the first clock-tree attempts.
+- `2026-12-22-first-routing.rst`: clock trees, global routing and the detailed routes that did not converge.

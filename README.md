@@ -4,14 +4,15 @@
 
 ![Placed layout, commit 46ea46d, run place-46ea46d](runs/layout.png)
 
-The block is not signed off. It has been built through detailed placement from an empty build folder, and the function checks of the sign-off command pass. Clock trees, routing, GDS and the whole sign-off run are open. The figures below name the commit and the run of the run table (`runs/index.rst`) that made them.
+The block is not signed off. It has been built through scan stitching, clock trees and global routing, and the function checks of the sign-off command pass. Detailed routing did not converge (a few hundred met1 violations in the FCS cone, record `runs/2026-12-22-first-routing.rst`), so GDS, the hand-off views and the whole sign-off run are open. The figures below name the commit and the run of the run table (`runs/index.rst`) that made them.
 
 | Target (specification) | Measured | Commit, run | Status |
 |---|---|---|---|
-| core_clk 12.8 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | WNS +1.15 ns, TNS 0 after detailed placement, ideal clocks | 46ea46d, place-46ea46d | open: met before the clock tree, not yet routed or extracted |
+| core_clk 12.8 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | WNS +0.108 ns, TNS 0 after global route with the clock tree (estimated parasitics) | 1342c5d, groute-1342c5d | open: not detail-routed or extracted |
 | fabric_clk 20 ns, 0.6 ns setup uncertainty | WNS +3.56 ns after detailed placement, ideal clocks | 46ea46d, place-46ea46d | open: not yet routed or extracted |
-| Scan shift at 25 MHz (40 ns), eight chains | 7 core_clk chains of 1,688 flops and one fabric_clk chain of 71, stitched by placement; shift timing not measured | working tree before 64bf53b, scan-trial | open: shift mode not timed, scan shift simulation not run |
-| Hold uncertainty 50 ps, hold also at ff | +0.10 ns at ss with ideal clocks | 46ea46d, place-46ea46d | open: no clock tree yet, ff not timed |
+| Scan shift at 25 MHz (40 ns), eight chains | 7 core_clk chains of 1,704 or 1,705 flops and one fabric_clk chain of 71; the scan shift simulation passes on a netlist written from the globally routed database | ea1335b, groute-1342c5d | open: shift mode not timed with extracted parasitics, no final netlist |
+| Hold uncertainty 50 ps, hold also at ff | +0.038 ns at ff after global route with the clock tree (estimated parasitics) | 1342c5d, groute-1342c5d | open: not extracted |
+| Clock port skew within 500 ps of the mean | core_clk port registers 4.86 to 5.96 ns at the tree stage | 1342c5d, cts-1342c5d | open: too wide |
 | Port budgets: channels 5.1 ns, GATE 4.5 ns, record stream 7.0 ns, AHB 10 ns | in the SDC at the mean clock arrival; the early sign-off's sdc and constrained checks pass | 46ea46d, ci-46ea46d | met in the constraints; slack as above |
 | Starting utilization 45% | 45.7% over the L after global placement (5.678 mm2 L, 2,980 x 2,540 um box, notch 25%) | 46ea46d, ci-46ea46d | met |
 | Static IR drop 3% per rail | not measured | | open |
@@ -57,10 +58,10 @@ Other targets:
 |---|---|
 | `make cases` | regenerate the bench cases from the reference model |
 | `make synth`, `floorplan`, `pdn`, `place` | flow stages through placement, each saving its database under `build/uta/` |
-| `make scan`, `cts`, `route`, `final`, `views`, `scan-sim` | back-end stages, hand-off views and the scan shift simulation (not yet run to completion) |
+| `make scan`, `cts`, `groute`, `route`, `final`, `gds`, `views`, `scan-sim` | back-end stages, hand-off views and the scan shift simulation (detailed routing has not converged yet) |
 | `make model` | the Murphi models (outside CI) |
 | `make xprop` | four-state reset simulation of the synthesized netlist in Icarus |
 | `make latency` | the two fixed latencies, measured on the RTL |
-| `make signoff` | the whole build and sign-off from a clean checkout |
+| `make signoff` | the whole build, the sign-off command and every own check from a clean checkout |
 
 `build/` holds every generated file. It may be a link to a cache folder, and `make` rebuilds everything in it from the committed files.

@@ -3,7 +3,13 @@
 # A detailed route on a database with router violations starts over on each
 # of them, which takes hours here, so such a database gets no ECO.
 set route_report $report_dir/6_route.drc.rpt
-if {[file exists $route_report] && [regexp -line {^\s*violation type:} [read [open $route_report]]]} {
+set route_markers ""
+if {[file exists $route_report]} {
+  set channel [open $route_report]
+  set route_markers [read $channel]
+  close $channel
+}
+if {[regexp -line {^\s*violation type:} $route_markers]} {
   utl::warn FLW 60 "6_eco: skipped, the router left violations (see $route_report)"
   return
 }

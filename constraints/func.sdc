@@ -63,6 +63,21 @@ set ahb_outputs [get_ports {hreadyout hresp hrdata* irq}]
 set_output_delay {*}$fabric_outside -max 10.0 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
+# Scan ports. In functional use scan_in reaches only scan inputs that
+# scan_en deselects, and scan_out follows the last flop of its chain, so they
+# keep a quarter of their chain's clock period, as in shift. Chains 0 to 6
+# are on core_clk and chain 7 on fabric_clk.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 3.2 $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max 3.2 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_input_delay {*}$fabric_outside -max 5.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric_outside -max 5.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[7]}]
+
 # Resets are asserted asynchronously and released through synchronizers, so
 # the pins get a bound in place of a clocked budget and no removal check.
 set reset_inputs [get_ports {core_rst_n fabric_rst_n}]

@@ -42,6 +42,9 @@ Port timing
    * - `scan_in`, `scan_out`
      - both, in shift
      - 10 ns each way at 40 ns
+   * - `scan_in`, `scan_out`
+     - both, in functional mode
+     - a quarter of the chain's clock period each way (3.2 ns on core_clk, 5.0 ns for chain 7 on fabric_clk)
 
 Port delays count from the mean clock arrival at the block's registers, and every port is constrained with a `sky130_fd_sc_hd__buf_2` driver and a 10 fF load.
 

@@ -30,7 +30,13 @@ $(FLOW_STAMPS)/scan.sha: $(FLOW_DIR)/3_place.odb flow/lib/scan.tcl $(BACKEND_COM
 $(FLOW_DIR)/4_scan.odb: $(FLOW_STAMPS)/scan.sha
 	$(call backend_stage,scan,4_scan)
 
-$(FLOW_STAMPS)/cts.sha: $(FLOW_DIR)/4_scan.odb flow/lib/cts.tcl $(BACKEND_COMMON) FORCE
+# Abutting cell pairs that break npc.2, from the kit's layouts
+$(FLOW_DIR)/npc_pairs.tcl: scripts/npc_pairs.py
+	@mkdir -p $(FLOW_LOGS)
+	$(KLAYOUT) -b -zz -r scripts/npc_pairs.py -rd gds_file=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	  -rd output=$@ > $(FLOW_LOGS)/npc_pairs.log 2>&1 || (tail -n 20 $(FLOW_LOGS)/npc_pairs.log; exit 1)
+
+$(FLOW_STAMPS)/cts.sha: $(FLOW_DIR)/4_scan.odb $(FLOW_DIR)/npc_pairs.tcl flow/lib/cts.tcl $(BACKEND_COMMON) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_STAMPS)/cts.sha

@@ -55,6 +55,22 @@ output_ns = [0.0, 10.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
+# In functional use the scan ports keep a quarter of their clock's period
+# (3.2 ns on core_clk, 5.0 ns for chain 7 on fabric_clk)
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.2]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
 # The flow's copy of the SRAM view: the kit's LEF with a gate area on each
 # input pin, so that antenna repair protects them (written by make setup)
 [[macro]]

@@ -29,11 +29,26 @@ proc hilbert_index {n x y} {
   return $index
 }
 
-# Input pins as {iterm x y}, cut into runs of at most size pins along a
-# Hilbert curve, each within spread of its first pin and with its
-# centroid: {x y {iterm ...}}
-proc compact_groups {pins size spread} {
-  global hilbert_cell
+# Input capacitance of a pin (pF), by master and pin
+proc pin_capacitance {iterm} {
+  global pin_capacitances
+  set mterm [$iterm getMTerm]
+  set key [[$mterm getMaster] getName]/[$mterm getName]
+  if {![info exists pin_capacitances($key)]} {
+    set port [lindex [get_lib_pins -quiet */$key] 0]
+    if {$port eq ""} {
+      utl::error FLW 40 "no Liberty pin for $key"
+    }
+    set pin_capacitances($key) [get_property $port capacitance]
+  }
+  return $pin_capacitances($key)
+}
+
+# Input pins as {iterm x y}, cut into runs along a Hilbert curve of at most
+# size pins and at most load pF of pins and wire, each with its centroid:
+# {x y {iterm ...}}
+proc compact_groups {pins size load} {
+  global hilbert_cell clock_wire_cap dbu
   set ranked {}
   foreach pin $pins {
     lassign $pin iterm x y
@@ -44,14 +59,21 @@ proc compact_groups {pins size spread} {
   set run {}
   foreach member $ranked {
     lassign $member index iterm x y
-    if {[llength $run] && ([llength $run] >= $size || abs($x - $first_x) + abs($y - $first_y) > $spread)} {
-      lappend runs $run
-      set run {}
+    set added [pin_capacitance $iterm]
+    if {[llength $run]} {
+      set added [expr {$added + (abs($x - $last_x) + abs($y - $last_y)) * $clock_wire_cap / $dbu}]
+      if {[llength $run] >= $size || $run_load + $added > $load} {
+        lappend runs $run
+        set run {}
+        set added [pin_capacitance $iterm]
+      }
     }
     if {![llength $run]} {
-      set first_x $x
-      set first_y $y
+      set run_load 0.0
     }
+    set run_load [expr {$run_load + $added}]
+    set last_x $x
+    set last_y $y
     lappend run $member
   }
   if {[llength $run]} {
@@ -129,7 +151,7 @@ foreach gate [$block getInsts] {
   $gate swapMaster [[ord::get_db] findMaster $clock_gate_cell]
   set gated_net [[$gate findITerm GCLK] getNet]
   set index 0
-  foreach group [compact_groups [input_pins $gated_net] $clock_group_size [expr {$clock_group_spread * $dbu}]] {
+  foreach group [compact_groups [input_pins $gated_net] $clock_group_size $clock_leaf_load] {
     lassign $group x y iterms
     set master [$gate getMaster]
     if {$index == 0} {
@@ -156,17 +178,29 @@ foreach clock [all_clocks] {
 foreach port $clock_ports {
   set net [[$block findBTerm $port] getNet]
   set ungated {}
+  set macro_pins {}
   set index 0
   foreach pin [input_pins $net] {
     lassign $pin iterm x y
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      lappend macro_pins $pin
+    } elseif {[$master findMTerm GCLK] eq "NULL"} {
       lappend ungated $pin
     }
   }
-  foreach group [compact_groups $ungated $clock_group_size [expr {$clock_group_spread * $dbu}]] {
+  foreach group [compact_groups $ungated $clock_group_size $clock_leaf_load] {
     lassign $group x y iterms
     drive_with_buffer $clock_leaf_buffer ${port}_leaf_$index $x $y $net $iterms
+    incr index
+  }
+
+  # A macro's clock pins face channels without rows, so their buffers end up
+  # beyond the halo, up to a macro's height away. Each gets a buffer of its
+  # own, a stronger one.
+  foreach pin $macro_pins {
+    lassign $pin iterm x y
+    drive_with_buffer $clock_macro_buffer ${port}_leaf_$index $x $y $net [list $iterm]
     incr index
   }
   puts "$port: $index leaf buffers"
@@ -176,7 +210,7 @@ foreach port $clock_ports {
 # side at each level, with empty branches left out. Each tap drives its leaf
 # cells through tap buffers, so every path has the same number of cells.
 proc h_tree {port pins x0 y0 x1 y1 levels input_net} {
-  global clock_trunk_buffer clock_tap_buffer clock_tap_fanout clock_tap_spread dbu tree_count
+  global clock_trunk_buffer clock_tap_buffer clock_tap_fanout clock_tap_load tree_count
   set inside {}
   foreach pin $pins {
     lassign $pin iterm x y
@@ -192,7 +226,7 @@ proc h_tree {port pins x0 y0 x1 y1 levels input_net} {
   set node [drive_with_buffer $clock_trunk_buffer ${port}_trunk_[incr tree_count] $x $y $input_net {}]
   set node_net [[$node findITerm X] getNet]
   if {$levels == 0} {
-    foreach group [compact_groups $inside $clock_tap_fanout [expr {$clock_tap_spread * $dbu}]] {
+    foreach group [compact_groups $inside $clock_tap_fanout $clock_tap_load] {
       lassign $group group_x group_y iterms
       drive_with_buffer $clock_tap_buffer ${port}_tap_[incr tree_count] $group_x $group_y $node_net $iterms
     }
@@ -246,7 +280,6 @@ check_placement -verbose
 # Port budgets now follow the tree
 set ::clock_tree_built 1
 read_constraints $sdc
-constrain_scan_outputs
 estimate_parasitics -placement
 
 # Port registers: the flops at the inner end of every path from or to the
@@ -324,12 +357,13 @@ report_clock_latency -scenes slow > $report_dir/5_cts.latency.txt
 report_clock_latency -scenes fast >> $report_dir/5_cts.latency.txt
 report_corners 5_cts_before_repair
 
-# Gate clones and the scan enable share their enables now, which need buffers.
-repair_design
+# Gate clones share their enables and scan_en now, which need buffers
+repair_design_with_test_pins -slew_margin 10 -cap_margin 20
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 
 move_out_of_blockages
 detailed_placement
+separate_npc_pairs
 check_placement -verbose
 
 check_constraints

@@ -130,7 +130,11 @@ if {[file exists $congestion_report]} {
 # change, which stalled for 25 minutes at this size.
 estimate_parasitics -global_routing
 report_corners 6_groute_before_repair
-repair_design
+
+# Routed nets come out longer than these estimates, most near the macros.
+# SRAM read outputs (27.6 fF at most) reached 100 fF through detours, so
+# loads keep a margin.
+repair_design_with_test_pins -slew_margin 10 -cap_margin 20
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 global_route -start_incremental
 move_out_of_blockages
@@ -140,6 +144,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # buffers that repair adds there can only leave it eastward past the macro,
 # which is farther than the legalizer searches by default.
 detailed_placement -max_displacement {1000 100}
+separate_npc_pairs
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_groute_repair.congestion.rpt
 
 # Diodes where the router's estimate breaks the antenna ratio with a 30%

@@ -311,14 +311,10 @@ dict for {chain members} [lsort -stride 2 -integer -index 0 $chains] {
   puts [format "chain %d on %s: %d flops, %.0f um" $chain $clock $length [expr {double($wire) / $dbu}]]
 }
 close $file
-constrain_scan_outputs
 
-# The enable reaches every scan flop now and needs a buffer tree. Repair
-# leaves a net under case analysis alone, so the case is lifted for it.
+# The enable reaches every scan flop now and needs a buffer tree
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_design_with_test_pins
 
 move_out_of_blockages
 set_placement_padding -masters $tie_cell -left 1 -right 1

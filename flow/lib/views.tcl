@@ -37,7 +37,6 @@ switch $view {
   abstract {
     read_spef $build_dir/6_final_slow.spef
     read_constraints $sdc
-    constrain_scan_outputs
     write_sdc -no_timestamp $handoff_dir/uta_func.sdc
     foreach corner {slow fast typical} {
       file copy -force $build_dir/6_final_$corner.spef $handoff_dir/uta_$corner.spef
@@ -111,7 +110,6 @@ switch $view {
   fast {
     read_spef $build_dir/6_final_$view.spef
     read_without_drivers $sdc $handoff_dir/func_no_drivers.sdc
-    constrain_scan_outputs
     write_timing_model -library_name uta_$corner -cell_name uta $handoff_dir/uta_$corner.lib
   }
   default {

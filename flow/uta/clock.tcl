@@ -5,24 +5,28 @@
 set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk fabric_clk}
 set scan_buffer sky130_fd_sc_hd__buf_2
 
-# Leaf level: every flop hangs on a clock gate or a leaf buffer with at most
-# this many flops, so that every register sees one cell between the tree and
-# its clock pin. Gates are upsized and cloned to get there.
-set clock_group_size 14
-
-# A leaf group also ends where its next flop lies farther than this from
-# its first one (um, along x plus y). Without it the last group of a gate
-# collected the stragglers of the whole unit, up to 2.3 mm of wire and
-# 1.6 ns of slew.
-set clock_group_spread 150
+# Leaf level: every flop hangs on a clock gate or a leaf buffer, so that
+# every register sees one cell between the tree and its clock pin. Gates are
+# upsized and cloned to get there. A leaf net takes at most this many pins
+# and this much pin and wire capacitance (pF), which keeps the clock-pin
+# slew behind an sdlclkp_4 under 150 ps at the typical corner. Groups of 14
+# flops within 150 um gave up to 467 ps.
+set clock_group_size 16
+set clock_leaf_load 0.040
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_macro_buffer sky130_fd_sc_hd__clkbuf_16
+
+# Wire capacitance for those budgets (pF per um), taken along the group's
+# pins in placement order, which runs somewhat longer than the routed tree
+set clock_wire_cap 0.00018
 
 # Trunk: an H-tree over the leaf cells, with about this many leaf cells on
-# each tap, and tap buffers driving at most clock_tap_fanout of them
+# each tap, and tap buffers driving at most clock_tap_fanout of them within
+# clock_tap_load (pF)
 set clock_tap_target 12
 set clock_tap_fanout 8
-set clock_tap_spread 400
+set clock_tap_load 0.150
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
 
@@ -34,8 +38,8 @@ set clock_port_groups {
   core_clk {ch* gate_* rec_*}
   fabric_clk {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* irq}
 }
-set clock_port_window 0.35
-set clock_port_delay_cell sky130_fd_sc_hd__clkbuf_1
+set clock_port_window 0.2
+set clock_port_delay_cell sky130_fd_sc_hd__clkbuf_4
 
 # Timing repair after the tree. The hold margin covers the gap between the
 # placement estimate and the extracted fast corner.

@@ -5,13 +5,7 @@
 # A few dozen (such as the met1 spacing to the notch obstruction) cost
 # minutes.
 set route_report $report_dir/6_route.drc.rpt
-set route_markers ""
-if {[file exists $route_report]} {
-  set channel [open $route_report]
-  set route_markers [read $channel]
-  close $channel
-}
-set route_violations [regexp -all -line {^\s*violation type:} $route_markers]
+set route_violations [router_markers $route_report]
 if {$route_violations > 50} {
   utl::warn FLW 60 "6_eco: skipped, the router left $route_violations violations (see $route_report)"
   return
@@ -42,11 +36,12 @@ foreach inst [$block getInsts] {
 # hold, since its buffers cost setup, then setup. The margins are small
 # because these are the extracted figures that sign-off sees.
 global_route -start_incremental
-repair_design
+repair_design_with_test_pins -slew_margin 5 -cap_margin 10
 repair_timing -hold -hold_margin 0.02 -repair_tns 100
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+separate_npc_pairs
 check_placement -verbose
 
 # Every net on a new, moved or resized cell loses its wires and is routed
@@ -73,5 +68,5 @@ dict for {name net} $touched {
 }
 puts "6_eco: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion
-set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
-detailed_route -output_drc $report_dir/6_eco.drc.rpt -droute_end_iter $end_iteration -verbose 1
+route_details $report_dir/6_eco.drc.rpt
+repair_routed_antennas $report_dir/6_eco.antenna.rpt $report_dir/6_eco.drc.rpt 2

@@ -61,8 +61,12 @@ make_tracks
 
 # Notch: no rows, and no placement or routing on any layer. The grid
 # generator keeps its straps about 5 um off the notch, so the two rows under
-# it stop at the notch as well, or their rails would float.
+# it stop at the notch as well, or their rails would float. The rows end
+# three sites short of the notch edge, which lies off the met1 track grid.
+# Cells against it got vias on the last track, whose met1 came 0.085 um
+# from the obstruction, and the router could not clear them.
 set rows_cut_from [expr {$notch_y0 - 2 * $row_height}]
+set rows_end [expr {$notch_x0 - 3 * $site_width}]
 foreach row [$block getRows] {
   lassign [$row getOrigin] x y
   if {$y < [to_dbu $rows_cut_from]} {
@@ -71,7 +75,7 @@ foreach row [$block getRows] {
   set name [$row getName]
   set orient [$row getOrient]
   set spacing [$row getSpacing]
-  set count [expr {([to_dbu $notch_x0] - $x) / $spacing}]
+  set count [expr {([to_dbu $rows_end] - $x) / $spacing}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site_object $x $y $orient HORIZONTAL $count $spacing
 }

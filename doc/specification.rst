@@ -215,7 +215,7 @@ Units
 Floorplan
 ---------
 
-The block is an L: a bounding box with a notch at its northeast corner, a quarter of the box, which the GATE parser fills. The notch has no rows, no power straps and a routing blockage on every layer. Utilization is counted as the sign-off command counts it, cells, taps and macros over the core, taken over the L alone.
+The block is an L: a bounding box with a notch at its northeast corner, a quarter of the box, which the GATE parser fills. The notch has no rows, no power straps and a routing blockage on every layer. The rows beside it stop three sites (1.38 um) short of its west edge, which lies off the met1 track grid, so that no pin needs a via on the last track before the blockage. Utilization is counted as the sign-off command counts it, cells, taps and macros over the core, taken over the L alone.
 
 The L's area comes from the netlist after scan replacement, at 45% utilization. Taps fill a fixed share of every row, one 0.46 um tap for each 28 um, which is 1.6%. So the L's area is (cells + macros x (1 - 0.016)) / (0.45 - 0.016). The width is set by the macros: a 40 um margin, the west column of macros, the south row of four macros with 60 um channels, and a 300 um strip east of the row for the record writer, the AHB slave and the south pins. The height then gives the L its area, and the notch takes half the width and half the height.
 
@@ -249,14 +249,16 @@ The channel pins take the west edge above the context column, and the front ends
 
 Signals route on met1 to met4. The power grid has met1 rails, met4 straps and met5 straps, with met5 straps across the macros joining their met4 supply pins. The block's supply pins are the met5 strap ends on the west and east edges, so the IR check sees the drop along the straps. Each macro is taken at 4 mW for IR.
 
+A few pairs of kit cells break the NPC spacing rule (npc.2) when they abut, for example an `o21ai_0` followed by an `and2_0`. The flow lists those pairs from the kit's layouts and, after each legalization from the clock tree on, moves one cell of every such pair a site aside.
+
 Clock trees
 -----------
 
-Each clock gets a tree of our own. Every flop hangs on one leaf cell, either a clone of its clock gate (`sdlclkp_4`) or a `clkbuf_8` for ungated flops and SRAM clock pins, with at most 14 flops per leaf and no flop more than 150 um (x plus y) from the first one of its group. Above the leaves sits a binary H-tree of `clkbuf_16` cells over the leaves' bounding box, halving its longer side at each level, and each tap drives up to eight leaves through a `clkbuf_8`. Every register therefore sees the same number of cells from the clock pin. The port's own `clkbuf_16` sits just inside the south edge and drives the long way to the root of the tree.
+Each clock gets a tree of our own. Every flop hangs on one leaf cell, either a clone of its clock gate (`sdlclkp_4`) or a `clkbuf_8` for ungated flops. A leaf net takes at most 16 pins and 40 fF of pin and wire capacitance, with the wire counted along its pins in placement order. That keeps the clock-pin slew under its 150 ps limit at the typical corner, which an `sdlclkp_4` reaches at about 48 fF. Each SRAM clock pin gets a `clkbuf_16` of its own, because the channels beside the macros have no rows and its buffer stands beyond the halo. Above the leaves sits a binary H-tree of `clkbuf_16` cells over the leaves' bounding box, halving its longer side at each level, and each tap drives up to eight leaves, within 150 fF, through a `clkbuf_8`. Every register therefore sees the same number of cells from the clock pin. The port's own `clkbuf_16` sits just inside the south edge and drives the long way to the root of the tree.
 
 The stock tree builder put the clock gates on a tree of their own and padded the register tree to match, which gave 4 to 6 ns of skew on this die, so it is not used.
 
-Port budgets count from the mean clock arrival over all registers of a clock, so registers on port paths should arrive within 500 ps of that mean. After the tree, the flops at the inner end of each channel, GATE, record and AHB path are timed, and a leaf net whose port flops arrive more than 350 ps ahead of the mean gets a `clkbuf_1` ahead of them. Clock gates whose enable comes from a port (the F0 gates and the record output gates) are left alone, because delaying them delays their flops too.
+Port budgets count from the mean clock arrival over all registers of a clock, so registers on port paths should arrive within 500 ps of that mean. After the tree, the flops at the inner end of each channel, GATE, record and AHB path are timed, and a leaf net whose port flops arrive more than 200 ps ahead of the mean gets a `clkbuf_4` ahead of them. The window is narrower than the limit because the routed tree moves arrivals by up to 0.3 ns from the placement estimate. Clock gates whose enable comes from a port (the F0 gates and the record output gates) are left alone, because delaying them delays their flops too.
 
 Timing budgets
 --------------

@@ -196,6 +196,67 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 9 (notch edge), 1 npc.2 in the GDS
      - 7.28e5 um2 of cells
      - spread placement
+   * - place-064f207
+     - 064f207
+     - detailed placement
+     - +1.43
+     - 0
+     - +0.05 (ss, ideal)
+     - -
+     - -
+     - 45.7% of 5.678 mm2
+     - clock leaves
+   * - cts-064f207
+     - 064f207
+     - clock tree
+     - +0.071
+     - 0
+     - +0.050 (ff)
+     - -
+     - -
+     - -
+     - clock leaves
+   * - groute-064f207
+     - 064f207
+     - global route
+     - +0.018
+     - 0
+     - +0.048 (ff)
+     - 84 (SRAM edges)
+     - -
+     - 8.02e5 um2 of cells
+     - clock leaves
+   * - route-064f207
+     - 064f207
+     - detailed route, antenna rounds
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 8.05e5 um2 of cells
+     - clock leaves
+   * - final-064f207
+     - 064f207
+     - ECO, fill, GDS
+     - +0.171
+     - 0
+     - +0.020 (ff)
+     - -
+     - 0 (router)
+     - 8.06e5 um2 of cells
+     - clock leaves
+   * - whole-c3199f9
+     - c3199f9 (database of final-064f207)
+     - whole sign-off run, SIGNOFF FAIL (obsolete pending rows); open: antenna, clocks, electrical
+     - +0.166
+     - 0
+     - +0.019 (ff)
+     - -
+     - 0 (router), 0 in the GDS
+     - 7.53e5 um2 of cells (sign-off placement)
+     - clock leaves
+
 
 The records:
 
@@ -204,3 +265,4 @@ The records:
 - `2026-12-22-backend-trial.rst`: scan stitching and the first clock-tree attempts.
 - `2026-12-22-first-routing.rst`: clock trees, global routing and the detailed routes that did not converge.
 - `2026-12-22-spread-placement.rst`: placement at a lower density, balanced port registers, and routing again.
+- `2026-12-23-clock-leaves.rst`: clock leaves by load, scan ports in func, the notch edge, npc.2 pairs, antenna rounds, and the rebuilt layout.

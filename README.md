@@ -2,30 +2,30 @@
 
 `uta` is the upstream traffic analyzer of our EPON analyzer ASIC. It takes both upstream wavelengths of the PON after the front ends' PCS and FEC (one 128-bit word per channel per core cycle, 10 Gb/s each at 78.125 MHz), deskews and merges them, checks the FCS of every frame, keeps a 128-bit context for each of 512 LLIDs, checks bursts against the GATE grants, and writes one two-word record per envelope to the DMA engine. Software reads counters and registers over AHB-Lite. The block is closed flat on sky130hd with ten 256x32 SRAMs (`sky130_sram_1kbyte_1rw1r_32x256_8`), which replace the five withdrawn 512x32 macros of the frozen plan.
 
-![Final layout, commit 2e50775, run final-2e50775](runs/layout.png)
+![Final layout, commit 064f207, run final-064f207](runs/layout.png)
 
-The block is not signed off. It has been built from RTL to GDS: scan stitching, clock trees, global and detailed routing, an ECO on the extracted routed database, fill, GDS and the hand-off views (run final-2e50775, record `runs/2026-12-22-spread-placement.rst`). The layout and timing checks of the sign-off command were run on that database, and they show the misses below. A whole sign-off run (whole-c034ab2) then passed gatesim, equiv, rtl, power, IR and LVS as well, and its DRC deck found one npc.2 marker. The figures below name the commit and the run of the run table (`runs/index.rst`) that made them.
+The block is not signed off. It has been built from RTL to GDS: scan stitching, clock trees, global and detailed routing, an ECO on the extracted routed database, fill, GDS and the hand-off views (run final-064f207, record `runs/2026-12-23-clock-leaves.rst`). The whole sign-off run on that database (whole-c3199f9, `signoff run signoff/uta.toml --record`) leaves three groups open: antenna, clocks (port skew of one scan-chain end) and electrical. Every other check it ran passes, or had nothing to judge, apart from five pending rows that its passes made obsolete. The figures below name the commit and the run of the run table (`runs/index.rst`) that made them.
 
 | Target (specification) | Measured | Commit, run | Status |
 |---|---|---|---|
-| core_clk 12.8 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | WNS -0.114 ns, TNS -0.349 ns (5 endpoints, X0 select through the XOR tree into C2), extracted, sign-off slack check | 2e50775, final-2e50775 | open |
-| fabric_clk 20 ns, 0.6 ns setup uncertainty | WNS +2.69 ns at ss, extracted, sign-off slack check | 2e50775, final-2e50775 | met |
-| Scan shift at 25 MHz (40 ns), eight chains | 7 core_clk chains of 1,704 or 1,705 flops and one fabric_clk chain of 71; shift setup +1.48 ns, hold +0.021 ns, extracted; the scan shift simulation passes on the final netlist | 2e50775, final-2e50775 | met |
-| Hold uncertainty 50 ps, hold also at ff | +0.021 ns at ff, extracted, both modes | 2e50775, final-2e50775 | met |
-| Clock port skew within 500 ps of the mean | 0.616 ns at ss (GATE input registers 4.657 ns against a mean of 5.273 ns); clock-pin slew 467 ps at tt against 150 ps | 2e50775, final-2e50775 | open |
-| Port budgets: channels 5.1 ns, GATE 4.5 ns, record stream 7.0 ns, AHB 10 ns | in the SDC at the mean clock arrival; in the whole run the sdc and constrained checks pass these ports and fail only the stitched scan ports in func | c034ab2, whole-c034ab2 | met for these ports; scan ports open |
-| Starting utilization 45% | 45.7% over the L after global placement (5.678 mm2 L, 2,980 x 2,540 um box, notch 25%) | 46ea46d, ci-46ea46d | met |
-| Static IR drop 3% per rail | 0.36% on VPWR, 0.34% on VGND, static, each SRAM at 4 mW, fed at the met5 strap ends | c034ab2, whole-c034ab2 | met |
+| core_clk 12.8 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | WNS +0.166 ns, extracted, sign-off slack check (both modes, every corner) | 064f207, whole-c3199f9 | met |
+| fabric_clk 20 ns, 0.6 ns setup uncertainty | met in the sign-off slack check, extracted | 064f207, whole-c3199f9 | met |
+| Scan shift at 25 MHz (40 ns), eight chains | 7 core_clk chains of 1,704 or 1,705 flops and one fabric_clk chain of 71; shift setup +1.01 ns at ss, extracted | 064f207, whole-c3199f9 | met |
+| Hold uncertainty 50 ps, hold also at ff | +0.019 ns at ff, extracted, both modes | 064f207, whole-c3199f9 | met |
+| Clock port skew within 500 ps of the mean | 0.742 ns at ss for one register, u_core_reset.stage2 (4.714 ns against a mean of 5.456 ns), the end of scan chain 6; every other port register is within 500 ps; clock-pin slew 145.2 ps at tt against 150 ps | 064f207, whole-c3199f9 | open |
+| Port budgets: channels 5.1 ns, GATE 4.5 ns, record stream 7.0 ns, AHB 10 ns | in the SDC at the mean clock arrival; the sdc and constrained checks pass every port in both modes, the scan ports included | 064f207, whole-c3199f9 | met |
+| Starting utilization 45% | 45.7% over the L after global placement (5.678 mm2 L, 2,980 x 2,540 um box, notch 25%) | 064f207, place-064f207 | met |
+| Static IR drop 3% per rail | 0.36% worst rail (6.6 mV), static, at 132.5 mW on the workload, each SRAM at 4 mW, fed at the met5 strap ends | 064f207, whole-c3199f9 | met |
 | Context loop at most 5 cycles, FCS update 1 cycle | 5 cycles and 1 cycle (`make latency`) | 46ea46d | met |
-| No withdrawn 512x32 macro in any netlist or DEF | none in the synthesized and final netlists, the final DEF and the final database (`scripts/check_no_withdrawn.py`) | 2e50775, final-2e50775 | met |
-| Throughput `bench_line_rate_pct` at least 100 | 100.00 | 46ea46d, ci-46ea46d | met |
+| No withdrawn 512x32 macro in any netlist or DEF | none in the synthesized and final netlists, the final DEF and the final database (`scripts/check_no_withdrawn.py`) | 064f207, final-064f207 | met |
+| Throughput `bench_line_rate_pct` at least 100 | 100.00 | c3199f9, whole-c3199f9 | met |
 | Size about 36,000 cells (plan) | 48,287 cells flat at `DESKEW_DEPTH` 8 (49,097 by unit) | 46ea46d, synth-d8 | planned size corrected to about 49,000; skew tolerance 102.4 ns |
-| Mutants 85% and 70% | 90% of 30 and 75% of 20 | 46ea46d, ci-46ea46d | met |
-| Coverage 90% of lines and branches | 99.5% of lines, 99.0% of branches | 46ea46d RTL, `signoff run --only coverage` | met |
-| Routing on met1 to met4, antennas | 9 met1 spacing markers to the notch obstruction; 28 nets over the antenna ratio (worst 1,791.5 against 400) | 2e50775, final-2e50775 | open |
-| Slew, capacitance, port constraints | 1,232 pins over the slew limit (scan_en at the cloned clock gates, 6.16 ns); 28 over their capacitance limit; stitched scan ports unconstrained in func | 2e50775, final-2e50775 | open |
-| DRC, LVS | DRC: 1 npc.2 marker; LVS passes with the SRAMs as black boxes | c034ab2, whole-c034ab2 | open (DRC) |
-| SIGNOFF PASS | not reached; whole-c034ab2 ended SIGNOFF FAIL, because seven pending rows that it made obsolete were still in place (removed in da837fa); its open items are routing, antenna, DRC, slack, clocks, electrical, sdc and constrained, all in signoff/pending | c034ab2, whole-c034ab2 | open |
+| Mutants 85% and 70% | 90% of 30 and 75% of 20 | c3199f9, whole-c3199f9 | met |
+| Coverage 90% of lines and branches | 99.5% of lines, 99.0% of branches | c3199f9, whole-c3199f9 | met |
+| Routing on met1 to met4, antennas | routing passes (no router marker after the route and the ECO); 9 nets over the antenna ratio (worst net23085 on met4 at an SRAM din0 pin, 19,070 against 13,589) | 064f207, whole-c3199f9 | open (antenna) |
+| Slew, capacitance, fanout | 180 pins over the slew limit at ss (worst 5.27 ns on a net with antenna diodes); 31 over their capacitance limit (worst 283.6 fF against 81.5 fF); fanout passes | 064f207, whole-c3199f9 | open |
+| DRC, LVS | DRC: no marker (the SRAMs as the kit's black boxes; density not checked); LVS passes with the SRAMs as black boxes | 064f207, whole-c3199f9 | met |
+| SIGNOFF PASS | not reached; whole-c3199f9 ended SIGNOFF FAIL, because five pending rows that it made obsolete (routing, drc, slack, sdc, constrained) were still in place (removed since); its open items are antenna, clocks and electrical, all in signoff/pending | c3199f9, whole-c3199f9 | open |
 
 ## RTL freeze
 

@@ -257,7 +257,6 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 7.53e5 um2 of cells (sign-off placement)
      - clock leaves
 
-
 The records:
 
 - `2026-12-22-first-synthesis.rst`: the cell count per unit and the deskew depth.

@@ -9,7 +9,7 @@ The block is not signed off. It has been built from RTL to GDS: scan stitching, 
 | Target (specification) | Measured | Commit, run | Status |
 |---|---|---|---|
 | core_clk 12.8 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | WNS +0.166 ns, extracted, sign-off slack check (both modes, every corner) | 064f207, whole-c3199f9 | met |
-| fabric_clk 20 ns, 0.6 ns setup uncertainty | met in the sign-off slack check, extracted | 064f207, whole-c3199f9 | met |
+| fabric_clk 20 ns, 0.6 ns setup uncertainty | WNS +2.74 ns at ss, extracted, sign-off slack check | 064f207, whole-c3199f9 | met |
 | Scan shift at 25 MHz (40 ns), eight chains | 7 core_clk chains of 1,704 or 1,705 flops and one fabric_clk chain of 71; shift setup +1.01 ns at ss, extracted; the scan shift simulation (`tests/scan/run.sh`) passes on the final netlist | 064f207, whole-c3199f9 | met |
 | Hold uncertainty 50 ps, hold also at ff | +0.019 ns at ff, extracted, both modes | 064f207, whole-c3199f9 | met |
 | Clock port skew within 500 ps of the mean | 0.742 ns at ss for one register, u_core_reset.stage2 (4.714 ns against a mean of 5.456 ns), the end of scan chain 6; every other port register is within 500 ps; clock-pin slew 145.2 ps at tt against 150 ps | 064f207, whole-c3199f9 | open |

@@ -219,6 +219,8 @@ The block is an L: a bounding box with a notch at its northeast corner, a quarte
 
 The L's area comes from the netlist after scan replacement, at 45% utilization. Taps fill a fixed share of every row, one 0.46 um tap for each 28 um, which is 1.6%. So the L's area is (cells + macros x (1 - 0.016)) / (0.45 - 0.016). The width is set by the macros: a 40 um margin, the west column of macros, the south row of four macros with 60 um channels, and a 300 um strip east of the row for the record writer, the AHB slave and the south pins. The height then gives the L its area, and the notch takes half the width and half the height.
 
+The outline was frozen with the RTL at the figures that this derivation gave for the frozen netlist: a bounding box of 2,980.34 x 2,540.48 um (7.571 mm2) with the notch's southwest corner at (1,489.94, 1,270.24) um. The floorplan script still derives them and writes both to its report, and the flow keeps the frozen ones.
+
 .. list-table:: Floorplan at the first placement
    :header-rows: 1
 
@@ -243,7 +245,8 @@ The macros follow the data flow.
 - Lanes 2 and 3 stand in a row along the south side, east of the column, R0 with their read ports facing north into the logic and their write ports facing a 60 um channel along the south edge. The half-cycle read is the critical one, so it gets the short way, and write data has a full cycle.
 - No macro is rotated by 90 degrees, because the supply pins are vertical met4 bars at both ends of each macro, which the horizontal met5 straps must cross.
 - The record macros stand above the east end of the row, with their read ports toward the record writer.
-- Macros keep 60 um channels between each other and 40 um to the core edge, under placement blockages, because every macro has pins on all four sides. A macro's top edge lies 0.8 um above a multiple of 6.9 um.
+- Macros keep 60 um channels between each other and 40 um to the core edge, because every macro has pins on all four sides. A macro's top edge lies 0.8 um above a multiple of 6.9 um.
+- Each macro has a hard placement halo of half a channel on every side, except the sides that face a read channel of the west column. Next to the macro the halo leaves a pin band with rows, 9.5 um deep along the north and south edges and 16 um wide along the west and east edges (a row piece needs 14 um for its tap). Before global placement, every SRAM input that is not a clock or a tied pin gets a `buf_4` in the band at its pin, and every `dout1` pin a `buf_8`. So the write nets end at a cell that can take a diode, and each read output drives only a few microns of wire. The cells are fixed during global placement and legalized with the rest afterwards.
 
 The channel pins take the west edge above the context column, and the front ends sit beside them. The GATE pins take the notch's south edge and `gate_time` its west edge. The south edge east of the context row takes the record stream, AHB-Lite, interrupt, clock, reset and scan pins. Signal pins are on met2 and met3. The floorplan script places macros and pins by query and derives every position from the outline and the macros' LEF sizes.
 
@@ -254,11 +257,11 @@ A few pairs of kit cells break the NPC spacing rule (npc.2) when they abut, for 
 Clock trees
 -----------
 
-Each clock gets a tree of our own. Every flop hangs on one leaf cell, either a clone of its clock gate (`sdlclkp_4`) or a `clkbuf_8` for ungated flops. A leaf net takes at most 16 pins and 40 fF of pin and wire capacitance, with the wire counted along its pins in placement order. That keeps the clock-pin slew under its 150 ps limit at the typical corner, which an `sdlclkp_4` reaches at about 48 fF. Each SRAM clock pin gets a `clkbuf_16` of its own, because the channels beside the macros have no rows and its buffer stands beyond the halo. Above the leaves sits a binary H-tree of `clkbuf_16` cells over the leaves' bounding box, halving its longer side at each level, and each tap drives up to eight leaves, within 150 fF, through a `clkbuf_8`. Every register therefore sees the same number of cells from the clock pin. The port's own `clkbuf_16` sits just inside the south edge and drives the long way to the root of the tree.
+Each clock gets a tree of our own. Every flop hangs on one leaf cell, either a clone of its clock gate (`sdlclkp_4`) or a `clkbuf_8` for ungated flops. A leaf net takes at most 16 pins and 40 fF of pin and wire capacitance, with the wire counted along its pins in placement order. That keeps the clock-pin slew under its 150 ps limit at the typical corner, which an `sdlclkp_4` reaches at about 48 fF. Each SRAM clock pin gets a `clkbuf_16` of its own, which stands in the pin band or beyond the halo. Above the leaves sits a binary H-tree of `clkbuf_16` cells over the leaves' bounding box, halving its longer side at each level until about 24 leaves remain on a tap, and each tap drives up to eight leaves, within 150 fF, through a `clkbuf_8`. That gives `core_clk` seven levels. With 12 leaves on a tap the tree had eight levels and 0.2 ns more insertion delay, and with 48 (six levels) setup slack after the tree did not improve further. Every register therefore sees the same number of cells from the clock pin. The port's own `clkbuf_16` sits just inside the south edge and drives the long way to the root of the tree.
 
 The stock tree builder put the clock gates on a tree of their own and padded the register tree to match, which gave 4 to 6 ns of skew on this die, so it is not used.
 
-Port budgets count from the mean clock arrival over all registers of a clock, so registers on port paths should arrive within 500 ps of that mean. After the tree, the flops at the inner end of each channel, GATE, record and AHB path are timed, and a leaf net whose port flops arrive more than 200 ps ahead of the mean gets a `clkbuf_4` ahead of them. The window is narrower than the limit because the routed tree moves arrivals by up to 0.3 ns from the placement estimate. Clock gates whose enable comes from a port (the F0 gates and the record output gates) are left alone, because delaying them delays their flops too.
+Port budgets count from the mean clock arrival over all registers of a clock, so registers on port paths should arrive within 500 ps of that mean. After the tree, the flops at the inner end of each channel, GATE, record, AHB and scan port path are timed (the first and last flop of each chain, since the scan ports have functional budgets), and a leaf net whose port flops arrive more than 200 ps ahead of the mean gets a `clkbuf_4` ahead of them. The window is narrower than the limit because the routed tree moves arrivals by up to 0.3 ns from the placement estimate. Clock gates whose enable comes from a port (the F0 gates and the record output gates) are left alone, because delaying them delays their flops too.
 
 Timing budgets
 --------------

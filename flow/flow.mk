@@ -60,7 +60,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_STAMPS)/synth.sha
 	$(FLOW_ENV) $(YOSYS) -q -l $(FLOW_LOGS)/1_synth.log -c flow/lib/synth.tcl > /dev/null \
 	  || (tail -n 20 $(FLOW_LOGS)/1_synth.log; exit 1)
 
-$(FLOW_STAMPS)/floorplan.sha: $(FLOW_DIR)/1_synth.v constraints/func.sdc flow/lib/floorplan.tcl flow/$(FLOW_BLOCK)/floorplan.tcl $(FLOW_COMMON) FORCE
+$(FLOW_STAMPS)/floorplan.sha: $(FLOW_DIR)/1_synth.v constraints/func.sdc flow/lib/floorplan.tcl flow/$(FLOW_BLOCK)/floorplan.tcl flow/$(FLOW_BLOCK)/sram_pins.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha

@@ -359,7 +359,7 @@ report_corners 5_cts_before_repair
 
 # Gate clones share their enables and scan_en now, which need buffers
 repair_design_with_test_pins -slew_margin 10 -cap_margin 20
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -skip_buffer_removal
 
 move_out_of_blockages
 detailed_placement

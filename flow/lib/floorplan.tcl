@@ -96,6 +96,7 @@ foreach row [$block getRows] {
 }
 
 tapcell -tapcell_master $tap_cell -distance $tap_distance
+source flow/$::env(BLOCK)/sram_pins.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 check_constraints

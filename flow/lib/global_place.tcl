@@ -10,6 +10,14 @@ repair_tie_fanout $tie_cell/HI
 
 global_placement -timing_driven -density $place_density
 
+# Cells that the floorplan fixed at macro pins may be resized from here on,
+# so the legalizer takes them as well.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sram_pin_buffer_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Legal from here on, so that the early sign-off run can judge taps. A tie
 # cell beside some cells breaks the well rule npc.2, so it keeps a site free
 # on each side.

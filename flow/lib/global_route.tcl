@@ -135,7 +135,7 @@ report_corners 6_groute_before_repair
 # SRAM read outputs (27.6 fF at most) reached 100 fF through detours, so
 # loads keep a margin.
 repair_design_with_test_pins -slew_margin 10 -cap_margin 20
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -skip_buffer_removal
 global_route -start_incremental
 move_out_of_blockages
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -150,6 +150,19 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # Diodes where the router's estimate breaks the antenna ratio with a 30%
 # margin. The SRAM LEF copy carries gate areas, so its pins count too.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+
+# Repair places buffers on the straight line between driver and loads, and
+# the legalizer moves those that land on a macro or in a halo to the nearest
+# free site, which can leave a small buffer with a long wire. The diodes
+# load their nets too. A second repair sees both, and routes what it moves.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_with_test_pins -slew_margin 10 -cap_margin 20
+move_out_of_blockages
+detailed_placement -max_displacement {1000 100}
+separate_npc_pairs
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_groute_second.congestion.rpt
 check_placement -verbose
 
 check_constraints

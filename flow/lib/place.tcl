@@ -12,7 +12,7 @@ unset_case_analysis $test_pins
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_pins
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 report_design_area
 report_check_types -max_slew -max_capacitance -violators
 

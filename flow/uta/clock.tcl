@@ -23,8 +23,10 @@ set clock_wire_cap 0.00018
 
 # Trunk: an H-tree over the leaf cells, with about this many leaf cells on
 # each tap, and tap buffers driving at most clock_tap_fanout of them within
-# clock_tap_load (pF)
-set clock_tap_target 12
+# clock_tap_load (pF). With 12 the core tree had eight levels and 6.27 ns of
+# insertion at ss; 24 gives seven levels, 6.04 ns and 0.07 ns more setup
+# slack after the tree, and 48 (six levels) gained no more.
+set clock_tap_target 24
 set clock_tap_fanout 8
 set clock_tap_load 0.150
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
@@ -37,6 +39,12 @@ set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_port_groups {
   core_clk {ch* gate_* rec_*}
   fabric_clk {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* irq}
+}
+
+# The first and last flop of each chain are port registers of its clock too,
+# since the scan ports have functional budgets.
+foreach clock $scan_chain_clocks chain [lsearch -all $scan_chain_clocks *] {
+  dict lappend clock_port_groups $clock "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set clock_port_window 0.2
 set clock_port_delay_cell sky130_fd_sc_hd__clkbuf_4

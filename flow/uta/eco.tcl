@@ -19,54 +19,70 @@ report_corners 6_eco_before
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "6_eco: setup [format %.3f $setup_slack], hold [format %.3f $hold_slack], $electrical slew and load misses"
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && !$electrical} {
   puts "6_eco: nothing to repair"
   return
 }
 
-# Cells as they stand, to find what the repair touches
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# A round: repair, legalize, then every net on a new, moved or resized cell
+# loses its wires and is routed again, since the router keeps whatever
+# wiring a net already has.
+proc repair_and_route {name repairs} {
+  global tie_cell report_dir
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  global_route -start_incremental
+  foreach repair $repairs {
+    {*}$repair
+  }
+  set_placement_padding -masters $tie_cell -left 1 -right 1
+  detailed_placement
+  separate_npc_pairs
+  check_placement -verbose
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $inst_name] && [dict get $before $inst_name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [lsearch -exact {POWER GROUND} [$net getSigType]] < 0} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {net_name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "$name: [dict size $touched] nets routed again"
+  global_route -end_incremental -allow_congestion
+  route_details $report_dir/$name.drc.rpt
 }
 
 # Slew and load first, since antenna diodes added at global route load
 # some nets after their last repair (a nand3_4 at 1.8 ns of slew). Then
 # hold, since its buffers cost setup, then setup. The margins are small
 # because these are the extracted figures that sign-off sees.
-global_route -start_incremental
-repair_design_with_test_pins -slew_margin 5 -cap_margin 10
-repair_timing -hold -hold_margin 0.02 -repair_tns 100
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
-separate_npc_pairs
-check_placement -verbose
-
-# Every net on a new, moved or resized cell loses its wires and is routed
-# again, since the router keeps whatever wiring a net already has.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [lsearch -exact {POWER GROUND} [$net getSigType]] < 0} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "6_eco: [dict size $touched] nets routed again"
-global_route -end_incremental -allow_congestion
-route_details $report_dir/6_eco.drc.rpt
+repair_and_route 6_eco [list \
+  {repair_design_with_test_pins -slew_margin 5 -cap_margin 10} \
+  {repair_timing -hold -hold_margin 0.02 -repair_tns 100 -skip_buffer_removal} \
+  {repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal}]
 repair_routed_antennas $report_dir/6_eco.antenna.rpt $report_dir/6_eco.drc.rpt 2
+
+# The antenna rounds add diodes after that repair, so the last round
+# repairs slew and load once more and routes what it touched, and no later
+# step changes a cell.
+repair_and_route 6_eco_last [list {repair_design_with_test_pins -slew_margin 5 -cap_margin 10}]
+check_antennas -report_file $report_dir/6_eco_last.antenna.rpt

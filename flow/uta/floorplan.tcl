@@ -51,10 +51,19 @@ set column_x1 [expr {$column_x0 + $macro_width}]
 set row_x0 [snap_up [expr {$column_x1 + $macro_channel}] $site_width]
 set row_pitch [snap_up [expr {$macro_width + $macro_channel}] $site_width]
 set row_x1 [expr {$row_x0 + 3 * $row_pitch + $macro_width}]
-set width [snap_up [expr {$row_x1 + $east_strip}] $site_width]
-set height [snap_up [expr {$l_area / ((1.0 - $notch_share) * $width)}] $row_height]
-set notch_x0 [snap_down [expr {$width * (1.0 - sqrt($notch_share))}] $site_width]
-set notch_y0 [snap_down [expr {$height * (1.0 - sqrt($notch_share))}] $row_height]
+set derived_width [snap_up [expr {$row_x1 + $east_strip}] $site_width]
+set derived_height [snap_up [expr {$l_area / ((1.0 - $notch_share) * $derived_width)}] $row_height]
+set derived_notch_x0 [snap_down [expr {$derived_width * (1.0 - sqrt($notch_share))}] $site_width]
+set derived_notch_y0 [snap_down [expr {$derived_height * (1.0 - sqrt($notch_share))}] $row_height]
+
+# The outline is frozen, and the macros must still fit its width.
+set width $die_width
+set height $die_height
+set notch_x0 $frozen_notch_x0
+set notch_y0 $frozen_notch_y0
+if {$row_x1 + $east_strip > $width + 1e-6} {
+  utl::error FLW 15 "the macro row and east strip ([format %.2f [expr {$row_x1 + $east_strip}]] um) are wider than the frozen outline ([format %.2f $width] um)"
+}
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 make_tracks
@@ -111,17 +120,40 @@ proc find_macro {pattern} {
 }
 
 # Hard halos of half a channel, so that neighbours keep a whole channel free
-# of cells. A side given as 0 gets none.
+# of cells. A side given as 0 gets none. Next to the macro each halo leaves
+# a band with rows, where the driver of every SRAM input and the first cell
+# of every read output are placed at their pins (sram_pins.tcl). The bands
+# on the west and east sides are wider than a row piece needs for its tap.
+set pin_band_depth 9.5
+set pin_band_width 16.0
+
 proc place_sram {pattern x y orient {halo {}}} {
-  global macro_width macro_height macro_channel
+  global macro_width macro_height macro_channel pin_band_depth pin_band_width
   set name [find_macro $pattern]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   if {$halo eq ""} {
     set halo [lrepeat 4 [expr {$macro_channel / 2.0}]]
   }
   lassign $halo left bottom right top
-  create_blockage -region [list [expr {$x - $left}] [expr {$y - $bottom}] \
-    [expr {$x + $macro_width + $right}] [expr {$y + $macro_height + $top}]]
+  set x1 [expr {$x + $macro_width}]
+  set y1 [expr {$y + $macro_height}]
+  set outer_x0 [expr {$x - $left}]
+  set outer_y0 [expr {$y - $bottom}]
+  set outer_x1 [expr {$x1 + $right}]
+  set outer_y1 [expr {$y1 + $top}]
+  create_blockage -region [list $x $y $x1 $y1]
+  if {$bottom > 0} {
+    create_blockage -region [list $outer_x0 $outer_y0 $outer_x1 [expr {$y - $pin_band_depth}]]
+  }
+  if {$top > 0} {
+    create_blockage -region [list $outer_x0 [expr {$y1 + $pin_band_depth}] $outer_x1 $outer_y1]
+  }
+  if {$left > 0} {
+    create_blockage -region [list $outer_x0 $outer_y0 [expr {$x - $pin_band_width}] $outer_y1]
+  }
+  if {$right > 0} {
+    create_blockage -region [list [expr {$x1 + $pin_band_width}] $outer_y0 $outer_x1 $outer_y1]
+  }
   return $name
 }
 
@@ -161,9 +193,10 @@ place_sram *u_ram_word0* $record_x0 $record_y0 MX
 place_sram *u_ram_word1* $record_x1 $record_y0 MX
 set record_top [expr {$record_y0 + $macro_height}]
 
-# Edge margins, and the write channel under the south row
-create_blockage -region [list 0 0 $column_x0 $column_top]
-create_blockage -region [list 0 0 [expr {$row_x1 + $half}] $row_y0]
+# Edge margins, and the write channel under the south row, short of the
+# pin bands
+create_blockage -region [list 0 0 [expr {$column_x0 - $pin_band_width}] $column_top]
+create_blockage -region [list 0 0 [expr {$row_x1 + $half}] [expr {$row_y0 - $pin_band_depth}]]
 
 if {$column_top + $macro_channel > $height - $core_margin} {
   utl::error FLW 11 "the context column ([format %.1f $column_top] um) leaves no room under the top edge ([format %.1f $height] um)"
@@ -249,6 +282,7 @@ puts $file [format "cell_area_um2 %.0f" $cell_area]
 puts $file [format "macro_area_um2 %.0f" $macro_area]
 puts $file [format "tap_share %.4f" $tap_share]
 puts $file [format "box_um %.2f x %.2f" $width $height]
+puts $file [format "derived_box_um %.2f x %.2f, notch at %.2f %.2f" $derived_width $derived_height $derived_notch_x0 $derived_notch_y0]
 puts $file [format "notch_um %.2f x %.2f at %.2f %.2f" [expr {$width - $notch_x0}] [expr {$height - $notch_y0}] $notch_x0 $notch_y0]
 puts $file [format "notch_share %.3f" [expr {$notch_area / $box_area}]]
 puts $file [format "l_area_mm2 %.3f" [expr {($box_area - $notch_area) / 1e6}]]

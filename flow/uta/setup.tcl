@@ -57,6 +57,15 @@ set notch_share 0.25
 set macro_channel 60
 set core_margin 40
 set east_strip 300
+
+# Outline, frozen with the RTL: the bounding box of the L and the notch's
+# southwest corner (um), as the derivation from 45% utilization gave them
+# for the frozen netlist. The floorplan stage still derives them and reports
+# both.
+set die_width 2980.34
+set die_height 2540.48
+set frozen_notch_x0 1489.94
+set frozen_notch_y0 1270.24
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set pin_layer_horizontal met3

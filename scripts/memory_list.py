@@ -14,6 +14,9 @@ WITHDRAWN = {"sky130_sram_2kbyte_1rw1r_32x512_8"}
 # into a macro unprotected. The value is the one the sign-off notes give.
 ANTENNA_GATE_AREA = 0.06
 
+# The shape that the block is built on, which must be in the kit
+REQUIRED = {"sky130_sram_1kbyte_1rw1r_32x256_8"}
+
 # Only the typical view exists for these macros.
 CORNER = "TT_1p8V_25C"
 
@@ -33,6 +36,9 @@ def find_macros(kit):
         macros[name] = {"lef": lef, "lib": lib, "gds": gds}
     if not macros:
         sys.exit(f"memory_list: no sky130_sram_* LEF under {kit / 'lef'}")
+    absent = sorted(REQUIRED - set(macros))
+    if absent:
+        sys.exit(f"memory_list: {', '.join(absent)} is not in the kit under {kit}")
     return macros
 
 

@@ -76,8 +76,18 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_STAMPS)/gds.sha
 	  -rd memory_list=$(FLOW_DIR)/memories.tcl > $(FLOW_LOGS)/6_gds.log 2>&1 \
 	  || (tail -n 20 $(FLOW_LOGS)/6_gds.log; exit 1)
 
-# Hand-off views: each Liberty corner in a session of its own
-$(FLOW_STAMPS)/views.sha: $(FLOW_DIR)/6_final.odb flow/lib/views.tcl constraints/shift.sdc $(BACKEND_COMMON) FORCE
+# The final stage writes the DEF and the extracted SPEF with its database.
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final_slow.spef $(FLOW_DIR)/6_final_fast.spef: $(FLOW_DIR)/6_final.odb ;
+
+# Hand-off views: each Liberty corner in a session of its own. Then OpenROAD
+# reads back the LEF and DEF, and OpenSTA the Liberty, netlists, SPEF and SDC
+# of each corner, and a read with any warning stops the target.
+STA ?= sta
+VIEWS_INPUTS := $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds \
+  $(FLOW_DIR)/6_final_slow.spef $(FLOW_DIR)/6_final_fast.spef
+
+$(FLOW_STAMPS)/views.sha: $(VIEWS_INPUTS) flow/lib/views.tcl flow/lib/views_read_layout.tcl flow/lib/views_read_timing.tcl flow/lib/parasitics.tcl \
+  constraints/shift.sdc $(BACKEND_COMMON) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/handoff/stamp: $(FLOW_STAMPS)/views.sha
@@ -86,7 +96,34 @@ $(FLOW_DIR)/handoff/stamp: $(FLOW_STAMPS)/views.sha
 	  VIEW=$$view $(BACKEND_ENV) $(OPENROAD) -no_splash -exit -threads $(BACKEND_THREADS) flow/lib/views.tcl \
 	    > $(FLOW_LOGS)/7_views_$$view.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/7_views_$$view.log; exit 1; }; \
 	done
+	$(BACKEND_ENV) $(OPENROAD) -no_splash -exit -threads $(BACKEND_THREADS) flow/lib/views_read_layout.tcl \
+	  > $(FLOW_LOGS)/7_read_layout.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/7_read_layout.log; exit 1; }
+	for corner in slow fast; do \
+	  CORNER=$$corner $(BACKEND_ENV) $(STA) -no_splash -exit -threads $(BACKEND_THREADS) flow/lib/views_read_timing.tcl \
+	    > $(FLOW_LOGS)/7_read_timing_$$corner.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/7_read_timing_$$corner.log; exit 1; }; \
+	done
 	touch $@
+
+# Clock insertion delay and skew of each clock at ss and ff, in func mode
+.PHONY: clock-report
+clock-report: $(FLOW_DIR)/reports/clock_insertion_slow.txt $(FLOW_DIR)/reports/clock_insertion_fast.txt
+
+$(FLOW_DIR)/reports/clock_insertion_%.txt: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final_%.spef flow/lib/clock_report.tcl flow/lib/parasitics.tcl \
+  constraints/func.sdc $(FLOW_COMMON)
+	@mkdir -p $(FLOW_LOGS)
+	@rm -f $@
+	CORNER=$* $(BACKEND_ENV) $(OPENROAD) -no_splash -exit -threads $(BACKEND_THREADS) flow/lib/clock_report.tcl \
+	  > $(FLOW_LOGS)/clock_report_$*.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/clock_report_$*.log; exit 1; }
+
+# SRAM read outputs at ss: the largest dout1 load and the least read slack
+.PHONY: sram-read-report
+sram-read-report: $(FLOW_DIR)/reports/sram_read.txt
+
+$(FLOW_DIR)/reports/sram_read.txt: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final_slow.spef flow/lib/sram_read_report.tcl $(BACKEND_COMMON)
+	@mkdir -p $(FLOW_LOGS)
+	@rm -f $@
+	$(BACKEND_ENV) $(OPENROAD) -no_splash -exit -threads $(BACKEND_THREADS) flow/lib/sram_read_report.tcl \
+	  > $(FLOW_LOGS)/sram_read_report.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/sram_read_report.log; exit 1; }
 
 # Scan shift through every chain of the final netlist
 scan-sim: $(FLOW_DIR)/handoff/stamp

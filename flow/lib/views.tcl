@@ -21,6 +21,21 @@ dict for {macro views} $memories {
 read_db $build_dir/6_final.odb
 apply_dont_use
 
+# The SDC of a mode as the tool resolved it: port delays against a fixed
+# reference pin, and no file or variable of the flow
+proc write_mode_sdc {mode} {
+  global handoff_dir
+  set file $handoff_dir/uta_$mode.sdc
+  write_sdc -no_timestamp $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set channel [open $file w]
+  puts $channel "# $mode mode of uta, written by flow/lib/views.tcl from constraints/$mode.sdc on the final database"
+  puts -nonewline $channel $text
+  close $channel
+}
+
 # The driving cell of each input would land in every arc of the model, so
 # the views are timed from a copy of the SDC without it.
 proc read_without_drivers {sdc copy} {
@@ -37,13 +52,19 @@ switch $view {
   abstract {
     read_spef $build_dir/6_final_slow.spef
     read_constraints $sdc
-    write_sdc -no_timestamp $handoff_dir/uta_func.sdc
-    foreach corner {slow fast typical} {
+    write_mode_sdc func
+    foreach corner {slow fast} {
       file copy -force $build_dir/6_final_$corner.spef $handoff_dir/uta_$corner.spef
     }
+    file copy -force $build_dir/6_final.def $handoff_dir/uta.def
+    file copy -force $build_dir/6_final.gds $handoff_dir/uta.gds
 
     # The notch carries obstructions on every layer in the database. The
-    # abstract leaves it free, so the GATE parser can stand in it.
+    # abstract leaves it free, so the GATE parser can stand in it, and draws
+    # the L with obstructions over the rest of the box on every layer.
+    # OVERLAP rectangles are the LEF way to give a rectilinear outline, but
+    # the kit's technology LEF has no OVERLAP layer, and OpenROAD drops such
+    # shapes with a warning (ODB-0176).
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set notch {}
@@ -90,26 +111,30 @@ switch $view {
       }
     }
     set channel [open $handoff_dir/uta.lef w]
+    puts $channel "# Abstract of the final database, written by flow/lib/views.tcl"
     puts -nonewline $channel [join $kept "\n"]
     close $channel
     file delete $raw
 
-    # The netlist leaves out taps and fill, which have no logic.
+    # Both netlists leave out taps and fill, which have no logic and no
+    # Liberty view.
     foreach inst [$block getInsts] {
       if {[regexp {__(fill|tapvpwrvgnd)_} [[$inst getMaster] getName]]} {
         odb::dbInst_destroy $inst
       }
     }
     write_verilog $handoff_dir/uta.v
+    write_verilog -include_pwr_gnd $handoff_dir/uta_power.v
   }
   shift {
+    read_spef $build_dir/6_final_slow.spef
     read_constraints constraints/shift.sdc
-    write_sdc -no_timestamp $handoff_dir/uta_shift.sdc
+    write_mode_sdc shift
   }
   slow -
   fast {
     read_spef $build_dir/6_final_$view.spef
-    read_without_drivers $sdc $handoff_dir/func_no_drivers.sdc
+    read_without_drivers $sdc $build_dir/func_no_drivers_$view.sdc
     write_timing_model -library_name uta_$corner -cell_name uta $handoff_dir/uta_$corner.lib
   }
   default {

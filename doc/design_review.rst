@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Macros rotated by 90 degrees have horizontal met4 supply bars, parallel to the met5 straps, so they cannot be joined.
      - serious
      - No macro is rotated by 90 degrees. Column pairs are R0 and MX, with read ports facing across a channel, and the row is R0 with read ports north.
-     - floorplan script; floorplan check in CI
+     - floorplan check (`make check-floorplan`, in CI), rules `macro_rotation`, `macro_column` and `macro_row`; run ci-46ea46d
    * - R10
      - A registered `rec_ready` shows a taken word again in the next cycle, which gives a five-word record.
      - serious
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The context fields needed 113 bits in 96.
      - minor
      - 24-bit byte count, 24-bit last time, 31-bit grant start compared modulo 2^31, 16-bit length, valid.
-     - specification field table; model
+     - bench `forwarding` and `registers` (byte count, last time and grant read back by inspection), `grants` (`gate_time` crosses 2^31); model unit checks (`model/test_model.py`, grant flags modulo 2^31)
    * - R12
      - Grants could starve while one-word envelopes filled every slot.
      - minor
@@ -76,7 +76,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The record macros did not fit east of the context row.
      - minor
      - Record macros stand above the east end of the row.
-     - floorplan script; layout picture
+     - floorplan check (`make check-floorplan`, in CI), rule `macro_records`; run ci-46ea46d
    * - S1
      - A lane-0 write stopped being a forwarding source once it had landed. With LLID 5 closing in X0 at cycle 4, LLID 9 in between, and the next LLID 5 header in M0 at cycle 3, its lookup read lane 0 before the write, and X0 in cycle 7 found no newer source, so a good frame was reported bad.
      - serious

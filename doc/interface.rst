@@ -344,6 +344,8 @@ Registers
 
 Software reaches the registers over AHB-Lite. Only word accesses (`hsize` = 2) to aligned addresses are served; any other size, a misaligned address or an unmapped address gets an ERROR response and no effect. `htrans` IDLE and BUSY transfers get an OKAY response with no wait state.
 
+A write to a read-only register (`ID`, `DOMAIN`, `STATUS`, `CTX_BYTES`, `CTX_TIME`, `CTX_GRANT_START` or `CTX_GRANT_LENGTH`) gets an OKAY response and has no effect. Bits that a register does not hold are ignored on a write and read as 0.
+
 Registers at 0x000 and 0x004 are in the fabric domain and answer without wait states. All others are in the core domain and are reached through a request and acknowledge handshake, during which `hreadyout` is low. Such an access takes about eight fabric cycles.
 
 The fabric domain sees the core reset through a synchronizer, as `DOMAIN` bit 0. The bit rises within three fabric cycles after `core_rst_n` falls, and falls between two and six fabric cycles after it rises. A core-register access whose address phase finds the bit at 1 ends with an ERROR response and has no effect. So does an access whose handshake is in flight when the core reset asserts.
@@ -491,8 +493,18 @@ Requests that meet
      - The request is pending until the channel is idle; a second write replaces it.
    * - Inspection against header and grant operations
      - Takes the lowest priority and sees every operation that started before it.
+   * - Inspection during the sweep, or while other operations take every slot
+     - Waits for the first free slot, with no time-out. The `CTX_SELECT` write keeps `hreadyout` low until the `CTX_*` registers hold the result.
+   * - Grant joining a full grant queue in the cycle in which the head leaves
+     - The grant is accepted.
+   * - Record leaving the full buffer and output stage (257 records) in a cycle in which the record queue holds a record
+     - The place is free from the next cycle. In the cycle in which the record's second word is taken the buffer still counts as full, so no queued record moves, and a request that finds both queue entries taken is counted on `DROP_RECORD`.
+   * - Read of a counter or of `IRQ_STATUS` against events in the cycles of the access
+     - The value is taken in one core cycle of the handshake, which is not specified, so the order of the read and an event near it is free.
    * - AHB access to a core register during a core reset
      - ERROR response, no effect.
+   * - Core-register write in flight when a fabric reset asserts
+     - The order is free. The write takes effect or not, and nothing else in the core domain changes.
 
 Resets
 ------

@@ -68,3 +68,5 @@ Other targets:
 | `make signoff` | the whole build, the sign-off command and every own check from a clean checkout |
 
 `build/` holds every generated file. It may be a link to a cache folder, and `make` rebuilds everything in it from the committed files.
+
+The flow's memory list comes from the installed kit. `make setup` runs `scripts/memory_list.py`, and every flow stage depends on what it writes. The script reads each `lef/sky130_sram_*.lef` under `$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros` together with the typical Liberty (`lib/NAME_TT_1p8V_25C.lib`) and the GDS beside it. It keeps every such shape except `sky130_sram_2kbyte_1rw1r_32x512_8`, the 512x32 that the foundry's memory release withdraws for yield, which on the installed kit leaves the 256x32 that the design uses and the unused 8x1024. It writes `build/uta/memories.tcl` and, under `build/uta/views/`, a copy of each LEF with an antenna gate area on every input pin and a copy of each Liberty without the 0.04 ns pin slew limit. `bash tests/memory_list/run.sh` runs it on the installed kit and on a kit without the 256x32 views, which the script must refuse.

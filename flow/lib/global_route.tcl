@@ -157,8 +157,8 @@ check_placement -verbose
 # free site, which can leave a small buffer with a long wire. The diodes
 # load their nets too. A second repair sees both, and routes what it moves.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design_with_test_pins -slew_margin 10 -cap_margin 20
+global_route -start_incremental
 move_out_of_blockages
 detailed_placement -max_displacement {1000 100}
 separate_npc_pairs

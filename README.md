@@ -53,7 +53,7 @@ The test command, which CI runs:
 
     make test
 
-It runs the model's unit checks, `signoff run signoff/uta.toml --only lock,design,bench,coverage,mutants`, the flow through global placement (`make ci-flow`), `signoff run signoff/uta.toml --early` on the placed database, and the floorplan check.
+It runs the model's unit checks and the memory-list test, then `signoff run signoff/uta.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement (`make ci-flow`), then `signoff run signoff/uta.toml --early` on the placed database beside the floorplan check. `CI_THREADS` (15 by default) gives the cores: a third to the RTL checks and the rest to the flow. A failing step fails the run, after every step beside it has ended. At 6 cores a clean clone took 31 min, against 36 min with the steps one after another.
 
 Other targets:
 

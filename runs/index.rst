@@ -256,6 +256,46 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 0 (router), 0 in the GDS
      - 7.53e5 um2 of cells (sign-off placement)
      - clock leaves
+   * - cts-trunk-12, cts-trunk-24, cts-trunk-48
+     - working tree of 06d4e4d on the scan database of 064f207
+     - clock tree, 8, 7 and 6 H-tree levels
+     - +0.143, +0.209, +0.163
+     - 0
+     - +0.050, +0.047, +0.047 (ff)
+     - -
+     - -
+     - -
+     - pin bands
+   * - place-06d4e4d
+     - 06d4e4d
+     - detailed placement
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - 45.9% of 5.678 mm2
+     - pin bands
+   * - cts-06d4e4d
+     - 06d4e4d
+     - clock tree
+     - +0.555
+     - 0
+     - +0.049 (ff)
+     - -
+     - -
+     - 7.82e5 um2 of cells
+     - pin bands
+   * - groute-8204f99
+     - 8204f99
+     - global route
+     - +0.236
+     - 0
+     - +0.046 (ff)
+     - 172 (151 at SRAM edges)
+     - -
+     - 7.99e5 um2 of cells
+     - pin bands
 
 The records:
 
@@ -265,3 +305,4 @@ The records:
 - `2026-12-22-first-routing.rst`: clock trees, global routing and the detailed routes that did not converge.
 - `2026-12-22-spread-placement.rst`: placement at a lower density, balanced port registers, and routing again.
 - `2026-12-23-clock-leaves.rst`: clock leaves by load, scan ports in func, the notch edge, npc.2 pairs, antenna rounds, and the rebuilt layout.
+- `2026-12-23-pin-bands.rst`: pin bands and pin buffers at the SRAMs, chain ends as port registers, trunk depth, and repair after legalization and diodes.

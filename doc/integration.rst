@@ -103,34 +103,39 @@ Clock insertion delay and skew
 
 The port budgets count from the mean arrival over all registers of a clock, so the chip's tree should treat that mean as the block's insertion delay. The figures come from `make clock-report` on the final database, with extracted parasitics.
 
-.. list-table::
+.. list-table:: Rising-edge arrivals at the register clock pins, func mode, without OCV derates (run final-064f207)
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean arrival at the registers
+     - Mean arrival
      - Earliest and latest register
      - Skew
+     - SRAM clock pins
    * - core_clk
      - ss_100C_1v60
-     - from `make clock-report`
-     - from `make clock-report`
-     - from `make clock-report`
+     - 5.453 ns
+     - 4.498 and 5.808 ns
+     - 1.310 ns
+     - 4.469 to 6.103 ns
    * - core_clk
      - ff_n40C_1v95
-     - from `make clock-report`
-     - from `make clock-report`
-     - from `make clock-report`
+     - 2.025 ns
+     - 1.683 and 2.166 ns
+     - 0.483 ns
+     - 1.698 to 2.293 ns
    * - fabric_clk
      - ss_100C_1v60
-     - from `make clock-report`
-     - from `make clock-report`
-     - from `make clock-report`
+     - 1.621 ns
+     - 1.512 and 1.683 ns
+     - 0.171 ns
+     - none
    * - fabric_clk
      - ff_n40C_1v95
-     - from `make clock-report`
-     - from `make clock-report`
-     - from `make clock-report`
+     - 0.595 ns
+     - 0.567 and 0.613 ns
+     - 0.046 ns
+     - none
 
 Resets and the sweep
 --------------------

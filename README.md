@@ -6,6 +6,8 @@
 
 The block is not signed off. It has been built from RTL to GDS: scan stitching, clock trees, global and detailed routing, an ECO on the extracted routed database, fill, GDS and the hand-off views (run final-064f207, record `runs/2026-12-23-clock-leaves.rst`). The whole sign-off run on that database (whole-c3199f9, `signoff run signoff/uta.toml --record`) leaves three groups open: antenna, clocks (port skew of one scan-chain end) and electrical. Every other check it ran passes, or had nothing to judge, apart from five pending rows that its passes made obsolete. The figures below name the commit and the run of the run table (`runs/index.rst`) that made them.
 
+Since that run the outline has been frozen (2,980.34 x 2,540.48 um, 7.57 mm2, inside the specification's 7.50 to 7.65 mm2), every SRAM pin has a driver or buffer in a pin band beside it, the chain ends are balanced as port registers, the trunk has seven levels, and repair runs again after legalization and diodes (record `runs/2026-12-23-pin-bands.rst`). The layout built with these changes has reached global route (groute-8204f99: setup +0.236 ns at ss, hold +0.046 ns at ff, placement 45.9% of the L). Its detailed route, ECO and sign-off run have not completed, so the table below still gives the figures of whole-c3199f9.
+
 | Target (specification) | Measured | Commit, run | Status |
 |---|---|---|---|
 | core_clk 12.8 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | WNS +0.166 ns, extracted, sign-off slack check (both modes, every corner) | 064f207, whole-c3199f9 | met |
@@ -41,6 +43,7 @@ The RTL is frozen at commit 96da1b2, the last commit that changed `rtl/` or `des
 | `doc/verification.rst` | reference model, bench cases and what each covers |
 | `doc/models.rst` | the Murphi protocol models and what they decided |
 | `doc/integration.rst` | notes for chip integration |
+| `doc/rebank.rst` | the rebank from five 512x32 to ten 256x32 macros, for the chip team |
 | `runs/` | run table, run records, layout picture and report excerpts |
 
 ## Tools
@@ -62,6 +65,7 @@ Other targets:
 | `make cases` | regenerate the bench cases from the reference model |
 | `make synth`, `floorplan`, `pdn`, `place` | flow stages through placement, each saving its database under `build/uta/` |
 | `make scan`, `cts`, `groute`, `route`, `final`, `gds`, `views`, `scan-sim` | back-end stages, hand-off views and the scan shift simulation (`BACKEND_THREADS`, 6 by default, pins the thread count; the recorded route ran at 14) |
+| `make clock-report`, `sram-read-report` | clock insertion delay and skew per clock at ss and ff, and the largest `dout1` load and least read slack, on the final database |
 | `make model` | the Murphi models (outside CI) |
 | `make xprop` | four-state reset simulation of the synthesized netlist in Icarus |
 | `make latency` | the two fixed latencies, measured on the RTL |

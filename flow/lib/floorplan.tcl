@@ -96,6 +96,43 @@ foreach row [$block getRows] {
 }
 
 tapcell -tapcell_master $tap_cell -distance $tap_distance
+
+# tapcell staggers its taps between neighbouring rows, so a row piece
+# shorter than twice the tap distance (the pin bands beside the macros) can
+# end up with no tap, or with one at a single end and sites more than the
+# tap distance from it. Such a piece gets a tap at its middle.
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_master} {
+    set box [$inst getBBox]
+    dict lappend taps_by_row [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set tap_reach [expr {round($tap_distance * $dbu)}]
+set added_taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_x0 [$box xMin]
+  set row_x1 [$box xMax]
+  if {$row_x1 - $row_x0 >= 2 * $tap_reach} {
+    continue
+  }
+  set taps {}
+  if {[dict exists $taps_by_row [$box yMin]]} {
+    set taps [lmap x [dict get $taps_by_row [$box yMin]] {expr {$x >= $row_x0 && $x <= $row_x1 ? $x : [continue]}}]
+  }
+  if {[llength $taps] && max([tcl::mathfunc::min {*}$taps] - $row_x0, $row_x1 - [tcl::mathfunc::max {*}$taps]) < $tap_reach} {
+    continue
+  }
+  set spacing [$row getSpacing]
+  set x [expr {$row_x0 + (($row_x1 - $row_x0) / 2 / $spacing) * $spacing}]
+  set tap [odb::dbInst_create $block $tap_master TAP_BAND_[incr added_taps]]
+  $tap setOrient [$row getOrient]
+  $tap setLocation $x [$box yMin]
+  $tap setPlacementStatus LOCKED
+}
+puts "short row pieces: $added_taps taps added"
 source flow/$::env(BLOCK)/sram_pins.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

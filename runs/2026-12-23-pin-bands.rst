@@ -118,3 +118,16 @@ Results
      - 33, mended with 16 buffers
 
 The first try of the second global-route repair ran inside the incremental routing window, which reroutes after every change, and had made no progress after seven minutes. It was stopped, and the repair now runs before the window opens (8204f99). The pin bands add overflow at the SRAM edges (151 against 84), which the stage accepts within one routing cell of a macro. Detailed routing and the ECO on this database follow in route-8204f99 and final-8204f99.
+
+Taps in the pin bands
+---------------------
+
+CI's early run on the placed database of 9d45906 failed the taps check:
+
+::
+
+    FAIL  placement    0 of 2 items passed, 110 s
+            fail tapped_rows: 3.4305 % (at most 2), of the rows lie over 15 um from a tap, as a row at (24.38, 65.28)
+            fail taps: 660 cells lie over 15 um from a tap: place18503 at (530.84, 1166.88), ...
+
+The west and east pin bands hold row pieces of 13 to 16 um, and tapcell had put no tap in any of them (2,962 pieces). Since 513781d each row piece shorter than twice the tap distance gets a tap at its middle unless a tap already lies within the tap distance of both ends, and the early run on the new floorplan passes placement. The databases of place-06d4e4d to final-8204f99 were built before that fix, so they carry the fault, and a sign-off run on them would fail the placement check. The next build from the floorplan carries the taps.

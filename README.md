@@ -6,7 +6,7 @@
 
 The block is not signed off. It has been built from RTL to GDS: scan stitching, clock trees, global and detailed routing, an ECO on the extracted routed database, fill, GDS and the hand-off views (run final-064f207, record `runs/2026-12-23-clock-leaves.rst`). The whole sign-off run on that database (whole-c3199f9, `signoff run signoff/uta.toml --record`) leaves three groups open: antenna, clocks (port skew of one scan-chain end) and electrical. Every other check it ran passes, or had nothing to judge, apart from five pending rows that its passes made obsolete. The figures below name the commit and the run of the run table (`runs/index.rst`) that made them.
 
-Since that run the outline has been frozen (2,980.34 x 2,540.48 um, 7.57 mm2, inside the specification's 7.50 to 7.65 mm2), every SRAM pin has a driver or buffer in a pin band beside it, the chain ends are balanced as port registers, the trunk has seven levels, and repair runs again after legalization and diodes (record `runs/2026-12-23-pin-bands.rst`). The layout built with these changes has reached global route (groute-8204f99: setup +0.236 ns at ss, hold +0.046 ns at ff, placement 45.9% of the L). Its detailed route, ECO and sign-off run have not completed, so the table below still gives the figures of whole-c3199f9.
+Since that run the outline has been frozen (2,980.34 x 2,540.48 um, 7.57 mm2, inside the specification's 7.50 to 7.65 mm2), every SRAM pin has a driver or buffer in a pin band beside it, the chain ends are balanced as port registers, the trunk has seven levels, and repair runs again after legalization and diodes (record `runs/2026-12-23-pin-bands.rst`). The layout built with these changes has reached global route (groute-8204f99: setup +0.236 ns at ss, hold +0.046 ns at ff, placement 45.9% of the L). Its detailed route, ECO and sign-off run have not completed, so the table below still gives the figures of whole-c3199f9. That layout was placed before the fix of 513781d, which puts a tap in each short row piece of the pin bands, so a sign-off run on it would fail the placement check; the next build from the floorplan carries the taps, and CI passes at 513781d.
 
 | Target (specification) | Measured | Commit, run | Status |
 |---|---|---|---|

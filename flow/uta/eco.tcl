@@ -41,9 +41,23 @@ proc repair_and_route {name repairs} {
   foreach repair $repairs {
     {*}$repair
   }
+  # Cells that the repair left alone are locked while the new and resized
+  # ones are legalized, so that no routed cell shifts under its wires.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $inst_name]
+        && [dict get $before $inst_name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   set_placement_padding -masters $tie_cell -left 1 -right 1
   detailed_placement
   separate_npc_pairs
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   set touched [dict create]
@@ -69,6 +83,47 @@ proc repair_and_route {name repairs} {
   puts "$name: [dict size $touched] nets routed again"
   global_route -end_incremental -allow_congestion
   route_details $report_dir/$name.drc.rpt
+}
+
+# The router can stop on a pin without an access point (DRT-1231), next to
+# a cell that a round added, on a net that the round did not touch. The
+# wires of every net on that pin's cell are removed and the route runs
+# again. The pin's name is read from the stage's log, since the error
+# itself carries only its number.
+rename route_details route_details_once
+proc route_details {drc_report} {
+  global build_dir
+  set block [ord::get_db_block]
+  set log_file $build_dir/logs/6_final.log
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {route_details_once $drc_report} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] || ![file exists $log_file]} {
+      error $message
+    }
+    set channel [open $log_file]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {![llength $pins]} {
+      error $message
+    }
+    set pin [lindex $pins end]
+    set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+    if {$inst eq "NULL"} {
+      error $message
+    }
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "route_details: no access point at $pin, $cleared nets of [$inst getName] routed again (attempt $attempt)"
+  }
+  error "route_details: the router still stops on pins without access points"
 }
 
 # Slew and load first, since antenna diodes added at global route load

@@ -296,6 +296,86 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - -
      - 7.99e5 um2 of cells
      - pin bands
+   * - route-8204f99
+     - 8204f99
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - 0 router markers, 0 antenna nets
+     - 8.0e5 um2 of cells
+     - taps rebuild
+   * - trial-gr-8204f99
+     - 8204f99
+     - iteration 0 of detailed route, two global-route adjustments
+     - -
+     - -
+     - -
+     - 354 and 220
+     - 35,204 and 37,878 markers
+     - -
+     - taps rebuild
+   * - trial-b-8204f99
+     - 8204f99
+     - detailed route, adjustment 0.6, 0.25, 0.2, 0.0, stopped before antenna rounds
+     - -
+     - -
+     - -
+     - 220 (200 at SRAM edges)
+     - 0 router markers, 611 antenna nets
+     - -
+     - taps rebuild
+   * - place-513781d
+     - 513781d
+     - detailed placement
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - 45.9% of 5.678 mm2
+     - taps rebuild
+   * - trial-pad-513781d
+     - 513781d
+     - global placement, a222oi and a221oi padded
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - 45.9% of 5.678 mm2
+     - taps rebuild
+   * - cts-513781d
+     - 513781d
+     - clock tree
+     - +0.354
+     - 0
+     - +0.050 (ff)
+     - -
+     - -
+     - 7.85e5 um2 of cells
+     - taps rebuild
+   * - groute-513781d
+     - 513781d
+     - global route
+     - +0.166
+     - 0
+     - +0.010 (ff)
+     - 165 (157 at SRAM edges)
+     - -
+     - 8.03e5 um2 of cells
+     - taps rebuild
+   * - route-513781d
+     - 513781d
+     - detailed route
+     - +0.207 (extracted)
+     - 0
+     - -0.000 (ff, extracted)
+     - -
+     - 0 router markers, 0 antenna nets
+     - 8.05e5 um2 of cells
+     - taps rebuild
 
 The records:
 
@@ -306,3 +386,4 @@ The records:
 - `2026-12-22-spread-placement.rst`: placement at a lower density, balanced port registers, and routing again.
 - `2026-12-23-clock-leaves.rst`: clock leaves by load, scan ports in func, the notch edge, npc.2 pairs, antenna rounds, and the rebuilt layout.
 - `2026-12-23-pin-bands.rst`: pin bands and pin buffers at the SRAMs, chain ends as port registers, trunk depth, and repair after legalization and diodes.
+- `2026-12-23-taps-rebuild.rst`: the rebuild with taps in the pin bands, the routed layout, and the time of detailed routing.

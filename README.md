@@ -6,7 +6,7 @@
 
 The block is not signed off. It has been built from RTL to GDS: scan stitching, clock trees, global and detailed routing, an ECO on the extracted routed database, fill, GDS and the hand-off views (run final-064f207, record `runs/2026-12-23-clock-leaves.rst`). The whole sign-off run on that database (whole-c3199f9, `signoff run signoff/uta.toml --record`) leaves three groups open: antenna, clocks (port skew of one scan-chain end) and electrical. Every other check it ran passes, or had nothing to judge, apart from five pending rows that its passes made obsolete. The figures below name the commit and the run of the run table (`runs/index.rst`) that made them.
 
-Since that run the outline has been frozen (2,980.34 x 2,540.48 um, 7.57 mm2, inside the specification's 7.50 to 7.65 mm2), every SRAM pin has a driver or buffer in a pin band beside it, the chain ends are balanced as port registers, the trunk has seven levels, and repair runs again after legalization and diodes (record `runs/2026-12-23-pin-bands.rst`). The layout built with these changes has reached global route (groute-8204f99: setup +0.236 ns at ss, hold +0.046 ns at ff, placement 45.9% of the L). Its detailed route, ECO and sign-off run have not completed, so the table below still gives the figures of whole-c3199f9. That layout was placed before the fix of 513781d, which puts a tap in each short row piece of the pin bands, so a sign-off run on it would fail the placement check; the next build from the floorplan carries the taps, and CI passes at 513781d.
+Since that run the outline has been frozen (2,980.34 x 2,540.48 um, 7.57 mm2, inside the specification's 7.50 to 7.65 mm2), every SRAM pin has a driver or buffer in a pin band beside it, each short row piece of those bands has a tap, the chain ends are balanced as port registers, the trunk has seven levels, and repair runs again after legalization and diodes (records `runs/2026-12-23-pin-bands.rst` and `runs/2026-12-23-taps-rebuild.rst`). The layout has been built again with these changes from the floorplan up to detailed routing (route-513781d): the router left no marker, `check_antennas` finds no net over the ratio after three antenna rounds, and the extracted routed database has setup +0.207 ns at ss and hold -0.000 ns at ff before the ECO, with 132 slew and load misses for the ECO to repair. The ECO stage on it (final-513781d) got past a pin without an access point (DRT-1231) by routing that cell's nets again, but its rerouted nets left 390 router markers (mostly shorts) that no iteration removed, so final-513781d is not a clean layout, and their cause is still open. No sign-off run has judged the new layout yet, so the table below still gives the figures of whole-c3199f9, and the block is not signed off.
 
 | Target (specification) | Measured | Commit, run | Status |
 |---|---|---|---|
@@ -69,7 +69,7 @@ Other targets:
 | `make model` | the Murphi models (outside CI) |
 | `make xprop` | four-state reset simulation of the synthesized netlist in Icarus |
 | `make latency` | the two fixed latencies, measured on the RTL |
-| `make signoff` | the whole build, the sign-off command and every own check from a clean checkout |
+| `make signoff` | the whole build, the sign-off command (`--record`, `SIGNOFF_THREADS` cores, 14 by default; `SIGNOFF_ARGS=--release` for a release) and every own check from a clean checkout |
 
 `build/` holds every generated file. It may be a link to a cache folder, and `make` rebuilds everything in it from the committed files.
 

@@ -128,4 +128,10 @@ The ECO's first route stopped at once on a flop whose pin had lost its access po
     [ERROR DRT-1231] Pin u_fcs.u_flags.g_group\[7\].restart_state\[25\]$_DFF_PN0_/RESET_B does not have access point
     Error: final.tcl, 6 DRT-1231
 
-The ECO's legalization moved any cell, so unchanged cells could shift under their wires. Now the cells that a round leaves alone are locked while the new and resized ones are legalized, and on DRT-1231 the wires of every net on that pin's cell are removed and the route runs again (up to four times). With both, 208 nets instead of 249 were routed again, and the second attempt passed the pin access. The route then stopped improving at 390 markers (349 shorts and 41 spacing, 85 of them in the 40 um strip west of the context column, the rest spread over the die) and kept them through all 64 iterations, and the antenna round after it ended the same way. These markers were not in the routed database, so the ECO's rerouted nets make them. Their cause has not been found yet, and final-513781d is not a clean layout. It did not reach a sign-off run in this session.
+The ECO's legalization moved any cell, so unchanged cells could shift under their wires. Now the cells that a round leaves alone are locked while the new and resized ones are legalized, and on DRT-1231 the wires of every net on that pin's cell are removed and the route runs again (up to four times). With both, 208 nets instead of 249 were routed again, and the second attempt passed the pin access. The route then stopped improving at 390 markers (349 shorts and 41 spacing, 85 of them in the 40 um strip west of the context column, the rest spread over the die) and kept them through all 64 iterations, and the antenna round after it ended the same way. These markers were not in the routed database, so the ECO's rerouted nets make them. Their cause has not been found yet, and final-8c31fc4 is not a clean layout. The stage went on to fill, the final database, GDS and the hand-off views, and every view read back without a warning. On the final extracted parasitics setup at ss is +0.025 ns and hold at ff +0.025 ns:
+
+::
+
+    6_final: slow setup wns 0.025 tns 0.000, slow hold wns 0.206 tns 0.000, fast setup wns 3.795 tns 0.000, fast hold wns 0.025 tns 0.000
+
+The ECO's repairs took setup from +0.207 to +0.025 ns. Which of them did so was not read. No whole sign-off run was made on final-8c31fc4, since the router's markers fail its routing and DRC checks in any case.

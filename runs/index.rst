@@ -376,6 +376,16 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 0 router markers, 0 antenna nets
      - 8.05e5 um2 of cells
      - taps rebuild
+   * - final-8c31fc4
+     - 8c31fc4
+     - ECO, fill, GDS, views
+     - +0.025 (extracted)
+     - 0
+     - +0.025 (ff, extracted)
+     - -
+     - 390 router markers after the ECO
+     - 8.05e5 um2 of cells
+     - taps rebuild
 
 The records:
 

@@ -2,11 +2,11 @@
 
 `uta` is the upstream traffic analyzer of our EPON analyzer ASIC. It takes both upstream wavelengths of the PON after the front ends' PCS and FEC (one 128-bit word per channel per core cycle, 10 Gb/s each at 78.125 MHz), deskews and merges them, checks the FCS of every frame, keeps a 128-bit context for each of 512 LLIDs, checks bursts against the GATE grants, and writes one two-word record per envelope to the DMA engine. Software reads counters and registers over AHB-Lite. The block is closed flat on sky130hd with ten 256x32 SRAMs (`sky130_sram_1kbyte_1rw1r_32x256_8`), which replace the five withdrawn 512x32 macros of the frozen plan.
 
-![Final layout, commit 064f207, run final-064f207](runs/layout.png)
+![Final layout, commit 8c31fc4, run final-8c31fc4 (ECO left 390 router markers)](runs/layout.png)
 
 The block is not signed off. It has been built from RTL to GDS: scan stitching, clock trees, global and detailed routing, an ECO on the extracted routed database, fill, GDS and the hand-off views (run final-064f207, record `runs/2026-12-23-clock-leaves.rst`). The whole sign-off run on that database (whole-c3199f9, `signoff run signoff/uta.toml --record`) leaves three groups open: antenna, clocks (port skew of one scan-chain end) and electrical. Every other check it ran passes, or had nothing to judge, apart from five pending rows that its passes made obsolete. The figures below name the commit and the run of the run table (`runs/index.rst`) that made them.
 
-Since that run the outline has been frozen (2,980.34 x 2,540.48 um, 7.57 mm2, inside the specification's 7.50 to 7.65 mm2), every SRAM pin has a driver or buffer in a pin band beside it, each short row piece of those bands has a tap, the chain ends are balanced as port registers, the trunk has seven levels, and repair runs again after legalization and diodes (records `runs/2026-12-23-pin-bands.rst` and `runs/2026-12-23-taps-rebuild.rst`). The layout has been built again with these changes from the floorplan up to detailed routing (route-513781d): the router left no marker, `check_antennas` finds no net over the ratio after three antenna rounds, and the extracted routed database has setup +0.207 ns at ss and hold -0.000 ns at ff before the ECO, with 132 slew and load misses for the ECO to repair. The ECO stage on it (final-513781d) got past a pin without an access point (DRT-1231) by routing that cell's nets again, but its rerouted nets left 390 router markers (mostly shorts) that no iteration removed, so final-513781d is not a clean layout, and their cause is still open. No sign-off run has judged the new layout yet, so the table below still gives the figures of whole-c3199f9, and the block is not signed off.
+Since that run the outline has been frozen (2,980.34 x 2,540.48 um, 7.57 mm2, inside the specification's 7.50 to 7.65 mm2), every SRAM pin has a driver or buffer in a pin band beside it, each short row piece of those bands has a tap, the chain ends are balanced as port registers, the trunk has seven levels, and repair runs again after legalization and diodes (records `runs/2026-12-23-pin-bands.rst` and `runs/2026-12-23-taps-rebuild.rst`). The layout has been built again with these changes from the floorplan up to detailed routing (route-513781d): the router left no marker, `check_antennas` finds no net over the ratio after three antenna rounds, and the extracted routed database has setup +0.207 ns at ss and hold -0.000 ns at ff before the ECO, with 132 slew and load misses for the ECO to repair. The ECO stage on it (final-8c31fc4) got past a pin without an access point (DRT-1231) by routing that cell's nets again, but its rerouted nets left 390 router markers (mostly shorts) that no iteration removed, so final-8c31fc4 is not a clean layout, and their cause is still open. Its extracted timing is setup +0.025 ns at ss and hold +0.025 ns at ff. The picture above shows it. No sign-off run has judged the new layout yet, so the table below still gives the figures of whole-c3199f9, and the block is not signed off.
 
 | Target (specification) | Measured | Commit, run | Status |
 |---|---|---|---|

@@ -128,10 +128,45 @@ The ECO's first route stopped at once on a flop whose pin had lost its access po
     [ERROR DRT-1231] Pin u_fcs.u_flags.g_group\[7\].restart_state\[25\]$_DFF_PN0_/RESET_B does not have access point
     Error: final.tcl, 6 DRT-1231
 
-The ECO's legalization moved any cell, so unchanged cells could shift under their wires. Now the cells that a round leaves alone are locked while the new and resized ones are legalized, and on DRT-1231 the wires of every net on that pin's cell are removed and the route runs again (up to four times). With both, 208 nets instead of 249 were routed again, and the second attempt passed the pin access. The route then stopped improving at 390 markers (349 shorts and 41 spacing, 85 of them in the 40 um strip west of the context column, the rest spread over the die) and kept them through all 64 iterations, and the antenna round after it ended the same way. These markers were not in the routed database, so the ECO's rerouted nets make them. Their cause has not been found yet, and final-8c31fc4 is not a clean layout. The stage went on to fill, the final database, GDS and the hand-off views, and every view read back without a warning. On the final extracted parasitics setup at ss is +0.025 ns and hold at ff +0.025 ns:
+The ECO's legalization moved any cell, so unchanged cells could shift under their wires. Now the cells that a round leaves alone are locked while the new and resized ones are legalized, and on DRT-1231 the wires of every net on that pin's cell are removed and the route runs again (up to four times). With both, 208 nets instead of 249 were routed again, and the second attempt passed the pin access. The route then stopped improving at 390 markers (349 shorts and 41 spacing, 85 of them in the 40 um strip west of the context column, the rest spread over the die) and kept them through all 64 iterations, and the antenna round after it ended the same way. These markers were not in the routed database, so the ECO's rerouted nets make them. The pairs with the most markers join nets that feed the SRAM pin buffers of the context column, and one net of each pair is driven by a repeater that the ECO's slew repair added (`wire21534`, a `buf_16`, next to the net of `place15783`; `wire21533` next to that of `place15784`). The markers of such a pair are via-sized overlaps on met2 in the 40 um strip west of the column. A likely cause, not yet shown, is that the incremental global route gives these new nets guides in that strip with no free track, and the detailed router does not leave its guides. Their cause has not been found yet, and final-8c31fc4 is not a clean layout. The stage went on to fill, the final database, GDS and the hand-off views, and every view read back without a warning. On the final extracted parasitics setup at ss is +0.025 ns and hold at ff +0.025 ns:
 
 ::
 
     6_final: slow setup wns 0.025 tns 0.000, slow hold wns 0.206 tns 0.000, fast setup wns 3.795 tns 0.000, fast hold wns 0.025 tns 0.000
 
-The ECO's repairs took setup from +0.207 to +0.025 ns. Which of them did so was not read. No whole sign-off run was made on final-8c31fc4, since the router's markers fail its routing and DRC checks in any case.
+The ECO's repairs took setup from +0.207 to +0.025 ns. Which of them did so was not read. No whole sign-off run was made on final-8c31fc4, since the router's markers fail its routing and DRC checks in any case. Two partial runs (part-8c31fc4, `--only antenna,clocks,electrical,slack` and `--only clocks`) judged the classes that were open:
+
+::
+
+    FAIL  antenna      1 of 2 items passed
+            fail pending/*: nothing fails under the pending row uta:antenna: remove the row
+    OPEN  electrical   7 of 19 items passed
+            fail slew/func/ss_100C_1v60: 17 pins over; worst ANTENNA_6474/DIODE 5.014 ns (at most 1)
+            fail capacitance/func/ss_100C_1v60: 1 pins over; worst wire21708/X 268.4 fF (at most 81.49)
+    PASS  slack        45 of 45 items passed
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/tt_025C_1v80: 160.6 ps (at most 150), u_regs.u_ahb.request_data[11]$_DFF_P_/CLK; 12 of 12004 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - whole-c3199f9 (final-064f207)
+     - part-8c31fc4 (final-8c31fc4)
+   * - nets over the antenna ratio
+     - 9
+     - none
+   * - slew and capacitance misses at ss
+     - 180 and 31
+     - 17 and 1
+   * - largest port register offset from the mean
+     - 0.742 ns
+     - 0.416 ns
+   * - clock-pin slew at tt
+     - 145.2 ps
+     - 160.6 ps (12 fabric_clk pins)
+   * - setup at ss, hold at ff
+     - +0.166, +0.019 ns
+     - +0.006, +0.020 ns
+
+The antenna row is removed from the pending list. The remaining slew and capacitance misses sit on one scan-input net, where the ECO's slew repair put a `clkbuf_1` repeater (`wire21708`) in front of four diodes, on a net that the router left shorted. The fabric_clk tree has no levels (10 leaf cells behind its port buffer), and 12 of its clock pins are now over 150 ps at tt. Setup at ss fell from +0.207 ns before the ECO to +0.006 ns, which has not been traced. DRC, LVS, routing, the power grid and the RTL checks were not run on this layout.

@@ -386,6 +386,16 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 390 router markers after the ECO
      - 8.05e5 um2 of cells
      - taps rebuild
+   * - part-8c31fc4
+     - 8c31fc4
+     - sign-off antenna, clocks, electrical, slack on final-8c31fc4
+     - +0.006 (sign-off)
+     - 0
+     - +0.020 (ff, sign-off)
+     - -
+     - antenna passes; 17 slew, 1 capacitance, 12 clock-slew pins
+     - -
+     - taps rebuild
 
 The records:
 

@@ -172,10 +172,10 @@ The script writes the memory list, `build/uta/memories.tcl`, with the kit's LEF,
 State at hand-off
 -----------------
 
-The layout of the frozen RTL has been built to GDS and the hand-off views (run final-064f207), and the whole sign-off run on that database (whole-c3199f9) did not sign the block off. Three groups are open, each with its row in the sign-off pending list.
+The layout of the frozen RTL has been built again to GDS and the hand-off views (run final-8c31fc4). It is not signed off. The routed database had no router marker and no net over the antenna ratio, but the ECO's reroute left 390 router markers, so this layout is not clean. Partial sign-off runs on it (part-8c31fc4) pass antenna and slack and leave these items open, each with its row in the sign-off pending list.
 
-- Antenna. Some nets are still over the antenna ratio on the final wires, among them SRAM `din0` pins on met4.
-- Clocks. One port register, `u_core_reset.stage2`, the last flop of scan chain 6, arrives more than 500 ps ahead of the mean core_clk arrival.
-- Electrical. Some pins are over their slew or capacitance limits. The worst slew is on a net with antenna diodes, and most of the capacitance misses are SRAM read outputs.
+- Routing. The markers after the ECO, mostly shorts on nets to SRAM pin buffers of the context column.
+- Electrical. 17 pins over the slew limit and one over its capacitance limit, all on one scan-input net behind a repeater that the ECO added.
+- Clocks. 12 fabric_clk clock pins over 150 ps of slew at tt (160.6 ps at most). The port registers of both clocks are within 500 ps of the mean.
 
-Every other check of that run passed or had nothing to judge. The run still ended SIGNOFF FAIL, because five pending rows that it made obsolete were still listed, and those rows have since been removed. DRC ran with the SRAMs as the kit's black boxes and without a density check, and LVS with the SRAMs as black boxes. The status table of the overview (uta: upstream traffic analyzer) gives the figures of each item.
+DRC, LVS, routing, the power grid and the RTL checks were not run on this layout. The last whole sign-off run (whole-c3199f9, on final-064f207) ran DRC with the SRAMs as the kit's black boxes and without a density check, and LVS with the SRAMs as black boxes. The status table of the overview (uta: upstream traffic analyzer) gives the figures of each item.

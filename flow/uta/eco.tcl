@@ -85,8 +85,8 @@ proc repair_and_route {name repairs} {
   route_details $report_dir/$name.drc.rpt
 }
 
-# The router can stop on a pin without an access point (DRT-1231), next to
-# a cell that a round added, on a net that the round did not touch. The
+# The router can stop on a pin without an access point (DRT-1231), on a
+# net that the round did not touch. The
 # wires of every net on that pin's cell are removed and the route runs
 # again. The pin's name is read from the stage's log, since the error
 # itself carries only its number.

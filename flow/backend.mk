@@ -4,12 +4,13 @@ KLAYOUT ?= klayout
 BACKEND_THREADS ?= 6
 BACKEND_COMMON := flow/lib/backend.tcl flow/$(FLOW_BLOCK)/clock.tcl $(FLOW_COMMON) constraints/func.sdc
 
-.PHONY: scan cts groute route final gds views scan-sim
+.PHONY: scan cts groute route eco final gds views scan-sim
 
 scan: $(FLOW_DIR)/4_scan.odb
 cts: $(FLOW_DIR)/5_cts.odb
 groute: $(FLOW_DIR)/6_groute.odb
 route: $(FLOW_DIR)/6_route.odb
+eco: $(FLOW_DIR)/6_eco.odb
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 gds: $(FLOW_DIR)/6_final.gds
 views: $(FLOW_DIR)/handoff/stamp
@@ -20,7 +21,7 @@ BACKEND_ENV := BLOCK=$(FLOW_BLOCK) NUM_THREADS=$(BACKEND_THREADS) $(if $(ROUTE_E
 
 define backend_stage
 	@mkdir -p $(FLOW_LOGS)
-	$(BACKEND_ENV) $(OPENROAD) -no_splash -exit -threads $(BACKEND_THREADS) flow/lib/$(1).tcl > $(FLOW_LOGS)/$(2).log 2>&1 \
+	$(3) $(BACKEND_ENV) $(OPENROAD) -no_splash -exit -threads $(BACKEND_THREADS) flow/lib/$(1).tcl > $(FLOW_LOGS)/$(2).log 2>&1 \
 	  || (tail -n 20 $(FLOW_LOGS)/$(2).log; exit 1)
 endef
 
@@ -54,13 +55,27 @@ $(FLOW_STAMPS)/route.sha: $(FLOW_DIR)/6_groute.odb flow/lib/route.tcl $(BACKEND_
 $(FLOW_DIR)/6_route.odb: $(FLOW_STAMPS)/route.sha
 	$(call backend_stage,route,6_route)
 
-$(FLOW_STAMPS)/extract.sha: $(FLOW_DIR)/6_route.odb flow/lib/extract.tcl $(BACKEND_COMMON) FORCE
+# Each ECO round starts from extracted wires: the routed database feeds the
+# first round, and the first round's database the second, in the final stage.
+$(FLOW_STAMPS)/extract_6_route.sha: $(FLOW_DIR)/6_route.odb flow/lib/extract.tcl $(BACKEND_COMMON) FORCE
 	$(content_stamp)
 
-$(FLOW_DIR)/6_route_slow.spef: $(FLOW_STAMPS)/extract.sha
-	$(call backend_stage,extract,6_extract)
+$(FLOW_DIR)/6_route_slow.spef: $(FLOW_STAMPS)/extract_6_route.sha
+	$(call backend_stage,extract,6_route_extract,STAGE=6_route)
 
-$(FLOW_STAMPS)/final.sha: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route_slow.spef flow/lib/final.tcl flow/$(FLOW_BLOCK)/eco.tcl $(BACKEND_COMMON) FORCE
+$(FLOW_STAMPS)/eco.sha: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route_slow.spef flow/lib/eco.tcl flow/$(FLOW_BLOCK)/eco.tcl $(BACKEND_COMMON) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/6_eco.odb: $(FLOW_STAMPS)/eco.sha
+	$(call backend_stage,eco,6_eco)
+
+$(FLOW_STAMPS)/extract_6_eco.sha: $(FLOW_DIR)/6_eco.odb flow/lib/extract.tcl $(BACKEND_COMMON) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/6_eco_slow.spef: $(FLOW_STAMPS)/extract_6_eco.sha
+	$(call backend_stage,extract,6_eco_extract,STAGE=6_eco)
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco_slow.spef flow/lib/final.tcl flow/$(FLOW_BLOCK)/eco.tcl $(BACKEND_COMMON) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/final.sha

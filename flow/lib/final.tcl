@@ -1,9 +1,21 @@
 # Final stage: ECO edits, fill, supplies, the final database and DEF, a picture and extracted timing
 source flow/lib/backend.tcl
 set ::clock_tree_built 1
-load_backend_stage $build_dir/6_route.odb
+load_backend_stage $build_dir/6_eco.odb
 
+# Second ECO round, on the first round's extracted wires
+set eco_input 6_eco
+set eco_name 6_eco_last
+set stage_log $build_dir/logs/6_final.log
 source flow/$::env(BLOCK)/eco.tcl
+
+# Markers that the first round reports can be kept from a stopped route of
+# its session (see the ECO script). When this round had nothing to route,
+# the router checks the wires once here, in a fresh session, and repairs
+# what is real.
+if {![info exists rerouted_nets] && [router_markers $report_dir/6_eco.drc.rpt]} {
+  route_details $report_dir/6_eco_check.drc.rpt
+}
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

@@ -1,36 +1,271 @@
-# uta: timing ECO on the routed database, ahead of fill
+# uta: timing ECO on a routed database, ahead of fill
+
+# The ECO runs in two rounds, each in a session of its own on wires
+# extracted after the round before: the eco stage on the routed database,
+# then the final stage on the eco stage's database. The stage sets
+# eco_input (the database whose SPEF is read), eco_name and stage_log.
 
 # A detailed route reworks every marker that the router left. With a few
-# hundred in the FCS cone that took hours, so such a database gets no ECO.
-# A few dozen (such as the met1 spacing to the notch obstruction) cost
-# minutes.
-set route_report $report_dir/6_route.drc.rpt
-set route_violations [router_markers $route_report]
-if {$route_violations > 50} {
-  utl::warn FLW 60 "6_eco: skipped, the router left $route_violations violations (see $route_report)"
-  return
+# hundred in the FCS cone that took hours, so a routed database with that
+# many gets no ECO. The second round starts from the first round's
+# database and goes ahead, since markers that the router reports after a
+# retry below can be stale (see route_details).
+if {$eco_input eq "6_route"} {
+  set route_report $report_dir/6_route.drc.rpt
+  set route_violations [router_markers $route_report]
+  if {$route_violations > 50} {
+    utl::warn FLW 60 "$eco_name: skipped, the router left $route_violations violations (see $route_report)"
+    return
+  }
 }
 
-# Extracted parasitics at both corners, from the extraction stage
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_route_$corner.spef
+  read_spef -corner $corner $build_dir/${eco_input}_$corner.spef
 }
-report_corners 6_eco_before
+report_corners ${eco_name}_before
+
+# Pins over the slew or load limit at the slow corner
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -scenes slow
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Clock leaves. The tree stage keeps a leaf under clock_leaf_load from
+# placement estimates. The flow's timer has no typical corner, so the
+# extracted load is held instead: at 0.047 pF an sdlclkp_4 leaf gave 142 ps
+# of clock-pin slew at tt, and the three leaves over 150 ps carried
+# 0.052 pF or more (run final-8c31fc4).
+set clock_leaf_split_load 0.045e-12
+proc heavy_clock_leaves {} {
+  global clock_gate_cell clock_leaf_split_load
+  set scene [sta::find_scene slow]
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [lsearch -exact $leaves [get_full_name $net]] >= 0} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq "" || [get_property [get_cells -of_objects $driver] ref_name] ne $clock_gate_cell} {
+      continue
+    }
+    if {[sta::Net_capacitance [sta::find_net [get_full_name $net]] $scene max] > $clock_leaf_split_load} {
+      lappend leaves [get_full_name $net]
+    }
+  }
+  return $leaves
+}
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "6_eco: setup [format %.3f $setup_slack], hold [format %.3f $hold_slack], $electrical slew and load misses"
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && !$electrical} {
-  puts "6_eco: nothing to repair"
+set electrical [llength [electrical_violators]]
+set leaves [heavy_clock_leaves]
+puts "$eco_name: setup [format %.3f $setup_slack], hold [format %.3f $hold_slack], $electrical pins over slew or load, [llength $leaves] clock leaves over [format %.3f [sta::capacitance_sta_ui $clock_leaf_split_load]] pF"
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && !$electrical && ![llength $leaves]} {
+  puts "$eco_name: nothing to repair"
   return
+}
+
+# Nets whose wires go although none of their cells changed
+set rerouted_nets {}
+
+# A heavy leaf is cut at the widest gap between its flops along its longer
+# side, which leaves the least wire, and the flops beyond the gap move to a
+# copy of the clock gate. Each gate sits at the middle of its flops.
+proc split_clock_leaf {net_name} {
+  global rerouted_nets
+  set block [ord::get_db_block]
+  set net [sta::sta_to_db_net [get_nets $net_name]]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks [list {*}[$iterm getAvgXY] $iterm]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set cut 1
+  set widest 0
+  for {set index 1} {$index < [llength $sinks]} {incr index} {
+    set gap [expr {[lindex $sinks $index $axis] - [lindex $sinks $index-1 $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set kept [lrange $sinks 0 $cut-1]
+  set moved [lrange $sinks $cut end]
+
+  set gate [$driver getInst]
+  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+  $copy_net setSigType CLOCK
+  foreach iterm [$gate getITerms] {
+    set pin_net [$iterm getNet]
+    if {$iterm eq $driver} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+    } elseif {$pin_net ne "NULL" && [$pin_net getSigType] ni {POWER GROUND}} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $pin_net
+    }
+  }
+  foreach sink $moved {
+    set iterm [lindex $sink 3]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+
+  foreach inst [list $gate $copy] group [list $kept $moved] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  lappend rerouted_nets $net
+  puts "split_clock_leaf: $net_name, [llength $moved] of [llength $sinks] flops to [$copy getName]"
+}
+
+proc split_clock_leaves {} {
+  global leaves
+  foreach net_name $leaves {
+    split_clock_leaf $net_name
+  }
+}
+
+# The next drive strength of a cell's family that any step may use
+proc larger_cell {master} {
+  global dont_use
+  if {![regexp {^(.*_)(\d+)$} $master -> family drive]} {
+    return ""
+  }
+  set larger {}
+  foreach lib_cell [get_lib_cells -quiet */${family}*] {
+    set name [get_name $lib_cell]
+    set usable 1
+    foreach pattern $dont_use {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    if {$usable && [regexp "^${family}(\\d+)\$" $name -> size] && $size > $drive} {
+      lappend larger [list $size $name]
+    }
+  }
+  if {![llength $larger]} {
+    return ""
+  }
+  return [lindex [lsort -integer -index 0 $larger] 0 1]
+}
+
+# Drivers of pins over the limits are upsized step by step against the
+# extracted wires, which the timer keeps through a cell swap. repair_design
+# alone judges a net that it has changed by wire load models here
+# (EST-0027), so it stopped one size short on long nets. The slew limit is
+# lowered by 10% while this runs, since a net that this round routes again
+# or gives diodes is not extracted before sign-off.
+proc upsize_drivers {} {
+  set_max_transition 0.9 [current_design]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set drivers {}
+    foreach pin_name [electrical_violators] {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {$driver ne ""} {
+        lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      }
+    }
+    set upsized 0
+    foreach inst_name [lsort -unique $drivers] {
+      set cell [get_cells $inst_name]
+      set larger [larger_cell [get_property $cell ref_name]]
+      if {$larger ne ""} {
+        replace_cell $cell $larger
+        incr upsized
+      }
+    }
+    puts "upsize_drivers: pass $pass, $upsized drivers upsized"
+    if {!$upsized} {
+      break
+    }
+  }
+  # As in the constraints
+  set_max_transition 1.0 [current_design]
+}
+
+# Cells on the failing setup paths are upsized one step at a time against
+# the extracted wires. A step is taken back unless it helps its endpoint
+# and keeps the worst setup slack and the worst hold slack (or 10 ps of it).
+proc upsize_setup_paths {} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set registers [dict create]
+  foreach register [all_registers -cells] {
+    dict set registers [get_full_name $register] 1
+  }
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 -slack_max 0.02]
+    if {![llength $ends]} {
+      break
+    }
+    # Paths are read out first, since a cell swap frees them.
+    set paths {}
+    foreach path_end $ends {
+      set cells {}
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] eq "output"} {
+          lappend cells [get_full_name [get_cells -of_objects $pin]]
+        }
+      }
+      lappend paths [list [get_full_name [$path_end pin]] $cells]
+    }
+    set upsized 0
+    foreach path $paths {
+      lassign $path endpoint cells
+      foreach cell_name $cells {
+        set cell [get_cells $cell_name]
+        set master [get_property $cell ref_name]
+        set larger [larger_cell $master]
+        if {$larger eq "" || [dict exists $registers $cell_name]} {
+          continue
+        }
+        set setup [sta::worst_slack_scene $slow max]
+        set hold [sta::worst_slack_scene $fast min]
+        set before [get_property [get_pins $endpoint] slack_max]
+        replace_cell $cell $larger
+        if {[get_property [get_pins $endpoint] slack_max] > $before && [sta::worst_slack_scene $slow max] >= $setup
+            && [sta::worst_slack_scene $fast min] >= min($hold, 10e-12)} {
+          incr upsized
+        } else {
+          replace_cell $cell $master
+        }
+      }
+    }
+    puts "upsize_setup_paths: pass $pass, [llength $ends] endpoints, $upsized cells upsized"
+    if {!$upsized} {
+      break
+    }
+  }
 }
 
 # A round: repair, legalize, then every net on a new, moved or resized cell
 # loses its wires and is routed again, since the router keeps whatever
 # wiring a net already has.
 proc repair_and_route {name repairs} {
-  global tie_cell report_dir
+  global tie_cell report_dir rerouted_nets
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -61,6 +296,9 @@ proc repair_and_route {name repairs} {
   check_placement -verbose
 
   set touched [dict create]
+  foreach net $rerouted_nets {
+    dict set touched [$net getName] $net
+  }
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
     set now [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -85,16 +323,19 @@ proc repair_and_route {name repairs} {
   route_details $report_dir/$name.drc.rpt
 }
 
-# The router can stop on a pin without an access point (DRT-1231), on a
-# net that the round did not touch. The
+# The router can stop on a pin without an access point (DRT-1231). The
 # wires of every net on that pin's cell are removed and the route runs
-# again. The pin's name is read from the stage's log, since the error
-# itself carries only its number.
+# again in the same session. The router then keeps markers from the
+# stopped run that no later iteration clears, although the database is
+# clean (the sign-off routing check found no short on final-8c31fc4 with
+# 390 such markers), so the next round's session judges the wires afresh.
+# The pin's name is read from the stage's log, since the error itself
+# carries only its number.
 rename route_details route_details_once
 proc route_details {drc_report} {
-  global build_dir
+  global stage_log
   set block [ord::get_db_block]
-  set log_file $build_dir/logs/6_final.log
+  set log_file $stage_log
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     if {![catch {route_details_once $drc_report} message]} {
       return
@@ -122,22 +363,26 @@ proc route_details {drc_report} {
       }
     }
     puts "route_details: no access point at $pin, $cleared nets of [$inst getName] routed again (attempt $attempt)"
+    # The stale markers stay to the end, so the rest of the session's
+    # routes stop after 20 iterations rather than 64.
+    if {![info exists ::env(ROUTE_END_ITER)] || $::env(ROUTE_END_ITER) > 20} {
+      set ::env(ROUTE_END_ITER) 20
+    }
   }
   error "route_details: the router still stops on pins without access points"
 }
 
-# Slew and load first, since antenna diodes added at global route load
-# some nets after their last repair (a nand3_4 at 1.8 ns of slew). Then
-# hold, since its buffers cost setup, then setup. The margins are small
-# because these are the extracted figures that sign-off sees.
-repair_and_route 6_eco [list \
-  {repair_design_with_test_pins -slew_margin 5 -cap_margin 10} \
+# Clock leaves first, then slew and load, then hold, since its buffers cost
+# setup, then setup. The margins are small because these are the extracted
+# figures that sign-off sees. A driver already at its largest size gets a
+# repeater on a net over 1 mm, since a mux2_8 was left at 1.4 ns of slew
+# on 0.35 pF of wire without one. Antenna diodes come last and load their nets
+# after the repair, which the next round or sign-off judges.
+repair_and_route $eco_name [list \
+  split_clock_leaves \
+  upsize_drivers \
+  {repair_design_with_test_pins -slew_margin 10 -cap_margin 10 -max_wire_length 1000} \
   {repair_timing -hold -hold_margin 0.02 -repair_tns 100 -skip_buffer_removal} \
-  {repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal}]
-repair_routed_antennas $report_dir/6_eco.antenna.rpt $report_dir/6_eco.drc.rpt 2
-
-# The antenna rounds add diodes after that repair, so the last round
-# repairs slew and load once more and routes what it touched, and no later
-# step changes a cell.
-repair_and_route 6_eco_last [list {repair_design_with_test_pins -slew_margin 5 -cap_margin 10}]
-check_antennas -report_file $report_dir/6_eco_last.antenna.rpt
+  {repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal} \
+  upsize_setup_paths]
+repair_routed_antennas $report_dir/$eco_name.antenna.rpt $report_dir/$eco_name.drc.rpt 2

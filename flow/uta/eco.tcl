@@ -171,11 +171,8 @@ proc larger_cell {master} {
 # Drivers of pins over the limits are upsized step by step against the
 # extracted wires, which the timer keeps through a cell swap. repair_design
 # alone judges a net that it has changed by wire load models here
-# (EST-0027), so it stopped one size short on long nets. The slew limit is
-# lowered by 10% while this runs, since a net that this round routes again
-# or gives diodes is not extracted before sign-off.
+# (EST-0027), so it stopped one size short on long nets.
 proc upsize_drivers {} {
-  set_max_transition 0.9 [current_design]
   for {set pass 1} {$pass <= 4} {incr pass} {
     set drivers {}
     foreach pin_name [electrical_violators] {
@@ -202,8 +199,6 @@ proc upsize_drivers {} {
       break
     }
   }
-  # As in the constraints
-  set_max_transition 1.0 [current_design]
 }
 
 # Cells on the failing setup paths are upsized one step at a time against
@@ -293,6 +288,9 @@ proc repair_and_route {name repairs} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # Diodes of an earlier round may sit beside a tie cell (see the end of
+  # this script), so the check runs without the padding.
+  set_placement_padding -masters $tie_cell -left 0 -right 0
   check_placement -verbose
 
   set touched [dict create]
@@ -374,14 +372,16 @@ proc route_details {drc_report} {
 
 # Clock leaves first, then slew and load, then hold, since its buffers cost
 # setup, then setup. The margins are small because these are the extracted
-# figures that sign-off sees. A driver already at its largest size gets a
-# repeater on a net over 1 mm, since a mux2_8 was left at 1.4 ns of slew
-# on 0.35 pF of wire without one. Antenna diodes come last and load their nets
-# after the repair, which the next round or sign-off judges.
+# figures that sign-off sees. Antenna diodes come last and load their nets
+# after the repair, which the next round or sign-off judges. Repeaters on
+# every net over 1 mm (repair_design -max_wire_length 1000), with a 10%
+# slew margin and the drivers upsized to 0.9 ns, left setup at -0.887 ns
+# and 331 pins over the limits after the first round, so they were taken
+# out again.
 repair_and_route $eco_name [list \
   split_clock_leaves \
   upsize_drivers \
-  {repair_design_with_test_pins -slew_margin 10 -cap_margin 10 -max_wire_length 1000} \
+  {repair_design_with_test_pins -slew_margin 5 -cap_margin 10} \
   {repair_timing -hold -hold_margin 0.02 -repair_tns 100 -skip_buffer_removal} \
   {repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal} \
   upsize_setup_paths]

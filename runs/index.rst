@@ -396,6 +396,46 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - antenna passes; 17 slew, 1 capacitance, 12 clock-slew pins
      - -
      - taps rebuild
+   * - routing-8c31fc4
+     - 968be0c
+     - sign-off routing check on final-8c31fc4
+     - -
+     - -
+     - -
+     - -
+     - no open or short; the 390 router markers were stale
+     - -
+     - ECO rounds
+   * - trial-rounds
+     - 968be0c and uncommitted ECO rounds
+     - final, two ECO rounds
+     - -0.110
+     - -0.148
+     - +0.024
+     - -
+     - 0 router markers after round 2
+     - -
+     - ECO rounds
+   * - eco-7669d25
+     - 7669d25
+     - ECO round 1, extracted; final stopped on the tie padding
+     - -0.887
+     - -1.768
+     - +0.024
+     - -
+     - stale markers only; 331 slew and load pins
+     - -
+     - ECO rounds
+   * - trial-pad-gr-968be0c
+     - 968be0c with padding and GR adjustment
+     - detailed route, iteration 4 at the time of writing
+     - +0.080 (global route)
+     - 0
+     - +0.045 (global route)
+     - 181, all at SRAM edges
+     - 1,952 markers after iteration 4
+     - -
+     - ECO rounds
 
 The records:
 
@@ -407,3 +447,4 @@ The records:
 - `2026-12-23-clock-leaves.rst`: clock leaves by load, scan ports in func, the notch edge, npc.2 pairs, antenna rounds, and the rebuilt layout.
 - `2026-12-23-pin-bands.rst`: pin bands and pin buffers at the SRAMs, chain ends as port registers, trunk depth, and repair after legalization and diodes.
 - `2026-12-23-taps-rebuild.rst`: the rebuild with taps in the pin bands, the routed layout, and the time of detailed routing.
+- `2026-12-23-eco-rounds.rst`: the stale router markers of the ECO, repair on wire load models, clock-gate leaves, the ECO in two rounds, and the routing-time trial.

@@ -370,8 +370,11 @@ proc route_details {drc_report} {
   error "route_details: the router still stops on pins without access points"
 }
 
-# Clock leaves first, then slew and load, then hold, since its buffers cost
-# setup, then setup. The margins are small because these are the extracted
+# Clock leaves first, then the upsizing steps while the timer still reads
+# the extracted wires (after repair_design and repair_timing it saw no
+# setup path under 20 ps in final-656a448, whose extracted setup was
+# -0.110 ns), then slew and load, then hold, since its buffers cost setup,
+# then setup. The margins are small because these are the extracted
 # figures that sign-off sees. Antenna diodes come last and load their nets
 # after the repair, which the next round or sign-off judges. Repeaters on
 # every net over 1 mm (repair_design -max_wire_length 1000), with a 10%
@@ -381,10 +384,10 @@ proc route_details {drc_report} {
 repair_and_route $eco_name [list \
   split_clock_leaves \
   upsize_drivers \
+  upsize_setup_paths \
   {repair_design_with_test_pins -slew_margin 5 -cap_margin 10} \
   {repair_timing -hold -hold_margin 0.02 -repair_tns 100 -skip_buffer_removal} \
-  {repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal} \
-  upsize_setup_paths]
+  {repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal}]
 repair_routed_antennas $report_dir/$eco_name.antenna.rpt $report_dir/$eco_name.drc.rpt 2
 
 # The antenna repair places its diodes without the tie cells' padding, and

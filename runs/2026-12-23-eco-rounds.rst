@@ -115,10 +115,18 @@ The second build of the rounds (25a0a80, with the padding fix of 7669d25) added 
 
 Which of the three steps did this was not traced, and all three were taken out again (656a448). Its final stage also stopped on the tie padding: a diode of the first round beside a tie cell fails the padding check of the next round's legalization, so that check runs without the padding now (the padding stands in for npc.2, and no diode is in a pair that breaks it).
 
-State at the end of this work
------------------------------
+The same flow without those steps (656a448)
+-------------------------------------------
 
-The flow of 656a448 is the two rounds with the clock-leaf split, the driver upsizing at the limit and the setup-path upsizing, and no repeaters. It had not been run to the end when this record was written, so no layout of it has been judged by sign-off. The last database that sign-off has judged is final-8c31fc4: routing passes there, and clocks and electrical stay open.
+The flow of 656a448 is the two rounds with the clock-leaf split, the driver upsizing at the limit and the setup-path upsizing, and no repeaters. Run to the end (final-656a448, GDS and views read back), it gave exactly the figures of trial-rounds, since its first round is the same and the setup-path upsizing of its second round found no path under 20 ps:
+
+::
+
+    6_eco_last_before: slow setup wns -0.059 tns -0.059, slow hold wns 0.205 tns 0.000, fast setup wns 3.796 tns 0.000, fast hold wns 0.025 tns 0.000
+    [INFO RSZ-0098] No setup violations found
+    6_final: slow setup wns -0.110 tns -0.148, slow hold wns 0.203 tns 0.000, fast setup wns 3.793 tns 0.000, fast hold wns 0.024 tns 0.000
+
+The upsizing ran after `repair_design` and `repair_timing`, and from there the timer no longer saw the path that the extracted wires fail, most likely because those commands replace the parasitics of the nets they touch with their own estimates (not shown). In a session of its own on final-656a448's database and SPEF, the same upsizing took setup to +0.321 ns (see above). Commit b7161f1 moves it ahead of them. That change has not been run, and no layout of the two-round ECO has been judged by sign-off yet. The last database that sign-off has judged in full for these classes is final-8c31fc4: routing passes there, and clocks and electrical stay open.
 
 Routing time
 ------------
@@ -159,4 +167,4 @@ The routing trial that the last record asked for was run on a copy of the checko
      - 1,952
      - 0:43 h
 
-The trial leaves 40% fewer markers from iteration 1 on at about the same CPU time per iteration. Whether it shortens the tail, where route-513781d spent about an hour, was not seen, because the trial had not reached it when this record was written. It is not taken into the flow yet.
+The trial leaves about 40% fewer markers from iteration 1 on at about the same CPU time per iteration, and was down to 45 markers at iteration 12, where route-513781d still had 123. From there it did not converge: 8 to 62 markers stayed through iteration 57, each iteration taking seconds, where route-513781d reached 7 at iteration 16 and none after its antenna rounds. The trial was stopped at iteration 57, and which markers it kept was not read. Padding and the adjustment were tried together, so their shares are not known. Neither is taken into the flow yet.

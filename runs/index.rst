@@ -428,13 +428,23 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - ECO rounds
    * - trial-pad-gr-968be0c
      - 968be0c with padding and GR adjustment
-     - detailed route, iteration 4 at the time of writing
+     - detailed route, stopped at iteration 57
      - +0.080 (global route)
      - 0
      - +0.045 (global route)
      - 181, all at SRAM edges
-     - 1,952 markers after iteration 4
+     - 45 markers at iteration 12, 8 to 62 from then to iteration 57
      - -
+     - ECO rounds
+   * - final-656a448
+     - 656a448
+     - final, two ECO rounds, GDS and views
+     - -0.110
+     - -0.148
+     - +0.024
+     - -
+     - 0 router markers after round 2; 14 slew pins
+     - 2.71e6 um2 design area
      - ECO rounds
 
 The records:

@@ -2,11 +2,11 @@
 
 `uta` is the upstream traffic analyzer of our EPON analyzer ASIC. It takes both upstream wavelengths of the PON after the front ends' PCS and FEC (one 128-bit word per channel per core cycle, 10 Gb/s each at 78.125 MHz), deskews and merges them, checks the FCS of every frame, keeps a 128-bit context for each of 512 LLIDs, checks bursts against the GATE grants, and writes one two-word record per envelope to the DMA engine. Software reads counters and registers over AHB-Lite. The block is closed flat on sky130hd with ten 256x32 SRAMs (`sky130_sram_1kbyte_1rw1r_32x256_8`), which replace the five withdrawn 512x32 macros of the frozen plan.
 
-![Final layout, commit 8c31fc4, run final-8c31fc4](runs/layout.png)
+![Final layout, commit 656a448, run final-656a448](runs/layout.png)
 
 The block is not signed off. It has been built from RTL to GDS: scan stitching, clock trees, global and detailed routing, an ECO on the extracted routed database, fill, GDS and the hand-off views (run final-064f207, record `runs/2026-12-23-clock-leaves.rst`). The whole sign-off run on that database (whole-c3199f9, `signoff run signoff/uta.toml --record`) leaves three groups open: antenna, clocks (port skew of one scan-chain end) and electrical. Every other check it ran passes, or had nothing to judge, apart from five pending rows that its passes made obsolete. The figures below name the commit and the run of the run table (`runs/index.rst`) that made them.
 
-Since that run the outline has been frozen (2,980.34 x 2,540.48 um, 7.57 mm2, inside the specification's 7.50 to 7.65 mm2), every SRAM pin has a driver or buffer in a pin band beside it, each short row piece of those bands has a tap, the chain ends are balanced as port registers, the trunk has seven levels, and repair runs again after legalization and diodes (records `runs/2026-12-23-pin-bands.rst` and `runs/2026-12-23-taps-rebuild.rst`). The layout has been built again with these changes from the floorplan up to detailed routing (route-513781d): the router left no marker, `check_antennas` finds no net over the ratio after three antenna rounds, and the extracted routed database has setup +0.207 ns at ss and hold -0.000 ns at ff before the ECO, with 132 slew and load misses for the ECO to repair. The ECO stage on it (final-8c31fc4) got past a pin without an access point (DRT-1231) by routing that cell's nets again. Its router then reported 390 markers to the end, but the sign-off routing check on final-8c31fc4 (routing-8c31fc4) finds no open and no short there: the router had kept the markers of its stopped route (record `runs/2026-12-23-eco-rounds.rst`). Two partial sign-off runs on final-8c31fc4 (part-8c31fc4) give the rows of the table that name them, and the other rows still give whole-c3199f9. Antenna, routing and slack pass there (setup only +0.006 ns at ss), the port skew of both clocks is within 500 ps, and clocks (clock-pin slew on three clock-gate leaves) and electrical (17 slew pins, 1 capacitance pin) stay open. The ECO now runs in two rounds, each in a session of its own on freshly extracted wires, splits heavy clock-gate leaves and upsizes drivers and setup paths against the extracted parasitics (commit 656a448). A first build of the rounds (trial-rounds) ended with no router marker, no antenna net, no clock leaf over its load and 14 slew pins, but setup at -0.110 ns, which the setup-path upsizing was added for. The flow of 656a448 had not been run to the end when this was written, and no layout of it has been judged by sign-off. The block is not signed off.
+Since that run the outline has been frozen (2,980.34 x 2,540.48 um, 7.57 mm2, inside the specification's 7.50 to 7.65 mm2), every SRAM pin has a driver or buffer in a pin band beside it, each short row piece of those bands has a tap, the chain ends are balanced as port registers, the trunk has seven levels, and repair runs again after legalization and diodes (records `runs/2026-12-23-pin-bands.rst` and `runs/2026-12-23-taps-rebuild.rst`). The layout has been built again with these changes from the floorplan up to detailed routing (route-513781d): the router left no marker, `check_antennas` finds no net over the ratio after three antenna rounds, and the extracted routed database has setup +0.207 ns at ss and hold -0.000 ns at ff before the ECO, with 132 slew and load misses for the ECO to repair. The ECO stage on it (final-8c31fc4) got past a pin without an access point (DRT-1231) by routing that cell's nets again. Its router then reported 390 markers to the end, but the sign-off routing check on final-8c31fc4 (routing-8c31fc4) finds no open and no short there: the router had kept the markers of its stopped route (record `runs/2026-12-23-eco-rounds.rst`). Two partial sign-off runs on final-8c31fc4 (part-8c31fc4) give the rows of the table that name them, and the other rows still give whole-c3199f9. Antenna, routing and slack pass there (setup only +0.006 ns at ss), the port skew of both clocks is within 500 ps, and clocks (clock-pin slew on three clock-gate leaves) and electrical (17 slew pins, 1 capacitance pin) stay open. The ECO now runs in two rounds, each in a session of its own on freshly extracted wires, splits heavy clock-gate leaves and upsizes drivers and setup paths against the extracted parasitics (commit 656a448). A first build of the rounds (trial-rounds) ended with no router marker, no antenna net, no clock leaf over its load and 14 slew pins, but setup at -0.110 ns, which the setup-path upsizing was added for. The flow of 656a448 was then run to the end (final-656a448, the picture above), with the same result as trial-rounds: no router marker, no antenna net, no clock-gate leaf over 0.045 pF, extracted setup -0.110 ns at ss and hold +0.024 ns at ff in the flow's own report, and 14 slew pins. The setup-path upsizing found nothing there, because after repair_design and repair_timing the timer no longer saw the failing path, so commit b7161f1 runs it ahead of them; that change has not been run. The block is not signed off.
 
 | Target (specification) | Measured | Commit, run | Status |
 |---|---|---|---|

@@ -172,11 +172,9 @@ The script writes the memory list, `build/uta/memories.tcl`, with the kit's LEF,
 State at hand-off
 -----------------
 
-The layout of the frozen RTL has been built again to GDS and the hand-off views (run final-8c31fc4). It is not signed off. Partial sign-off runs on it (part-8c31fc4, routing-8c31fc4) pass antenna, routing and slack and leave these items open, each with its row in the sign-off pending list.
+The layout of the frozen RTL has been built again to GDS and the hand-off views with the ECO in two rounds (run final-656a448). It is not signed off. A partial sign-off run on it (part-656a448) passes routing, antenna and clocks, with every port register of both clocks within 500 ps of the mean and no clock pin over 150 ps of slew at tt, and leaves these items open, each with its row in the sign-off pending list.
 
-- Electrical. 17 pins over the slew limit and one over its capacitance limit, all on one scan-input net behind a repeater that the ECO added.
-- Clocks. 12 clock pins over 150 ps of slew at tt (160.6 ps at most), on three clock-gate leaves, seven of them on fabric_clk. The port registers of both clocks are within 500 ps of the mean.
-
-The ECO has since been reworked into two rounds on extracted wires, and its layout has not yet been judged by sign-off, so final-8c31fc4 stays the hand-off layout until then.
+- Slack. Setup misses by 0.131 ns at ss on one path from the core reset synchronizer to a clock-gate enable, 6 endpoints in all.
+- Electrical. 35 pins over the slew limit at ss, worst 1.411 ns on one long net whose driver is already at its largest size.
 
 DRC, LVS, the power grid and the RTL checks were not run on this layout. The last whole sign-off run (whole-c3199f9, on final-064f207) ran DRC with the SRAMs as the kit's black boxes and without a density check, and LVS with the SRAMs as black boxes. The status table of the overview (uta: upstream traffic analyzer) gives the figures of each item.

@@ -126,8 +126,44 @@ The flow of 656a448 is the two rounds with the clock-leaf split, the driver upsi
     [INFO RSZ-0098] No setup violations found
     6_final: slow setup wns -0.110 tns -0.148, slow hold wns 0.203 tns 0.000, fast setup wns 3.793 tns 0.000, fast hold wns 0.024 tns 0.000
 
-The upsizing ran after `repair_design` and `repair_timing`, and from there the timer no longer saw the path that the extracted wires fail, most likely because those commands replace the parasitics of the nets they touch with their own estimates (not shown). In a session of its own on final-656a448's database and SPEF, the same upsizing took setup to +0.321 ns (see above). Commit b7161f1 moves it ahead of them. That change has not been run, and no layout of the two-round ECO has been judged by sign-off yet. The last database that sign-off has judged in full for these classes is final-8c31fc4: routing passes there, and clocks and electrical stay open.
+A partial sign-off run on final-656a448 (part-656a448, `--only routing,antenna,clocks,electrical,slack`) judged it:
 
+::
+
+    PASS  antenna      1 of 1 items passed
+    OPEN  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 35 pins over; worst place14774/A 1.411 ns (at most 1), ANTENNA_21/DIODE 1.411 ns (at most 1)
+    FAIL  slack        44 of 45 items passed
+            fail setup/func/ss_100C_1v60: -0.13123 ns (at least 0), u_core_reset.stage2$_DFF_PN0_/Q to u_frontend0.g_entry[1].u_gate.u_cell_23/GATE; 6 of 26537 endpoints miss, by 0.2703 ns in all
+    PASS  routing      6 of 6 items passed
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row uta:clocks: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - part-8c31fc4 (final-8c31fc4)
+     - part-656a448 (final-656a448)
+   * - router markers, sign-off routing
+     - 390 reported, none real
+     - none
+   * - clock-pin slew at tt
+     - 160.6 ps, 12 pins over
+     - 137.6 ps, none over
+   * - largest port register offset at ss
+     - 0.416 ns
+     - 0.422 ns
+   * - slew and capacitance pins at ss
+     - 17 and 1
+     - 35 and 0
+   * - setup at ss, hold at ff
+     - +0.006, +0.020 ns
+     - -0.131, +0.019 ns
+
+The clocks row leaves the pending list, and a slack row joins it. The 35 slew pins count each pin at ss in sign-off's own limits, against 14 in the flow's report.
+
+The upsizing ran after `repair_design` and `repair_timing`, and from there the timer no longer saw the path that the extracted wires fail, most likely because those commands replace the parasitics of the nets they touch with their own estimates (not shown). In a session of its own on final-656a448's database and SPEF, the same upsizing took setup to +0.321 ns (see above). Commit b7161f1 moves it ahead of them. That change has not been run, and no layout of the two-round ECO has been judged by sign-off yet. 
 Routing time
 ------------
 

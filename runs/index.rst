@@ -446,6 +446,16 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 0 router markers after round 2; 14 slew pins
      - 2.71e6 um2 design area
      - ECO rounds
+   * - part-656a448
+     - 656a448
+     - sign-off routing, antenna, clocks, electrical, slack on final-656a448
+     - -0.131 (sign-off)
+     - -
+     - +0.019 (ff, sign-off)
+     - -
+     - routing, antenna, clocks pass; 35 slew pins
+     - -
+     - ECO rounds
 
 The records:
 

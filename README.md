@@ -6,15 +6,15 @@
 
 The block is not signed off. It has been built from RTL to GDS: scan stitching, clock trees, global and detailed routing, an ECO on the extracted routed database, fill, GDS and the hand-off views (run final-064f207, record `runs/2026-12-23-clock-leaves.rst`). The whole sign-off run on that database (whole-c3199f9, `signoff run signoff/uta.toml --record`) leaves three groups open: antenna, clocks (port skew of one scan-chain end) and electrical. Every other check it ran passes, or had nothing to judge, apart from five pending rows that its passes made obsolete. The figures below name the commit and the run of the run table (`runs/index.rst`) that made them.
 
-Since that run the outline has been frozen (2,980.34 x 2,540.48 um, 7.57 mm2, inside the specification's 7.50 to 7.65 mm2), every SRAM pin has a driver or buffer in a pin band beside it, each short row piece of those bands has a tap, the chain ends are balanced as port registers, the trunk has seven levels, and repair runs again after legalization and diodes (records `runs/2026-12-23-pin-bands.rst` and `runs/2026-12-23-taps-rebuild.rst`). The layout has been built again with these changes from the floorplan up to detailed routing (route-513781d): the router left no marker, `check_antennas` finds no net over the ratio after three antenna rounds, and the extracted routed database has setup +0.207 ns at ss and hold -0.000 ns at ff before the ECO, with 132 slew and load misses for the ECO to repair. The ECO stage on it (final-8c31fc4) got past a pin without an access point (DRT-1231) by routing that cell's nets again. Its router then reported 390 markers to the end, but the sign-off routing check on final-8c31fc4 (routing-8c31fc4) finds no open and no short there: the router had kept the markers of its stopped route (record `runs/2026-12-23-eco-rounds.rst`). Two partial sign-off runs on final-8c31fc4 (part-8c31fc4) give the rows of the table that name them, and the other rows still give whole-c3199f9. Antenna, routing and slack pass there (setup only +0.006 ns at ss), the port skew of both clocks is within 500 ps, and clocks (clock-pin slew on three clock-gate leaves) and electrical (17 slew pins, 1 capacitance pin) stay open. The ECO now runs in two rounds, each in a session of its own on freshly extracted wires, splits heavy clock-gate leaves and upsizes drivers and setup paths against the extracted parasitics (commit 656a448). A first build of the rounds (trial-rounds) ended with no router marker, no antenna net, no clock leaf over its load and 14 slew pins, but setup at -0.110 ns, which the setup-path upsizing was added for. The flow of 656a448 was then run to the end (final-656a448, the picture above), with the same result as trial-rounds: no router marker, no antenna net, no clock-gate leaf over 0.045 pF, extracted setup -0.110 ns at ss and hold +0.024 ns at ff in the flow's own report, and 14 slew pins. The setup-path upsizing found nothing there, because after repair_design and repair_timing the timer no longer saw the failing path, so commit b7161f1 runs it ahead of them; that change has not been run. The block is not signed off.
+Since that run the outline has been frozen (2,980.34 x 2,540.48 um, 7.57 mm2, inside the specification's 7.50 to 7.65 mm2), every SRAM pin has a driver or buffer in a pin band beside it, each short row piece of those bands has a tap, the chain ends are balanced as port registers, the trunk has seven levels, and repair runs again after legalization and diodes (records `runs/2026-12-23-pin-bands.rst` and `runs/2026-12-23-taps-rebuild.rst`). The layout has been built again with these changes from the floorplan up to detailed routing (route-513781d): the router left no marker, `check_antennas` finds no net over the ratio after three antenna rounds, and the extracted routed database has setup +0.207 ns at ss and hold -0.000 ns at ff before the ECO, with 132 slew and load misses for the ECO to repair. The ECO stage on it (final-8c31fc4) got past a pin without an access point (DRT-1231) by routing that cell's nets again. Its router then reported 390 markers to the end, but the sign-off routing check on final-8c31fc4 (routing-8c31fc4) finds no open and no short there: the router had kept the markers of its stopped route (record `runs/2026-12-23-eco-rounds.rst`). Two partial sign-off runs on final-8c31fc4 (part-8c31fc4) give the rows of the table that name them, and the other rows still give whole-c3199f9. Antenna, routing and slack pass there (setup only +0.006 ns at ss), the port skew of both clocks is within 500 ps, and clocks (clock-pin slew on three clock-gate leaves) and electrical (17 slew pins, 1 capacitance pin) stay open. The ECO now runs in two rounds, each in a session of its own on freshly extracted wires, splits heavy clock-gate leaves and upsizes drivers and setup paths against the extracted parasitics (commit 656a448). A first build of the rounds (trial-rounds) ended with no router marker, no antenna net, no clock leaf over its load and 14 slew pins, but setup at -0.110 ns, which the setup-path upsizing was added for. The flow of 656a448 was then run to the end (final-656a448, the picture above), with the same result as trial-rounds: no router marker, no antenna net, no clock-gate leaf over 0.045 pF, extracted setup -0.110 ns at ss and hold +0.024 ns at ff in the flow's own report, and 14 slew pins. A partial sign-off run on it (part-656a448) passes routing, antenna and clocks (clock-pin slew 137.6 ps at tt, the split leaves) and leaves slack (-0.131 ns setup at ss on one reset-to-clock-gate-enable path) and electrical (35 slew pins) open. The setup-path upsizing found nothing there, because after repair_design and repair_timing the timer no longer saw the failing path, so commit b7161f1 runs it ahead of them; that change has not been run. The block is not signed off.
 
 | Target (specification) | Measured | Commit, run | Status |
 |---|---|---|---|
-| core_clk 12.8 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | WNS +0.006 ns, extracted, sign-off slack check (both modes, every corner) | 8c31fc4, part-8c31fc4 | met |
+| core_clk 12.8 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | WNS -0.131 ns in func, extracted, sign-off slack check, 6 endpoints on one reset-to-clock-gate-enable path (+0.006 ns on final-8c31fc4, part-8c31fc4) | 656a448, part-656a448 | open |
 | fabric_clk 20 ns, 0.6 ns setup uncertainty | WNS +2.74 ns at ss, extracted, sign-off slack check | 064f207, whole-c3199f9 | met |
 | Scan shift at 25 MHz (40 ns), eight chains | 7 core_clk chains of 1,704 or 1,705 flops and one fabric_clk chain of 71; shift setup +1.01 ns at ss, extracted; the scan shift simulation (`tests/scan/run.sh`) passes on the final netlist | 064f207, whole-c3199f9 | met |
-| Hold uncertainty 50 ps, hold also at ff | +0.020 ns at ff, extracted, both modes | 8c31fc4, part-8c31fc4 | met |
-| Clock port skew within 500 ps of the mean | 0.416 ns at most, every port register of both clocks; clock-pin slew 160.6 ps at tt against 150 ps at 12 pins on three clock-gate leaves (7 of fabric_clk, 5 of core_clk) | 8c31fc4, part-8c31fc4 | skew met, clock slew open |
+| Hold uncertainty 50 ps, hold also at ff | +0.019 ns at ff, extracted, both modes | 656a448, part-656a448 | met |
+| Clock port skew within 500 ps of the mean | 0.422 ns at most, every port register of both clocks; clock-pin slew 137.6 ps at tt at most (150 ps allowed), after the ECO split three clock-gate leaves | 656a448, part-656a448 | met |
 | Port budgets: channels 5.1 ns, GATE 4.5 ns, record stream 7.0 ns, AHB 10 ns | in the SDC at the mean clock arrival; the sdc and constrained checks pass every port in both modes, the scan ports included | 064f207, whole-c3199f9 | met |
 | Starting utilization 45% | 45.7% over the L after global placement (5.678 mm2 L, 2,980 x 2,540 um box, notch 25%) | 064f207, place-064f207 | met |
 | Static IR drop 3% per rail | 0.36% worst rail (6.6 mV), static, at 132.5 mW on the workload, each SRAM at 4 mW, fed at the met5 strap ends | 064f207, whole-c3199f9 | met |
@@ -24,10 +24,10 @@ Since that run the outline has been frozen (2,980.34 x 2,540.48 um, 7.57 mm2, in
 | Size about 36,000 cells (plan) | 48,287 cells flat at `DESKEW_DEPTH` 8 (49,097 by unit) | 46ea46d, synth-d8 | planned size corrected to about 49,000; skew tolerance 102.4 ns |
 | Mutants 85% and 70% | 90% of 30 and 75% of 20 | c3199f9, whole-c3199f9 | met |
 | Coverage 90% of lines and branches | 99.5% of lines, 99.0% of branches | c3199f9, whole-c3199f9 | met |
-| Routing on met1 to met4, antennas | the sign-off routing check finds no open and no short on final-8c31fc4 (its router's 390 markers were stale); the sign-off antenna check passes there | 8c31fc4, routing-8c31fc4 and part-8c31fc4 | met |
-| Slew, capacitance, fanout | 17 pins over the slew limit at ss (worst 5.014 ns on a scan-input net with four diodes behind an ECO repeater), 1 over its capacitance limit (268.4 fF against 81.49 fF, that repeater) | 8c31fc4, part-8c31fc4 | open |
+| Routing on met1 to met4, antennas | the sign-off routing and antenna checks pass (also on final-8c31fc4, routing-8c31fc4, whose router's 390 markers were stale) | 656a448, part-656a448 | met |
+| Slew, capacitance, fanout | 35 pins over the slew limit at ss (worst 1.411 ns on a net of a mux2_8 at its largest size, 0.35 pF of wire and six diodes); capacitance and fanout pass | 656a448, part-656a448 | open |
 | DRC, LVS | DRC: no marker (the SRAMs as the kit's black boxes; density not checked); LVS passes with the SRAMs as black boxes | 064f207, whole-c3199f9 | met |
-| SIGNOFF PASS | not reached; no whole run on final-8c31fc4, whose partial runs leave clocks and electrical open (both in signoff/pending); whole-c3199f9 ended SIGNOFF FAIL on pending rows that it made obsolete | c3199f9, whole-c3199f9 | open |
+| SIGNOFF PASS | not reached; no whole run on the two-round ECO; its partial run (part-656a448, `--only routing,antenna,clocks,electrical,slack`) passes routing, antenna and clocks and leaves electrical and slack open (both in signoff/pending); whole-c3199f9 ended SIGNOFF FAIL on pending rows that it made obsolete | 656a448, part-656a448 | open |
 
 ## RTL freeze
 

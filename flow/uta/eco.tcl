@@ -288,8 +288,11 @@ proc repair_and_route {name repairs} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  # Diodes of an earlier round may sit beside a tie cell (see the end of
-  # this script), so the check runs without the padding.
+  # The antenna repair places its diodes without the tie cells' padding,
+  # and one landed beside a tie cell (u_context.u_ram_lane1_bank0.u_macro_529).
+  # The padding stands in for npc.2, and no diode is in any pair that breaks
+  # it (the kit's pairs from scripts/npc_pairs.py), so the padding is
+  # dropped here and stays off for the placement checks that follow.
   set_placement_padding -masters $tie_cell -left 0 -right 0
   check_placement -verbose
 
@@ -389,10 +392,3 @@ repair_and_route $eco_name [list \
   {repair_timing -hold -hold_margin 0.02 -repair_tns 100 -skip_buffer_removal} \
   {repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal}]
 repair_routed_antennas $report_dir/$eco_name.antenna.rpt $report_dir/$eco_name.drc.rpt 2
-
-# The antenna repair places its diodes without the tie cells' padding, and
-# one landed beside a tie cell (u_context.u_ram_lane1_bank0.u_macro_529).
-# The padding stands in for npc.2, and no diode is in any pair that breaks
-# it (the kit's pairs from scripts/npc_pairs.py), so the padding is dropped
-# before the stage checks the placement.
-set_placement_padding -masters $tie_cell -left 0 -right 0

@@ -77,11 +77,14 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && !$electrical && ![llength $leav
 # Nets whose wires go although none of their cells changed
 set rerouted_nets {}
 
-# A heavy leaf is cut at the widest gap between its flops along its longer
-# side, which leaves the least wire, and the flops beyond the gap move to a
-# copy of the clock gate. Each gate sits at the middle of its flops.
-proc split_clock_leaf {net_name} {
-  global rerouted_nets
+# A heavy net is cut at the widest gap between its sinks along its longer
+# side, which leaves the least wire, and the sinks beyond the gap move to a
+# copy of the driver. A clock gate and its copy sit at the middle of their
+# flops. A data driver keeps its place and its copy goes beside it, so that
+# the driver's own input wires stay short. Names carry the round, since
+# both rounds can split the same driver.
+proc split_net {net_name at_sinks} {
+  global rerouted_nets eco_name
   set block [ord::get_db_block]
   set net [sta::sta_to_db_net [get_nets $net_name]]
   set sinks {}
@@ -109,9 +112,12 @@ proc split_clock_leaf {net_name} {
   set moved [lrange $sinks $cut end]
 
   set gate [$driver getInst]
-  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split"]
-  set copy_net [odb::dbNet_create $block "[$net getName]_split"]
-  $copy_net setSigType CLOCK
+  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split_$eco_name"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_split_$eco_name"]
+  if {$copy eq "NULL" || $copy_net eq "NULL"} {
+    error "split_net: [$gate getName] or $net_name was already split in $eco_name"
+  }
+  $copy_net setSigType [$net getSigType]
   foreach iterm [$gate getITerms] {
     set pin_net [$iterm getNet]
     if {$iterm eq $driver} {
@@ -126,20 +132,80 @@ proc split_clock_leaf {net_name} {
     $iterm connect $copy_net
   }
 
-  foreach inst [list $gate $copy] group [list $kept $moved] {
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+  if {$at_sinks} {
+    foreach inst [list $gate $copy] group [list $kept $moved] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  } else {
+    $copy setLocation {*}[$gate getLocation]
+    $copy setPlacementStatus PLACED
   }
   lappend rerouted_nets $net
-  puts "split_clock_leaf: $net_name, [llength $moved] of [llength $sinks] flops to [$copy getName]"
+  puts "split_net: $net_name, [llength $moved] of [llength $sinks] sinks to [$copy getName]"
 }
 
 proc split_clock_leaves {} {
   global leaves
   foreach net_name $leaves {
-    split_clock_leaf $net_name
+    split_net $net_name 1
+  }
+}
+
+# Data nets over the slew or load limit whose driver is already the largest
+# of its family get a second driver. Diodes on such a net were placed for
+# its old wires, which go, so they are removed and the antenna repair after
+# the route places what the new wires need. Registers, clock gates and
+# macros are not copied, and a cell with two heavy outputs gets one copy.
+proc split_heavy_nets {} {
+  global clock_gate_cell
+  set registers [dict create]
+  foreach register [all_registers -cells] {
+    dict set registers [get_full_name $register] 1
+  }
+  set nets {}
+  set drivers [dict create]
+  foreach pin_name [electrical_violators] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {$net eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[dict exists $registers [get_full_name $cell]] || $master eq $clock_gate_cell
+        || [[[sta::sta_to_db_inst $cell] getMaster] getType] ne "CORE"
+        || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL" || [larger_cell $master] ne ""
+        || [dict exists $drivers [get_full_name $cell]]} {
+      continue
+    }
+    dict set drivers [get_full_name $cell] 1
+    lappend nets [get_full_name $net]
+  }
+  set block [ord::get_db_block]
+  foreach net_name [lsort -unique $nets] {
+    set net [sta::sta_to_db_net [get_nets $net_name]]
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        lappend diodes [$iterm getInst]
+      }
+    }
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+    }
+    if {[llength [$net getITerms]] < 3} {
+      puts "split_heavy_nets: $net_name has one sink, [llength $diodes] diodes removed"
+      lappend ::rerouted_nets $net
+      continue
+    }
+    puts "split_heavy_nets: $net_name, [llength $diodes] diodes removed"
+    split_net $net_name 0
   }
 }
 
@@ -373,8 +439,8 @@ proc route_details {drc_report} {
   error "route_details: the router still stops on pins without access points"
 }
 
-# Clock leaves first, then the upsizing steps while the timer still reads
-# the extracted wires (after repair_design and repair_timing it saw no
+# Clock leaves first, then the upsizing and the split of nets whose driver
+# is at its largest, while the timer still reads the extracted wires (after repair_design and repair_timing it saw no
 # setup path under 20 ps in final-656a448, whose extracted setup was
 # -0.110 ns), then slew and load, then hold, since its buffers cost setup,
 # then setup. The margins are small because these are the extracted
@@ -387,6 +453,7 @@ proc route_details {drc_report} {
 repair_and_route $eco_name [list \
   split_clock_leaves \
   upsize_drivers \
+  split_heavy_nets \
   upsize_setup_paths \
   {repair_design_with_test_pins -slew_margin 5 -cap_margin 10} \
   {repair_timing -hold -hold_margin 0.02 -repair_tns 100 -skip_buffer_removal} \

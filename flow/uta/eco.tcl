@@ -24,11 +24,25 @@ foreach corner {slow fast} {
 }
 report_corners ${eco_name}_before
 
-# Pins over the slew or load limit at the slow corner
-proc electrical_violators {} {
+# Pins over the slew or load limit at the slow corner. The upsizing and the
+# split below aim 5% under the slew limit, because the diodes and wires of
+# the antenna repair after the last repair add a little load (a driver that
+# the second round of final-656a448 upsized ended at 1.02 ns with four
+# diodes).
+set channel [open $sdc]
+if {![regexp {set_max_transition\s+(\S+)\s+\[current_design\]} [read $channel] -> sdc_slew_limit]} {
+  error "$sdc: no design slew limit"
+}
+close $channel
+set eco_slew_scale 0.95
+
+proc electrical_violators {{slew_scale 1.0}} {
+  global sdc_slew_limit
+  set_max_transition [expr {$sdc_slew_limit * $slew_scale}] [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -scenes slow
   set report [sta::redirect_string_end]
+  set_max_transition $sdc_slew_limit [current_design]
   set pins {}
   foreach line [split $report \n] {
     if {[string match *VIOLATED* $line]} {
@@ -154,8 +168,73 @@ proc split_clock_leaves {} {
   }
 }
 
+# A net with one sink gets a buffer halfway between its driver and the
+# sink instead, or a third or a quarter of the way where a macro with its
+# halo covers the middle. The net _00059_ of final-656a448 ran 540 um from
+# a mux2_8 to one buffer, and its route took 0.35 pF.
+set repeater_cell sky130_fd_sc_hd__buf_8
+set repeater_macro_halo 30
+proc buffer_net {net_name} {
+  global rerouted_nets eco_name repeater_cell repeater_macro_halo
+  set block [ord::get_db_block]
+  set net [sta::sta_to_db_net [get_nets $net_name]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      set sink $iterm
+    }
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  lassign [$sink getAvgXY] - sink_x sink_y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set halo [expr {$repeater_macro_halo * $dbu}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set location {}
+  foreach share {0.5 0.333 0.667 0.25 0.75} {
+    set x [expr {round($driver_x + $share * ($sink_x - $driver_x))}]
+    set y [expr {round($driver_y + $share * ($sink_y - $driver_y))}]
+    set free 1
+    foreach box $macros {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set free 0
+      }
+    }
+    if {$free} {
+      set location [list $x $y]
+      break
+    }
+  }
+  if {![llength $location]} {
+    puts "buffer_net: $net_name, every point between driver and sink lies under a macro, not buffered"
+    lappend rerouted_nets $net
+    return
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $repeater_cell] "${net_name}_buffer_$eco_name"]
+  set buffered_net [odb::dbNet_create $block "${net_name}_buffered_$eco_name"]
+  if {$buffer eq "NULL" || $buffered_net eq "NULL"} {
+    error "buffer_net: $net_name was already buffered in $eco_name"
+  }
+  $sink disconnect
+  $sink connect $buffered_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered_net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  lappend rerouted_nets $net
+  puts "buffer_net: $net_name, $repeater_cell at [lmap value $location {expr {double($value) / $dbu}}] um"
+}
+
 # Data nets over the slew or load limit whose driver is already the largest
-# of its family get a second driver. Diodes on such a net were placed for
+# of its family get a second driver, or a buffer where they have one sink. Diodes on such a net were placed for
 # its old wires, which go, so they are removed and the antenna repair after
 # the route places what the new wires need. Registers, clock gates and
 # macros are not copied, and a cell with two heavy outputs gets one copy.
@@ -167,7 +246,7 @@ proc split_heavy_nets {} {
   }
   set nets {}
   set drivers [dict create]
-  foreach pin_name [electrical_violators] {
+  foreach pin_name [electrical_violators $::eco_slew_scale] {
     set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
     if {$net eq ""} {
       continue
@@ -201,7 +280,7 @@ proc split_heavy_nets {} {
     }
     if {[llength [$net getITerms]] < 3} {
       puts "split_heavy_nets: $net_name has one sink, [llength $diodes] diodes removed"
-      lappend ::rerouted_nets $net
+      buffer_net $net_name
       continue
     }
     puts "split_heavy_nets: $net_name, [llength $diodes] diodes removed"
@@ -241,7 +320,7 @@ proc larger_cell {master} {
 proc upsize_drivers {} {
   for {set pass 1} {$pass <= 4} {incr pass} {
     set drivers {}
-    foreach pin_name [electrical_violators] {
+    foreach pin_name [electrical_violators $::eco_slew_scale] {
       set pin [get_pins -quiet $pin_name]
       if {$pin eq ""} {
         continue

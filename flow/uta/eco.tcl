@@ -170,17 +170,21 @@ proc split_clock_leaves {} {
 
 # A net with one sink gets a buffer halfway between its driver and the
 # sink instead, or a third or a quarter of the way where a macro with its
-# halo covers the middle. The net _00059_ of final-656a448 ran 540 um from
-# a mux2_8 to one buffer, and its route took 0.35 pF.
+# halo covers the middle. The net's diodes stand beside the sink, so they
+# go with it. The net _00059_ of final-656a448 ran 540 um from a mux2_8 to
+# one buffer, and its route took 0.35 pF.
 set repeater_cell sky130_fd_sc_hd__buf_8
 set repeater_macro_halo 30
 proc buffer_net {net_name} {
   global rerouted_nets eco_name repeater_cell repeater_macro_halo
   set block [ord::get_db_block]
   set net [sta::sta_to_db_net [get_nets $net_name]]
+  set diodes {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      lappend diodes $iterm
     } else {
       set sink $iterm
     }
@@ -223,8 +227,10 @@ proc buffer_net {net_name} {
   if {$buffer eq "NULL" || $buffered_net eq "NULL"} {
     error "buffer_net: $net_name was already buffered in $eco_name"
   }
-  $sink disconnect
-  $sink connect $buffered_net
+  foreach iterm [list $sink {*}$diodes] {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $buffered_net
   $buffer setLocation {*}$location
@@ -234,10 +240,9 @@ proc buffer_net {net_name} {
 }
 
 # Data nets over the slew or load limit whose driver is already the largest
-# of its family get a second driver, or a buffer where they have one sink. Diodes on such a net were placed for
-# its old wires, which go, so they are removed and the antenna repair after
-# the route places what the new wires need. Registers, clock gates and
-# macros are not copied, and a cell with two heavy outputs gets one copy.
+# of its family get a second driver, or a buffer where they have one sink.
+# Registers, clock gates and macros are not copied, and a cell with two
+# heavy outputs gets one copy.
 proc split_heavy_nets {} {
   global clock_gate_cell
   set registers [dict create]
@@ -266,25 +271,19 @@ proc split_heavy_nets {} {
     dict set drivers [get_full_name $cell] 1
     lappend nets [get_full_name $net]
   }
-  set block [ord::get_db_block]
   foreach net_name [lsort -unique $nets] {
     set net [sta::sta_to_db_net [get_nets $net_name]]
-    set diodes {}
+    set sinks 0
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-        lappend diodes [$iterm getInst]
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        incr sinks
       }
     }
-    foreach diode $diodes {
-      odb::dbInst_destroy $diode
-    }
-    if {[llength [$net getITerms]] < 3} {
-      puts "split_heavy_nets: $net_name has one sink, [llength $diodes] diodes removed"
+    if {$sinks == 1} {
       buffer_net $net_name
-      continue
+    } else {
+      split_net $net_name 0
     }
-    puts "split_heavy_nets: $net_name, [llength $diodes] diodes removed"
-    split_net $net_name 0
   }
 }
 

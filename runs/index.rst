@@ -456,6 +456,26 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - routing, antenna, clocks pass; 35 slew pins
      - -
      - ECO rounds
+   * - route-ad2d59a
+     - ad2d59a
+     - detailed route, from an empty build folder
+     - +0.207 (extracted)
+     - 0
+     - -0.000 (ff, extracted)
+     - 157 at SRAM edges (global route)
+     - 0 router markers, 0 antenna nets
+     - 8.05e5 um2 of cells
+     - clean build
+   * - eco-315f391
+     - 315f391
+     - first ECO round, crashed in the antenna repair after its route
+     - -
+     - -
+     - -
+     - -
+     - 501 stale router markers (20-iteration cap)
+     - -
+     - clean build
 
 The records:
 
@@ -468,3 +488,4 @@ The records:
 - `2026-12-23-pin-bands.rst`: pin bands and pin buffers at the SRAMs, chain ends as port registers, trunk depth, and repair after legalization and diodes.
 - `2026-12-23-taps-rebuild.rst`: the rebuild with taps in the pin bands, the routed layout, and the time of detailed routing.
 - `2026-12-23-eco-rounds.rst`: the stale router markers of the ECO, repair on wire load models, clock-gate leaves, the ECO in two rounds, and the routing-time trial.
+- `2026-12-24-clean-build.rst`: the build from an empty folder, net splits and repeaters in the ECO, and the crash after diodes were removed.

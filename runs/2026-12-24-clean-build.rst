@@ -1,0 +1,76 @@
+Clean build with the ECO's net splits and repeaters
+===================================================
+
+This run builds the block from an empty `build/` with `make signoff BACKEND_THREADS=14`, in a fresh clone. The build began at commit ad2d59a. Commits 8d0f9d4 and 315f391 change only `flow/uta/eco.tcl`, an input of the eco and final stages alone, and were pulled into the clone while the detailed route ran, so every stage from the ECO on ran on 315f391. The stages before it have the same inputs at both commits, and make judges them by content.
+
+Stages up to the routed database
+--------------------------------
+
+Synthesis, floorplan, power grid, placement, scan, clock tree and global route gave the figures of the runs up to groute-513781d again, to the last digit (global route: setup +0.166 ns at ss, hold +0.010 ns at ff, overflow 157 at the SRAM edges). The detailed route followed route-513781d's marker counts iteration by iteration and ended with no marker, and `check_antennas` found no net over the ratio after the third antenna round. The extracted routed database has setup +0.207 ns at ss and hold -0.000 ns at ff, as before.
+
+.. list-table:: Stage times, placement at 8 threads and every later stage at 14
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Minutes
+   * - synthesis
+     - 00:44
+     - 2
+   * - floorplan and power grid
+     - 00:45
+     - 1
+   * - global placement
+     - 01:14
+     - 29
+   * - detailed placement
+     - 01:15
+     - 2
+   * - scan
+     - 01:21
+     - 5
+   * - clock tree
+     - 01:25
+     - 5
+   * - global route
+     - 01:59
+     - 34
+   * - detailed route and three antenna rounds
+     - 05:14
+     - 195
+
+Changes to the ECO
+------------------
+
+The partial sign-off run part-656a448 left 35 slew pins at ss, worst 1.411 ns on `_00059_`, a net whose driver `upsize_drivers` had already taken to `mux2_8`, the largest size of its family. Upsizing cannot repair such a net. Two steps were added after the driver upsizing, and both the upsizing and these steps now aim at 0.95 ns, 5% under the limit, since the antenna diodes that follow the last repair add load (a net that the second round of final-656a448 had upsized ended at 1.02 ns with four diodes).
+
+- A heavy net whose driver has no larger size gets a copy of the driver beside it, which takes the sinks beyond the widest gap along the net's longer side (the split that the clock-gate leaves already used).
+- A heavy net with one sink gets a `buf_8` halfway between driver and sink, or a third or a quarter of the way where a macro and its 30 um halo cover the middle. `_00059_` is of this kind. On the global-route database it runs 540 um from the mux at (376, 1394) um to one buffer at (799, 1277) um, and its estimated wire is already 0.32 pF.
+
+Both steps were tried first in sessions of their own on the clock-tree and global-route databases of this build, with the violators forced, to see the database edits, the legalization and the refusal of a second split of the same gate in one round.
+
+First ECO round on 315f391: crash
+---------------------------------
+
+The first round began from the extracted routed database and found the same misses as before, then split five clock-gate leaves, upsized 67 drivers in two passes, and split or buffered ten nets:
+
+::
+
+    6_eco: setup 0.207, hold -0.000, 131 pins over slew or load, 5 clock leaves over 0.045 pF
+    split_heavy_nets: _00059_ has one sink, 6 diodes removed
+    buffer_net: _00059_, sky130_fd_sc_hd__buf_8 at 586.174 1335.55 um
+    split_heavy_nets: net18782, 5 diodes removed
+    split_net: net18782, 13 of 15 sinks to place18782_split_6_eco
+    6_eco: 264 nets routed again
+
+At 315f391 the diodes on a split or buffered net were destroyed, on the reasoning that they had been placed for wires that were going. The route then went as in every earlier ECO (the DRT-1231 retry on the same flop, 501 stale markers to the 20-iteration cap), and the antenna repair that followed crashed:
+
+::
+
+    [INFO ANT-0002] Found 14 net violations.
+    [INFO GRT-0012] Found 18 antenna violations.
+    Signal 11 received
+     2# odb::dbInst::getBBox()
+     3# grt::RepairAntennas::setDiodeLoc(...)
+
+The only new kind of database edit in that round was `dbInst_destroy` on diodes, and `setDiodeLoc` read the box of an instance, so commit 17633b5 keeps the diodes. On a buffered net they move with the sink, beside which the antenna repair had placed them. The ECO ran again from the routed database.

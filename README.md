@@ -4,9 +4,9 @@
 
 ![Final layout, commit 656a448, run final-656a448](runs/layout.png)
 
-The block is not signed off. It has been built from RTL to GDS: scan stitching, clock trees, global and detailed routing, an ECO on the extracted routed database, fill, GDS and the hand-off views (run final-064f207, record `runs/2026-12-23-clock-leaves.rst`). The whole sign-off run on that database (whole-c3199f9, `signoff run signoff/uta.toml --record`) leaves three groups open: antenna, clocks (port skew of one scan-chain end) and electrical. Every other check it ran passes, or had nothing to judge, apart from five pending rows that its passes made obsolete. The figures below name the commit and the run of the run table (`runs/index.rst`) that made them.
+The block is not signed off. Its layout has been built from RTL to GDS and the hand-off views with the ECO in two rounds (final-656a448, the picture above). A partial sign-off run on that database (part-656a448) passes routing, antenna and clocks and leaves two items open, slack (setup -0.131 ns at ss on one path from the core reset synchronizer to a clock-gate enable) and electrical (35 slew pins at ss, worst 1.411 ns on a net whose driver is at its largest size). The last whole sign-off run, whole-c3199f9, was made on an older layout (final-064f207), and the rows that name it give its figures.
 
-Since that run the outline has been frozen (2,980.34 x 2,540.48 um, 7.57 mm2, inside the specification's 7.50 to 7.65 mm2), every SRAM pin has a driver or buffer in a pin band beside it, each short row piece of those bands has a tap, the chain ends are balanced as port registers, the trunk has seven levels, and repair runs again after legalization and diodes (records `runs/2026-12-23-pin-bands.rst` and `runs/2026-12-23-taps-rebuild.rst`). The layout has been built again with these changes from the floorplan up to detailed routing (route-513781d): the router left no marker, `check_antennas` finds no net over the ratio after three antenna rounds, and the extracted routed database has setup +0.207 ns at ss and hold -0.000 ns at ff before the ECO, with 132 slew and load misses for the ECO to repair. The ECO stage on it (final-8c31fc4) got past a pin without an access point (DRT-1231) by routing that cell's nets again. Its router then reported 390 markers to the end, but the sign-off routing check on final-8c31fc4 (routing-8c31fc4) finds no open and no short there: the router had kept the markers of its stopped route (record `runs/2026-12-23-eco-rounds.rst`). Two partial sign-off runs on final-8c31fc4 (part-8c31fc4) give the rows of the table that name them, and the other rows still give whole-c3199f9. Antenna, routing and slack pass there (setup only +0.006 ns at ss), the port skew of both clocks is within 500 ps, and clocks (clock-pin slew on three clock-gate leaves) and electrical (17 slew pins, 1 capacitance pin) stay open. The ECO now runs in two rounds, each in a session of its own on freshly extracted wires, splits heavy clock-gate leaves and upsizes drivers and setup paths against the extracted parasitics (commit 656a448). A first build of the rounds (trial-rounds) ended with no router marker, no antenna net, no clock leaf over its load and 14 slew pins, but setup at -0.110 ns, which the setup-path upsizing was added for. The flow of 656a448 was then run to the end (final-656a448, the picture above), with the same result as trial-rounds: no router marker, no antenna net, no clock-gate leaf over 0.045 pF, extracted setup -0.110 ns at ss and hold +0.024 ns at ff in the flow's own report, and 14 slew pins. A partial sign-off run on it (part-656a448) passes routing, antenna and clocks (clock-pin slew 137.6 ps at tt, the split leaves) and leaves slack (-0.131 ns setup at ss on one reset-to-clock-gate-enable path) and electrical (35 slew pins) open. The setup-path upsizing found nothing there, because after repair_design and repair_timing the timer no longer saw the failing path, so commit b7161f1 runs it ahead of them; that change has not been run. The block is not signed off.
+Since then the flow has been run from an empty build folder (route-ad2d59a). Every stage up to the routed database gave the figures of the earlier runs again, with no router marker and no antenna net after detailed routing. The ECO now also gives a driver copy to a heavy net whose driver has no larger size, and a buffer halfway to the sink where such a net has one sink, both aimed 5% under the slew limit, and it upsizes setup paths ahead of repair_design. Its first round on that routed database crashed in the antenna repair after diodes had been removed from the split nets (eco-315f391), so commit 17633b5 keeps the diodes. Its run had not ended when this was written. The record is `runs/2026-12-24-clean-build.rst`, and the figures below name the commit and the run of the run table (`runs/index.rst`) that made them.
 
 | Target (specification) | Measured | Commit, run | Status |
 |---|---|---|---|

@@ -74,3 +74,29 @@ At 315f391 the diodes on a split or buffered net were destroyed, on the reasonin
      3# grt::RepairAntennas::setDiodeLoc(...)
 
 The only new kind of database edit in that round was `dbInst_destroy` on diodes, and `setDiodeLoc` read the box of an instance, so commit 17633b5 keeps the diodes. On a buffered net they move with the sink, beside which the antenna repair had placed them. The ECO ran again from the routed database.
+
+First ECO round on 17633b5
+--------------------------
+
+With the diodes kept, the first round made the same edits (five clock-gate leaves split, 67 drivers upsized, four nets buffered and six split, 6 hold buffers, 264 nets routed again), passed the antenna repair and ended with no net over the ratio after its two antenna rounds. Its router again stopped once on DRT-1231 at the same flop and kept 487 stale markers, which the second round's fresh session judges again. The extracted figures that open the second round (eco-17633b5), against those of the same point in final-656a448:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the first round
+     - final-656a448
+     - eco-17633b5
+   * - setup at ss, extracted
+     - -0.059 ns
+     - +0.313 ns
+   * - hold at ff, extracted
+     - +0.025 ns
+     - +0.024 ns
+   * - pins over slew or load (flow's report, 1.0 ns)
+     - 38
+     - 15
+   * - clock-gate leaves over 0.045 pF
+     - 1
+     - 1
+
+The second round, in the final stage, split the remaining leaf (`u_regs.u_ahb.data_gclk_1`), upsized five drivers, buffered two nets and split one again, and routed 27 nets again. The final stage, the views and the sign-off run of this build had not ended when this record was written.

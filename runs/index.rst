@@ -476,6 +476,16 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 501 stale router markers (20-iteration cap)
      - -
      - clean build
+   * - eco-17633b5
+     - 17633b5
+     - first ECO round, two antenna rounds
+     - +0.313 (extracted)
+     - 0
+     - +0.024 (ff, extracted)
+     - -
+     - 487 stale router markers, 0 antenna nets
+     - 2.71e6 um2 design area
+     - clean build
 
 The records:
 

@@ -279,7 +279,9 @@ proc split_heavy_nets {} {
         incr sinks
       }
     }
-    if {$sinks == 1} {
+    if {[llength [$net getBTerms]] || !$sinks} {
+      puts "split_heavy_nets: $net_name reaches a port, left alone"
+    } elseif {$sinks == 1} {
       buffer_net $net_name
     } else {
       split_net $net_name 0
@@ -518,12 +520,13 @@ proc route_details {drc_report} {
 }
 
 # Clock leaves first, then the upsizing and the split of nets whose driver
-# is at its largest, while the timer still reads the extracted wires (after repair_design and repair_timing it saw no
-# setup path under 20 ps in final-656a448, whose extracted setup was
-# -0.110 ns), then slew and load, then hold, since its buffers cost setup,
-# then setup. The margins are small because these are the extracted
-# figures that sign-off sees. Antenna diodes come last and load their nets
-# after the repair, which the next round or sign-off judges. Repeaters on
+# is at its largest, while the timer still reads the extracted wires (after
+# repair_design and repair_timing it saw no setup path under 20 ps in
+# final-656a448, whose extracted setup was -0.110 ns), then slew and load,
+# then hold, since its buffers cost setup, then setup. The margins are small
+# because these are the extracted figures that sign-off sees. Antenna
+# diodes come last and load their nets after the repair, which the next
+# round or sign-off judges. Repeaters on
 # every net over 1 mm (repair_design -max_wire_length 1000), with a 10%
 # slew margin and the drivers upsized to 0.9 ns, left setup at -0.887 ns
 # and 331 pins over the limits after the first round, so they were taken

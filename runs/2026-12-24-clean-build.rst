@@ -100,3 +100,11 @@ With the diodes kept, the first round made the same edits (five clock-gate leave
      - 1
 
 The second round, in the final stage, split the remaining leaf (`u_regs.u_ahb.data_gclk_1`), upsized five drivers, buffered two nets and split one again, and routed 27 nets again. The final stage, the views and the sign-off run of this build had not ended when this record was written.
+
+What is unchecked
+-----------------
+
+- The new steps were tried on the clock-tree and global-route databases with forced violators and then run only in this build. The refusal of a second buffer on the same net in one round was not seen, since the trial's second call found no free point and returned first.
+- A heavy net that reaches a port would have stopped the stage, since the split and the buffer take only instance sinks. Commit acf46cb leaves such a net to sign-off. It is not in the run of 17633b5, which met no such net.
+- A split copy of a data driver goes beside the driver, so a split does not shorten the wire to the far sinks, only the load on each driver. A buffered net's buffer stands at a point on the straight line between driver and sink, which the route need not follow.
+- The diodes of a buffered net move with its sink. Those of a split net stay on whichever driver their position gives them, and the antenna repair after the route adds what the new wires need.

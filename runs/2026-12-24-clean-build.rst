@@ -99,7 +99,52 @@ With the diodes kept, the first round made the same edits (five clock-gate leave
      - 1
      - 1
 
-The second round, in the final stage, split the remaining leaf (`u_regs.u_ahb.data_gclk_1`), upsized five drivers, buffered two nets and split one again, and routed 27 nets again. The final stage, the views and the sign-off run of this build had not ended when this record was written.
+The second round, in the final stage, split the remaining leaf (`u_regs.u_ahb.data_gclk_1`), upsized five drivers, buffered two nets and split one again, and routed 27 nets again. Its router, in a session of its own, ended with no marker, and its antenna rounds found 3, 1 and 0 nets over the ratio.
+
+Final stage
+-----------
+
+The final database (final-17633b5, the layout picture in runs/) has, in the flow's own report on extracted wires, setup +0.313 ns at ss and hold +0.024 ns at ff, so the setup path of part-656a448 is gone. Electrical got worse, though. Three nets are over the slew limit, and the worst is a net that the second round's antenna repair loaded with 16 diodes:
+
+::
+
+    max slew
+    place18213/A                            1.00    2.82   -1.82 (VIOLATED)
+    ANTENNA_6552/DIODE                      1.00    2.82   -1.82 (VIOLATED)
+    u_context.history_context[11]$_DFF_P_/D    1.00    2.82   -1.82 (VIOLATED)
+    load_slew21710/X                        1.00    2.82   -1.82 (VIOLATED)
+    sram_pin_buffer_0264/A                  1.00    1.07   -0.07 (VIOLATED)
+    _42993__split_6_eco_split_6_eco_last/Y    1.00    1.01   -0.01 (VIOLATED)
+    max capacitance
+    load_slew21710/X                        0.08    0.16   -0.07 (VIOLATED)
+
+The diodes numbered above 6,500 are the second round's. So the cause named in the closure plan still stands: the last stage that changes cells adds diodes and reroutes after its last repair, and nothing judges the nets again before sign-off. The next step is a repair of the nets that the last antenna round touched, on freshly extracted wires, followed by their route, as the last edit of the final stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final database, flow's report, extracted
+     - final-656a448
+     - final-17633b5
+   * - setup at ss
+     - -0.110 ns
+     - +0.313 ns
+   * - hold at ff
+     - +0.024 ns
+     - +0.024 ns
+   * - router markers after round 2
+     - 0
+     - 0
+   * - nets over the antenna ratio
+     - 0
+     - 0
+   * - slew pins (nets), worst
+     - 14 (3), 1.40 ns
+     - 51 (3), 2.82 ns
+   * - capacitance pins
+     - 0
+     - 1 (0.16 pF against 0.08)
+
 
 What is unchecked
 -----------------

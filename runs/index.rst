@@ -486,6 +486,16 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 487 stale router markers, 0 antenna nets
      - 2.71e6 um2 design area
      - clean build
+   * - final-17633b5
+     - 17633b5
+     - final, two ECO rounds, GDS and views
+     - +0.313 (extracted)
+     - 0
+     - +0.024 (ff, extracted)
+     - -
+     - 0 router markers after round 2, 0 antenna nets; 51 slew pins (worst 2.82 ns), 1 capacitance pin
+     - 2.71e6 um2 design area
+     - clean build
 
 The records:
 

@@ -222,8 +222,10 @@ proc buffer_net {net_name} {
     lappend rerouted_nets $net
     return
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $repeater_cell] "${net_name}_buffer_$eco_name"]
-  set buffered_net [odb::dbNet_create $block "${net_name}_buffered_$eco_name"]
+  # The database keeps the netlist's escaped names (\[ and \]), so new
+  # names start from its name of the net, not the timer's.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $repeater_cell] "[$net getName]_buffer_$eco_name"]
+  set buffered_net [odb::dbNet_create $block "[$net getName]_buffered_$eco_name"]
   if {$buffer eq "NULL" || $buffered_net eq "NULL"} {
     error "buffer_net: $net_name was already buffered in $eco_name"
   }

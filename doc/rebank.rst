@@ -104,8 +104,8 @@ No run was made with the plan's five macros, so only the macro area has a counte
      - +0.200 ns, lane 3 bank 1 `dout1[17]` to `c2_read[81]`. Every other read path is outside the five worst core_clk endpoints, of which the fifth has +0.242 ns.
      - whole-c3199f9
    * - Half-cycle read slack, final run (estimate)
-     - not yet run
-     - final run
+     - +1.81 ns, lane 0 bank 0 `dout1[20]` to `c2_lane0_start[20]`, from `make sram-read-report`. The largest `dout1` load is 15.3 fF, on lane 2 bank 1.
+     - final-17633b5
    * - Context loop, FCS update
      - 5 cycles, 1 cycle
      - `make latency` on commit 46ea46d

@@ -153,3 +153,16 @@ What is unchecked
 - A heavy net that reaches a port would have stopped the stage, since the split and the buffer take only instance sinks. Commit acf46cb leaves such a net to sign-off. It is not in the run of 17633b5, which met no such net.
 - A split copy of a data driver goes beside the driver, so a split does not shorten the wire to the far sinks, only the load on each driver. A buffered net's buffer stands at a point on the straight line between driver and sink, which the route need not follow.
 - The diodes of a buffered net move with its sink. Those of a split net stay on whichever driver their position gives them, and the antenna repair after the route adds what the new wires need.
+
+Reports on the final database
+-----------------------------
+
+`make sram-read-report` and `make clock-report` were run on final-17633b5 in a folder of their own (the same scripts, at one thread). The read report gives a largest `dout1` load of 15.3 fF (lane 2 bank 1) and a least read slack of +1.81 ns at ss, from lane 0 bank 0 `dout1[20]` to `u_context.c2_lane0_start[20]`, an estimate on the typical-only SRAM view.
+
+The clock report stopped at its first step, because reading the final SPEF against the database gave six warnings:
+
+::
+
+    [WARNING STA-1648] build/uta/6_final_slow.spef line 2029897, instance u_context.ram_write_row\[21\]_buffer_6_eco_last:A not found.
+
+The second round had buffered `u_context.ram_write_row[21]` and named the buffer from the timer's name of the net, with bare brackets, while the database keeps the netlist's escaped names. The SPEF writer escaped the brackets, and the name no longer matched. The read report does not stop on such warnings, and that net is a write-row net, not on a read path. Commit a9b8188 names new buffers from the database's name. The clock figures in the integration notes remain those of final-064f207.

@@ -166,3 +166,8 @@ The clock report stopped at its first step, because reading the final SPEF again
     [WARNING STA-1648] build/uta/6_final_slow.spef line 2029897, instance u_context.ram_write_row\[21\]_buffer_6_eco_last:A not found.
 
 The second round had buffered `u_context.ram_write_row[21]` and named the buffer from the timer's name of the net, with bare brackets, while the database keeps the netlist's escaped names. The SPEF writer escaped the brackets, and the name no longer matched. The read report does not stop on such warnings, and that net is a write-row net, not on a read path. Commit a9b8188 names new buffers from the database's name. The clock figures in the integration notes remain those of final-064f207.
+
+Sign-off run
+------------
+
+`make signoff` of this build ran the sign-off command on final-17633b5 (whole-17633b5): SIGNOFF FAIL, with power, ir and parasitics failed on the SPEF name mismatch above, slack failed only because its pending row is obsolete (setup +0.313 ns at ss, hold +0.020 ns at ff), and electrical open (51 slew pins, worst 2.822 ns, and one capacitance pin at 155.2 fF). DRC, LVS, routing, antenna, clocks (port skew 0.420 ns, clock-pin slew 137.7 ps) and the die-area goal pass. The scan shift simulation, the floorplan check and the withdrawn-macro check pass. runs/signoff.csv is the run's record.

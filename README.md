@@ -10,24 +10,24 @@ Since then the flow has been run from an empty build folder (route-ad2d59a). Eve
 
 | Target (specification) | Measured | Commit, run | Status |
 |---|---|---|---|
-| core_clk 12.8 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | WNS -0.131 ns in func, extracted, sign-off slack check, 6 endpoints on one reset-to-clock-gate-enable path (+0.006 ns on final-8c31fc4, part-8c31fc4) | 656a448, part-656a448 | open |
+| core_clk 12.8 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | WNS +0.313 ns in func, extracted, sign-off slack check (the check failed only on its obsolete pending row, since removed) | 17633b5, whole-17633b5 | met |
 | fabric_clk 20 ns, 0.6 ns setup uncertainty | WNS +2.74 ns at ss, extracted, sign-off slack check | 064f207, whole-c3199f9 | met |
 | Scan shift at 25 MHz (40 ns), eight chains | 7 core_clk chains of 1,704 or 1,705 flops and one fabric_clk chain of 71; shift setup +1.01 ns at ss, extracted; the scan shift simulation (`tests/scan/run.sh`) passes on the final netlist | 064f207, whole-c3199f9 | met |
-| Hold uncertainty 50 ps, hold also at ff | +0.019 ns at ff, extracted, both modes | 656a448, part-656a448 | met |
-| Clock port skew within 500 ps of the mean | 0.422 ns at most, every port register of both clocks; clock-pin slew 137.6 ps at tt at most (150 ps allowed), after the ECO split three clock-gate leaves | 656a448, part-656a448 | met |
+| Hold uncertainty 50 ps, hold also at ff | +0.020 ns at ff, extracted, both modes | 17633b5, whole-17633b5 | met |
+| Clock port skew within 500 ps of the mean | 0.420 ns at most, every port register of both clocks; clock-pin slew 137.7 ps at tt at most (150 ps allowed) | 17633b5, whole-17633b5 | met |
 | Port budgets: channels 5.1 ns, GATE 4.5 ns, record stream 7.0 ns, AHB 10 ns | in the SDC at the mean clock arrival; the sdc and constrained checks pass every port in both modes, the scan ports included | 064f207, whole-c3199f9 | met |
 | Starting utilization 45% | 45.7% over the L after global placement (5.678 mm2 L, 2,980 x 2,540 um box, notch 25%) | 064f207, place-064f207 | met |
-| Static IR drop 3% per rail | 0.36% worst rail (6.6 mV), static, at 132.5 mW on the workload, each SRAM at 4 mW, fed at the met5 strap ends | 064f207, whole-c3199f9 | met |
+| Static IR drop 3% per rail | 0.36% worst rail (6.6 mV), static, at 132.5 mW on the workload, each SRAM at 4 mW, on final-064f207; not measured on final-17633b5, whose SPEF does not fit the layout (one ECO buffer name, fixed in a9b8188, not run) | 064f207, whole-c3199f9; 17633b5, whole-17633b5 | open |
 | Context loop at most 5 cycles, FCS update 1 cycle | 5 cycles and 1 cycle (`make latency`) | 46ea46d | met |
 | No withdrawn 512x32 macro in any netlist or DEF | none in the synthesized and final netlists, the final DEF and the final database (`scripts/check_no_withdrawn.py`) | 064f207, final-064f207 | met |
 | Throughput `bench_line_rate_pct` at least 100 | 100.00 | c3199f9, whole-c3199f9 | met |
 | Size about 36,000 cells (plan) | 48,287 cells flat at `DESKEW_DEPTH` 8 (49,097 by unit) | 46ea46d, synth-d8 | planned size corrected to about 49,000; skew tolerance 102.4 ns |
 | Mutants 85% and 70% | 90% of 30 and 75% of 20 | c3199f9, whole-c3199f9 | met |
 | Coverage 90% of lines and branches | 99.5% of lines, 99.0% of branches | c3199f9, whole-c3199f9 | met |
-| Routing on met1 to met4, antennas | the sign-off routing and antenna checks pass (also on final-8c31fc4, routing-8c31fc4, whose router's 390 markers were stale) | 656a448, part-656a448 | met |
-| Slew, capacitance, fanout | 35 pins over the slew limit at ss (worst 1.411 ns on a net of a mux2_8 at its largest size, 0.35 pF of wire and six diodes); capacitance and fanout pass | 656a448, part-656a448 | open |
-| DRC, LVS | DRC: no marker (the SRAMs as the kit's black boxes; density not checked); LVS passes with the SRAMs as black boxes | 064f207, whole-c3199f9 | met |
-| SIGNOFF PASS | not reached; no whole run on the two-round ECO; its partial run (part-656a448, `--only routing,antenna,clocks,electrical,slack`) passes routing, antenna and clocks and leaves electrical and slack open (both in signoff/pending); whole-c3199f9 ended SIGNOFF FAIL on pending rows that it made obsolete | 656a448, part-656a448 | open |
+| Routing on met1 to met4, antennas | the sign-off routing and antenna checks pass | 17633b5, whole-17633b5 | met |
+| Slew, capacitance, fanout | 51 pins over the slew limit at ss (worst 2.822 ns, on a net with 16 diodes from the second ECO round's antenna repair) and 1 capacitance pin (155.2 fF against 81.49 fF); fanout passes | 17633b5, whole-17633b5 | open |
+| DRC, LVS | DRC: no marker (the SRAMs as the kit's black boxes; density not checked); LVS passes with the SRAMs as black boxes | 17633b5, whole-17633b5 | met |
+| SIGNOFF PASS | not reached: SIGNOFF FAIL, with electrical open and parasitics, power and ir failed on the SPEF name mismatch (all four in signoff/pending); slack failed only on its obsolete pending row | 17633b5, whole-17633b5 | open |
 
 ## RTL freeze
 

@@ -4,13 +4,14 @@ KLAYOUT ?= klayout
 BACKEND_THREADS ?= 6
 BACKEND_COMMON := flow/lib/backend.tcl flow/$(FLOW_BLOCK)/clock.tcl $(FLOW_COMMON) constraints/func.sdc
 
-.PHONY: scan cts groute route eco final gds views scan-sim
+.PHONY: scan cts groute route eco eco2 final gds views scan-sim
 
 scan: $(FLOW_DIR)/4_scan.odb
 cts: $(FLOW_DIR)/5_cts.odb
 groute: $(FLOW_DIR)/6_groute.odb
 route: $(FLOW_DIR)/6_route.odb
 eco: $(FLOW_DIR)/6_eco.odb
+eco2: $(FLOW_DIR)/6_eco2.odb
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 gds: $(FLOW_DIR)/6_final.gds
 views: $(FLOW_DIR)/handoff/stamp
@@ -56,7 +57,8 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_STAMPS)/route.sha
 	$(call backend_stage,route,6_route)
 
 # Each ECO round starts from extracted wires: the routed database feeds the
-# first round, and the first round's database the second, in the final stage.
+# first round, the first round's database the second, and the second
+# round's database the last one, in the final stage.
 $(FLOW_STAMPS)/extract_6_route.sha: $(FLOW_DIR)/6_route.odb flow/lib/extract.tcl $(BACKEND_COMMON) FORCE
 	$(content_stamp)
 
@@ -67,7 +69,7 @@ $(FLOW_STAMPS)/eco.sha: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route_slow.spef fl
 	$(content_stamp)
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_STAMPS)/eco.sha
-	$(call backend_stage,eco,6_eco)
+	$(call backend_stage,eco,6_eco,ECO_INPUT=6_route ECO_OUTPUT=6_eco)
 
 $(FLOW_STAMPS)/extract_6_eco.sha: $(FLOW_DIR)/6_eco.odb flow/lib/extract.tcl $(BACKEND_COMMON) FORCE
 	$(content_stamp)
@@ -75,7 +77,19 @@ $(FLOW_STAMPS)/extract_6_eco.sha: $(FLOW_DIR)/6_eco.odb flow/lib/extract.tcl $(B
 $(FLOW_DIR)/6_eco_slow.spef: $(FLOW_STAMPS)/extract_6_eco.sha
 	$(call backend_stage,extract,6_eco_extract,STAGE=6_eco)
 
-$(FLOW_STAMPS)/final.sha: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco_slow.spef flow/lib/final.tcl flow/$(FLOW_BLOCK)/eco.tcl $(BACKEND_COMMON) FORCE
+$(FLOW_STAMPS)/eco2.sha: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco_slow.spef flow/lib/eco.tcl flow/$(FLOW_BLOCK)/eco.tcl $(BACKEND_COMMON) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/6_eco2.odb: $(FLOW_STAMPS)/eco2.sha
+	$(call backend_stage,eco,6_eco2,ECO_INPUT=6_eco ECO_OUTPUT=6_eco2)
+
+$(FLOW_STAMPS)/extract_6_eco2.sha: $(FLOW_DIR)/6_eco2.odb flow/lib/extract.tcl $(BACKEND_COMMON) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/6_eco2_slow.spef: $(FLOW_STAMPS)/extract_6_eco2.sha
+	$(call backend_stage,extract,6_eco2_extract,STAGE=6_eco2)
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_DIR)/6_eco2.odb $(FLOW_DIR)/6_eco2_slow.spef flow/lib/final.tcl flow/$(FLOW_BLOCK)/eco.tcl $(BACKEND_COMMON) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/final.sha

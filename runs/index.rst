@@ -496,6 +496,16 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 0 router markers after round 2, 0 antenna nets; 51 slew pins (worst 2.82 ns), 1 capacitance pin
      - 2.71e6 um2 design area
      - clean build
+   * - whole-17633b5
+     - 17633b5 (database of final-17633b5)
+     - whole sign-off run, SIGNOFF FAIL; failed: parasitics, power, ir (ECO buffer name against the SPEF), slack (obsolete pending row); open: electrical
+     - +0.313
+     - 0
+     - +0.020 (ff)
+     - -
+     - 0 in the GDS; 51 slew pins (worst 2.822 ns), 1 capacitance pin
+     - die 7,571,494 um2
+     - clean build
 
 The records:
 

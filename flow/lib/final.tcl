@@ -1,19 +1,20 @@
 # Final stage: ECO edits, fill, supplies, the final database and DEF, a picture and extracted timing
 source flow/lib/backend.tcl
 set ::clock_tree_built 1
-load_backend_stage $build_dir/6_eco.odb
+load_backend_stage $build_dir/6_eco2.odb
 
-# Second ECO round, on the first round's extracted wires
-set eco_input 6_eco
+# Last ECO round, on the second round's extracted wires
+set eco_input 6_eco2
 set eco_name 6_eco_last
+set eco_last_round 1
 set stage_log $build_dir/logs/6_final.log
 source flow/$::env(BLOCK)/eco.tcl
 
-# Markers that the first round reports can be kept from a stopped route of
-# its session (see the ECO script). When this round had nothing to route,
-# the router checks the wires once here, in a fresh session, and repairs
-# what is real.
-if {![info exists rerouted_nets] && [router_markers $report_dir/6_eco.drc.rpt]} {
+# Markers that a round reports can be kept from a stopped route of its
+# session (see the ECO script). When this round had nothing to route, the
+# router checks the wires once here, in a fresh session, and repairs what
+# is real.
+if {![info exists rerouted_nets] && [router_markers $report_dir/6_eco2.drc.rpt]} {
   route_details $report_dir/6_eco_check.drc.rpt
 }
 

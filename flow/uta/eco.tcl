@@ -1,9 +1,10 @@
 # uta: timing ECO on a routed database, ahead of fill
 
-# The ECO runs in two rounds, each in a session of its own on wires
-# extracted after the round before: the eco stage on the routed database,
-# then the final stage on the eco stage's database. The stage sets
-# eco_input (the database whose SPEF is read), eco_name and stage_log.
+# The ECO runs in three rounds, each in a session of its own on wires
+# extracted after the round before: two eco stages, on the routed database
+# and on the first round's, then the final stage on the second round's. The
+# stage sets eco_input (the database whose SPEF is read), eco_name,
+# eco_last_round and stage_log.
 
 # A detailed route reworks every marker that the router left. With a few
 # hundred in the FCS cone that took hours, so a routed database with that
@@ -533,7 +534,7 @@ proc route_details {drc_report} {
 # slew margin and the drivers upsized to 0.9 ns, left setup at -0.887 ns
 # and 331 pins over the limits after the first round, so they were taken
 # out again.
-repair_and_route $eco_name [list \
+set repairs [list \
   split_clock_leaves \
   upsize_drivers \
   split_heavy_nets \
@@ -541,4 +542,19 @@ repair_and_route $eco_name [list \
   {repair_design_with_test_pins -slew_margin 5 -cap_margin 10} \
   {repair_timing -hold -hold_margin 0.02 -repair_tns 100 -skip_buffer_removal} \
   {repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal}]
+
+# The last round leaves out repair_design and setup repair. Their buffers
+# drive nets that no extraction has seen, and the timer judges those by
+# wire load models (EST-0027). In final-17633b5 one such clkbuf_1 from the
+# second round drove 540 um to two flops and ended at 2.82 ns. Upsizing,
+# the split and the buf_8 repeater are judged on extracted wires instead.
+if {$eco_last_round} {
+  set repairs [list \
+    split_clock_leaves \
+    upsize_drivers \
+    split_heavy_nets \
+    upsize_setup_paths \
+    {repair_timing -hold -hold_margin 0.02 -repair_tns 100 -skip_buffer_removal}]
+}
+repair_and_route $eco_name $repairs
 repair_routed_antennas $report_dir/$eco_name.antenna.rpt $report_dir/$eco_name.drc.rpt 2

@@ -506,6 +506,16 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 0 in the GDS; 51 slew pins (worst 2.822 ns), 1 capacitance pin
      - die 7,571,494 um2
      - clean build
+   * - trial-last-round
+     - e0e99b1 (last round only, on the database of final-17633b5)
+     - final stage, the last ECO round
+     - +0.313 (extracted)
+     - 0
+     - +0.024 (ff, extracted)
+     - -
+     - 0 router markers, 0 antenna nets; 0 slew or capacitance pins at ss and ff
+     - -
+     - last round
 
 The records:
 
@@ -519,3 +529,4 @@ The records:
 - `2026-12-23-taps-rebuild.rst`: the rebuild with taps in the pin bands, the routed layout, and the time of detailed routing.
 - `2026-12-23-eco-rounds.rst`: the stale router markers of the ECO, repair on wire load models, clock-gate leaves, the ECO in two rounds, and the routing-time trial.
 - `2026-12-24-clean-build.rst`: the build from an empty folder, net splits and repeaters in the ECO, and the crash after diodes were removed.
+- `2026-12-24-last-round.rst`: the slew pins left by the second round, and the ECO in three rounds.

@@ -172,9 +172,9 @@ The script writes the memory list, `build/uta/memories.tcl`, with the kit's LEF,
 State at hand-off
 -----------------
 
-The layout of the frozen RTL has been built again to GDS and the hand-off views with the ECO in two rounds (run final-656a448). It is not signed off. A partial sign-off run on it (part-656a448) passes routing, antenna and clocks, with every port register of both clocks within 500 ps of the mean and no clock pin over 150 ps of slew at tt, and leaves these items open, each with its row in the sign-off pending list.
+The block is not signed off. The last whole sign-off run (whole-17633b5) was made on a build from an empty build folder with the ECO in two rounds (final-17633b5) and ended SIGNOFF FAIL. Slack, DRC, LVS, routing, antenna and clocks pass there, with setup +0.313 ns at ss and hold +0.020 ns at ff, every port register of both clocks within 500 ps of the mean and no clock pin over 150 ps of slew at tt. These items are open, each with its row in the sign-off pending list.
 
-- Slack. Setup misses by 0.131 ns at ss on one path from the core reset synchronizer to a clock-gate enable, 6 endpoints in all.
-- Electrical. 35 pins over the slew limit at ss, worst 1.411 ns on one long net whose driver is already at its largest size.
+- Electrical. 51 pins over the slew limit at ss, worst 2.822 ns, and one over the capacitance limit, on three nets that the second ECO round left or loaded with diodes after its last repair.
+- Parasitics, power and IR. One ECO buffer name in the final SPEF does not match the layout, so two nets had no parasitics and power and IR were not measured. The name is taken from the database since commit a9b8188.
 
-DRC, LVS, the power grid and the RTL checks were not run on this layout. The last whole sign-off run (whole-c3199f9, on final-064f207) ran DRC with the SRAMs as the kit's black boxes and without a density check, and LVS with the SRAMs as black boxes. The status table of the overview (uta: upstream traffic analyzer) gives the figures of each item.
+The ECO now runs in three rounds, and the last one adds no buffer that no extraction has seen. A trial of that last round on final-17633b5 left no slew or capacitance pin at ss or ff. No sign-off run has been made on a build with three rounds yet. DRC ran with the SRAMs as the kit's black boxes and without a density check, and LVS with the SRAMs as black boxes. The status table of the overview (uta: upstream traffic analyzer) gives the figures of each item and the run that made it.

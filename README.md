@@ -4,9 +4,9 @@
 
 ![Final layout, commit 17633b5, run final-17633b5](runs/layout.png)
 
-The block is not signed off. Its layout has been built from RTL to GDS and the hand-off views with the ECO in two rounds (final-656a448). A partial sign-off run on that database (part-656a448) passes routing, antenna and clocks and leaves two items open, slack (setup -0.131 ns at ss on one path from the core reset synchronizer to a clock-gate enable) and electrical (35 slew pins at ss, worst 1.411 ns on a net whose driver is at its largest size). The last whole sign-off run, whole-c3199f9, was made on an older layout (final-064f207), and the rows that name it give its figures.
+The block is not signed off. The last whole sign-off run (whole-17633b5) was made on a build from an empty build folder, with the ECO in two rounds (final-17633b5, the picture above), and ended SIGNOFF FAIL. Slack passes there (setup +0.313 ns at ss, hold +0.020 ns at ff), and so do DRC, LVS, routing, antenna and clocks. Electrical is open (51 slew pins, worst 2.822 ns, on three nets that the second round left or loaded with diodes after its last repair), and parasitics, power and ir failed on one ECO buffer name that the SPEF did not match, which commit a9b8188 takes from the database.
 
-Since then the flow has been run from an empty build folder (route-ad2d59a). Every stage up to the routed database gave the figures of the earlier runs again, with no router marker and no antenna net after detailed routing. The ECO now also gives a driver copy to a heavy net whose driver has no larger size, and a buffer halfway to the sink where such a net has one sink, both aimed 5% under the slew limit, and it upsizes setup paths ahead of repair_design. Its first round on that routed database crashed in the antenna repair after diodes had been removed from the split nets (eco-315f391), so commit 17633b5 keeps the diodes. With them its first round ended with no antenna net and, on extracted wires, setup +0.313 ns at ss, hold +0.024 ns at ff and 15 slew or load pins for the second round (eco-17633b5, against -0.059 ns and 38 pins at the same point of final-656a448). Its final database (final-17633b5, the picture above) has, in the flow's own report on extracted wires, setup +0.313 ns at ss, hold +0.024 ns at ff, no router marker and no antenna net, but 51 slew pins on three nets (worst 2.82 ns) and one capacitance pin, on a net to which the second round's antenna repair added 16 diodes after its last repair. The whole sign-off run of that build (whole-17633b5) ended SIGNOFF FAIL: slack passes (setup +0.313 ns at ss, hold +0.020 ns at ff), DRC, LVS, routing, antenna and clocks pass, electrical is open (51 slew pins, worst 2.822 ns), and parasitics, power and ir fail on a buffer name of the ECO that the SPEF does not match, fixed in a9b8188 and not yet run. The table rows not yet updated still give part-656a448 and whole-c3199f9. The record is `runs/2026-12-24-clean-build.rst`, and the figures below name the commit and the run of the run table (`runs/index.rst`) that made them.
+The ECO now runs in three rounds (commit e0e99b1), and its last round adds no buffer that no extraction has seen. A trial of that round on final-17633b5 left no slew or capacitance pin at ss or ff, with setup and hold unchanged (trial-last-round). No sign-off run has been made on a build with three rounds. The records are `runs/2026-12-24-clean-build.rst` and `runs/2026-12-24-last-round.rst`, and each figure below names the commit and the run of the run table (`runs/index.rst`) that made it. Rows that name whole-c3199f9 or earlier runs give figures that were not measured again since.
 
 | Target (specification) | Measured | Commit, run | Status |
 |---|---|---|---|

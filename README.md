@@ -29,6 +29,23 @@ The ECO now runs in three rounds (commit e0e99b1), and its last round adds no bu
 | DRC, LVS | DRC: no marker (the SRAMs as the kit's black boxes; density not checked); LVS passes with the SRAMs as black boxes | 17633b5, whole-17633b5 | met |
 | SIGNOFF PASS | not reached: SIGNOFF FAIL, with electrical open and parasitics, power and ir failed on the SPEF name mismatch (all four in signoff/pending); slack failed only on its obsolete pending row | 17633b5, whole-17633b5 | open |
 
+## Open items and known weaknesses
+
+The rows marked open above stand in `signoff/pending` with their figures. Beyond them, these weaknesses are known and not fixed.
+
+- The last ECO round adds diodes only if its own route needs an antenna repair, and such diodes come after the round's last repair, so only the sign-off electrical check would judge them.
+- The second ECO round's repair_design judges the buffers that it inserts by wire load models (EST-0027), because the round reads SPEF. The last round sees those nets on extracted wires.
+- Every ECO route so far has stopped once on DRT-1231 at the same flop pin and been retried. The retried session keeps the stopped route's stale markers, so its later routes stop at 20 iterations, and the next round's fresh session judges the wires again.
+- A driver copy that splits a heavy net is placed beside its driver, and a repeater on a one-sink net is placed on the straight line from driver to sink. The refusal of a second split of one gate in one round was tried on its own and has not occurred in a build.
+- The global router under-estimates the long nets along the SRAM edges, where its overflow lies (157 cells in groute-513781d).
+- Detailed routing with its antenna rounds takes two to three hours at 14 threads, and `make signoff` from a clean checkout five to seven hours.
+- CI took 26 minutes at its last recorded pass, above its 20-minute aim. Most of it is the timing-driven global placement, and the mutant runs beside it take about 20 minutes on one core.
+- The LEF abstract leaves the notch without an obstruction, since OpenROAD rejects an OVERLAP layer in it (ODB-0176).
+- The design has 48,287 cells, 34% above the plan's estimate of about 36,000, and the deskew FIFO at `DESKEW_DEPTH` 8 tolerates 102.4 ns of channel skew instead of the planned 154 ns.
+- The Murphi models leave out the restart flags and the X1 bypass.
+- The bench cases repeat some stimulus between `tb/` and `tests/`, and some interface details added during closure have no bench case of their own.
+- DRC treats the SRAMs as the kit's black boxes and checks no density, LVS treats them as black boxes, and the IR and power figures rest on the typical-only SRAM view, so they are estimates.
+
 ## RTL freeze
 
 The RTL is frozen at commit 96da1b2, the last commit that changed `rtl/` or `design.json`. From here on an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it names that reason. Coverage (99.5% of lines and 99.0% of branches, 90% required) is part of the CI run from the commit that declares the freeze.

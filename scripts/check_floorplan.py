@@ -11,7 +11,8 @@ import sys
 import tempfile
 from pathlib import Path
 
-UTILIZATION = (40.0, 50.0)
+# Starting utilization 45%, one point either way after placement
+UTILIZATION = (44.0, 46.0)
 NOTCH_SHARE = (0.20, 0.30)
 MACRO_CHANNEL = 60.0
 CORE_MARGIN = 40.0

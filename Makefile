@@ -48,14 +48,16 @@ test ci:
 # Whole sign-off from a clean checkout: the build to GDS and the hand-off
 # views, the sign-off command, then our own checks. Every step runs, and the
 # target fails at the end if any of them failed.
-# SIGNOFF_ARGS can add --release for a release run.
+# SIGNOFF_ARGS can add --release for a release run. A release compares its
+# figures with runs/signoff.csv, so it runs without --record.
 SIGNOFF_OUT ?= build/signoff/whole
 SIGNOFF_THREADS ?= 14
 SIGNOFF_ARGS ?=
+SIGNOFF_RECORD := $(if $(findstring --release,$(SIGNOFF_ARGS)),,--record)
 
 signoff: final gds views $(FLOW_DIR)/3_place_gp.odb
 	@status=0; \
-	$(SIGNOFF) run signoff/uta.toml --record -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/uta.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	bash tests/scan/run.sh || status=1; \
 	bash tests/xprop/run.sh || status=1; \
 	bash tests/latency/run.sh || status=1; \

@@ -105,7 +105,7 @@ No run was made with the plan's five macros, so only the macro area has a counte
      - whole-c3199f9
    * - Half-cycle read slack, final run (estimate)
      - +1.81 ns, lane 0 bank 0 `dout1[20]` to `c2_lane0_start[20]`, from `make sram-read-report`. The largest `dout1` load is 15.3 fF, on lane 2 bank 1.
-     - final-17633b5
+     - final-440eead
    * - Context loop, FCS update
      - 5 cycles, 1 cycle
      - `make latency` on commit 46ea46d
@@ -118,11 +118,11 @@ No run was made with the plan's five macros, so only the macro area has a counte
    * - Area of the L at 45.7% utilization
      - 5.678 mm2
      - place-064f207
-   * - Power on the workload (estimate)
-     - 132.5 mW
-     - whole-c3199f9
+   * - Power on the workload at tt (estimate)
+     - 129.7 mW, of which 70.1 mW in the macros
+     - whole-440eead
    * - Static IR drop, worst rail (estimate)
-     - 0.36% (6.6 mV)
-     - whole-c3199f9
+     - 0.35% (6.2 mV on VPWR, at lane 2 bank 1)
+     - whole-440eead
 
-The rebank adds 0.484 mm2 of macro area. Taps take 1.6% of every row, so at 45% utilization each mm2 of macro costs (1 - 0.016) / (0.45 - 0.016) = 2.27 mm2 of L, and the rebank accounts for about 1.1 mm2 of the L. For the IR analysis each macro is taken at 4 mW, so the ten macros bring 40 mW where the plan's five would have brought 20 mW at the same figure. The runs record no split of the workload power by macro, so the SRAMs' measured share is not given here.
+The rebank adds 0.484 mm2 of macro area. Taps take 1.6% of every row, so at 45% utilization each mm2 of macro costs (1 - 0.016) / (0.45 - 0.016) = 2.27 mm2 of L, and the rebank accounts for about 1.1 mm2 of the L. For the IR analysis each macro is taken at 4 mW, so the ten macros bring 40 mW where the plan's five would have brought 20 mW at the same figure. On the workload the sign-off power check gives 70.1 mW for the ten macros together (whole-440eead), from the typical-only view.

@@ -516,6 +516,36 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 0 router markers, 0 antenna nets; 0 slew or capacitance pins at ss and ff
      - -
      - last round
+   * - final-440eead
+     - 440eead (build began at 4cec12f, same stage inputs)
+     - final database, GDS and views, from an empty build folder, ECO in three rounds
+     - +0.313 (extracted)
+     - 0
+     - +0.024 (ff, extracted)
+     - 157 at global route, SRAM edges
+     - 0 router markers, 0 antenna nets; 0 slew or capacitance pins
+     - 7.48e5 um2 of cells
+     - three rounds
+   * - whole-440eead
+     - 440eead (database of final-440eead)
+     - whole sign-off run, SIGNOFF FAIL only on the pending rows of parasitics, electrical, power and ir, under which nothing failed
+     - +0.313
+     - 0
+     - +0.020 (ff)
+     - -
+     - 0 in the GDS; 0 slew, capacitance or fanout pins; IR 0.346%; 129.7 mW
+     - die 7,571,494 um2
+     - three rounds
+   * - release-0ffa8d0
+     - 0ffa8d0 (database of final-440eead, empty pending list)
+     - sign-off command with --release, SIGNOFF PASS, 30 checks passed
+     - +0.313
+     - 0
+     - +0.020 (ff)
+     - -
+     - 0 in the GDS; 0 slew, capacitance or fanout pins; IR 0.346%; 129.7 mW
+     - die 7,571,494 um2
+     - three rounds
 
 The records:
 
@@ -530,3 +560,4 @@ The records:
 - `2026-12-23-eco-rounds.rst`: the stale router markers of the ECO, repair on wire load models, clock-gate leaves, the ECO in two rounds, and the routing-time trial.
 - `2026-12-24-clean-build.rst`: the build from an empty folder, net splits and repeaters in the ECO, and the crash after diodes were removed.
 - `2026-12-24-last-round.rst`: the slew pins left by the second round, and the ECO in three rounds.
+- `2026-12-24-three-rounds.rst`: the build from an empty folder with the ECO in three rounds, and its sign-off runs.

@@ -2,49 +2,55 @@
 
 `uta` is the upstream traffic analyzer of our EPON analyzer ASIC. It takes both upstream wavelengths of the PON after the front ends' PCS and FEC (one 128-bit word per channel per core cycle, 10 Gb/s each at 78.125 MHz), deskews and merges them, checks the FCS of every frame, keeps a 128-bit context for each of 512 LLIDs, checks bursts against the GATE grants, and writes one two-word record per envelope to the DMA engine. Software reads counters and registers over AHB-Lite. The block is closed flat on sky130hd with ten 256x32 SRAMs (`sky130_sram_1kbyte_1rw1r_32x256_8`), which replace the five withdrawn 512x32 macros of the frozen plan.
 
-![Final layout, commit 17633b5, run final-17633b5](runs/layout.png)
+![Final layout, commit 440eead, run final-440eead](runs/layout.png)
 
-The block is not signed off. The last whole sign-off run (whole-17633b5) was made on a build from an empty build folder, with the ECO in two rounds (final-17633b5, the picture above), and ended SIGNOFF FAIL. Slack passes there (setup +0.313 ns at ss, hold +0.020 ns at ff), and so do DRC, LVS, routing, antenna and clocks. Electrical is open (51 slew pins, worst 2.822 ns, on three nets that the second round left or loaded with diodes after its last repair), and parasitics, power and ir failed on one ECO buffer name that the SPEF did not match, which commit a9b8188 takes from the database.
-
-The ECO now runs in three rounds (commit e0e99b1), and its last round adds no buffer that no extraction has seen. A trial of that round on final-17633b5 left no slew or capacitance pin at ss or ff, with setup and hold unchanged (trial-last-round). No sign-off run has been made on a build with three rounds. The records are `runs/2026-12-24-clean-build.rst` and `runs/2026-12-24-last-round.rst`, and each figure below names the commit and the run of the run table (`runs/index.rst`) that made it. Rows that name whole-c3199f9 or earlier runs give figures that were not measured again since.
+The sign-off command passes on the block's final database. A `make signoff` from an empty build folder in a clean clone (build final-440eead, sign-off run whole-440eead, 3 h 31 min) passed every check except four, parasitics, electrical, power and ir, whose only failing item was an obsolete pending row under which nothing failed. With those rows removed, `signoff run signoff/uta.toml --release` on the same database gave SIGNOFF PASS (run release-0ffa8d0), with the scan shift simulation, the four-state reset simulation, the latency check, the floorplan check and the withdrawn-macro check passing in whole-440eead. A `make signoff` with `SIGNOFF_ARGS=--release` from a clean checkout of the release commit has not been run yet, so the block's sign-off by that definition is still open. The ECO runs in three rounds, and the last adds no buffer that no extraction has seen (`runs/2026-12-24-last-round.rst`). The record of this build is `runs/2026-12-24-three-rounds.rst`, and each figure below names the commit and the run of the run table (`runs/index.rst`) that made it.
 
 | Target (specification) | Measured | Commit, run | Status |
 |---|---|---|---|
-| core_clk 12.8 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | WNS +0.313 ns in func, extracted, sign-off slack check (the check failed only on its obsolete pending row, since removed) | 17633b5, whole-17633b5 | met |
-| fabric_clk 20 ns, 0.6 ns setup uncertainty | WNS +2.74 ns at ss, extracted, sign-off slack check | 064f207, whole-c3199f9 | met |
-| Scan shift at 25 MHz (40 ns), eight chains | 7 core_clk chains of 1,704 or 1,705 flops and one fabric_clk chain of 71; shift setup +1.01 ns at ss, extracted; the scan shift simulation (`tests/scan/run.sh`) passes on the final netlist | 064f207, whole-c3199f9 | met |
-| Hold uncertainty 50 ps, hold also at ff | +0.020 ns at ff, extracted, both modes | 17633b5, whole-17633b5 | met |
-| Clock port skew within 500 ps of the mean | 0.420 ns at most, every port register of both clocks; clock-pin slew 137.7 ps at tt at most (150 ps allowed) | 17633b5, whole-17633b5 | met |
-| Port budgets: channels 5.1 ns, GATE 4.5 ns, record stream 7.0 ns, AHB 10 ns | in the SDC at the mean clock arrival; the sdc and constrained checks pass every port in both modes, the scan ports included | 064f207, whole-c3199f9 | met |
-| Starting utilization 45% | 45.7% over the L after global placement (5.678 mm2 L, 2,980 x 2,540 um box, notch 25%) | 064f207, place-064f207 | met |
-| Static IR drop 3% per rail | 0.36% worst rail (6.6 mV), static, at 132.5 mW on the workload, each SRAM at 4 mW, on final-064f207; not measured on final-17633b5, whose SPEF does not fit the layout (one ECO buffer name, fixed in a9b8188, not run) | 064f207, whole-c3199f9; 17633b5, whole-17633b5 | open |
-| Context loop at most 5 cycles, FCS update 1 cycle | 5 cycles and 1 cycle (`make latency`) | 46ea46d | met |
-| No withdrawn 512x32 macro in any netlist or DEF | none in the synthesized and final netlists, the final DEF and the final database (`scripts/check_no_withdrawn.py`) | 064f207, final-064f207 | met |
-| Throughput `bench_line_rate_pct` at least 100 | 100.00 | c3199f9, whole-c3199f9 | met |
-| Size about 36,000 cells (plan) | 48,287 cells flat at `DESKEW_DEPTH` 8 (49,097 by unit) | 46ea46d, synth-d8 | planned size corrected to about 49,000; skew tolerance 102.4 ns |
-| Mutants 85% and 70% | 90% of 30 and 75% of 20 | c3199f9, whole-c3199f9 | met |
-| Coverage 90% of lines and branches | 99.5% of lines, 99.0% of branches | c3199f9, whole-c3199f9 | met |
-| Routing on met1 to met4, antennas | the sign-off routing and antenna checks pass | 17633b5, whole-17633b5 | met |
-| Slew, capacitance, fanout | 51 pins over the slew limit at ss (worst 2.822 ns, on a net with 16 diodes from the second ECO round's antenna repair) and 1 capacitance pin (155.2 fF against 81.49 fF); fanout passes | 17633b5, whole-17633b5 | open |
-| DRC, LVS | DRC: no marker (the SRAMs as the kit's black boxes; density not checked); LVS passes with the SRAMs as black boxes | 17633b5, whole-17633b5 | met |
-| SIGNOFF PASS | not reached: SIGNOFF FAIL, with electrical open and parasitics, power and ir failed on the SPEF name mismatch (all four in signoff/pending); slack failed only on its obsolete pending row | 17633b5, whole-17633b5 | open |
+| core_clk 12.8 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | WNS +0.313 ns in func (`rec_ready` to a record clock gate), extracted, sign-off slack check | 440eead, whole-440eead | met |
+| fabric_clk 20 ns, 0.6 ns setup uncertainty | WNS +2.618 ns at ss, extracted, sign-off slack check | 440eead, whole-440eead | met |
+| Scan shift at 25 MHz (40 ns), eight chains | 7 core_clk chains of 1,704 or 1,705 flops and one fabric_clk chain of 71; shift setup +1.649 ns at ss, extracted; the scan shift simulation (`tests/scan/run.sh`) passes on the final netlist | 440eead, whole-440eead | met |
+| Hold uncertainty 50 ps, hold also at ff | +0.020 ns at ff, extracted, both modes | 440eead, whole-440eead | met |
+| Clock port skew within 500 ps of the mean | 0.420 ns at most, every port register of both clocks; clock-pin slew 137.7 ps at tt at most (150 ps allowed) | 440eead, whole-440eead | met |
+| Port budgets: channels 5.1 ns, GATE 4.5 ns, record stream 7.0 ns, AHB 10 ns | in the SDC at the mean clock arrival; the sdc and constrained checks pass every port in both modes, the scan ports included | 440eead, whole-440eead | met |
+| Starting utilization 45% | 45.9% over the L after global placement (5.678 mm2 L, 2,980.3 x 2,540.5 um box, notch 25%), floorplan check; die area 7,571,494 um2 within the specification's 7,500,000 to 7,650,000 | 440eead, whole-440eead | met |
+| Static IR drop 3% per rail | 0.35% worst rail (6.2 mV on VPWR), static, at 129.7 mW on the workload, each SRAM at 4 mW (estimate, typical-only SRAM view) | 440eead, whole-440eead | met |
+| Context loop at most 5 cycles, FCS update 1 cycle | 5 cycles and 1 cycle (`make latency`) | 440eead, whole-440eead | met |
+| No withdrawn 512x32 macro in any netlist or DEF | none in the synthesized and final netlists, the final DEF and the final database (`scripts/check_no_withdrawn.py`) | 440eead, whole-440eead | met |
+| Throughput `bench_line_rate_pct` at least 100 | 100 | 440eead, whole-440eead | met |
+| Size about 36,000 cells (plan) | 48,277 cells after synthesis at `DESKEW_DEPTH` 8 | 440eead, whole-440eead | planned size corrected to about 49,000; skew tolerance 102.4 ns |
+| Mutants 85% and 70% | 90% and 75% | 440eead, whole-440eead | met |
+| Coverage 90% of lines and branches | 99.5% of lines, 99.0% of branches | 440eead, whole-440eead | met |
+| Routing on met1 to met4, antennas | the sign-off routing and antenna checks pass, 0 router markers | 440eead, whole-440eead | met |
+| Slew, capacitance, fanout | no pin over any limit at ss, tt or ff in either mode; worst slew 0.126 ns at ss, largest `dout1` load 15.1 fF at tt (27.6 fF allowed) | 440eead, whole-440eead | met |
+| DRC, LVS | DRC: no marker (the SRAMs as the kit's black boxes; density not checked); LVS passes with the SRAMs as black boxes | 440eead, whole-440eead | met |
+| SIGNOFF PASS | SIGNOFF PASS from `signoff run --release` on final-440eead, 30 checks passed, frozen, rebuilt, levels and faults not applicable; the `make signoff` of that build ended SIGNOFF FAIL only on four obsolete pending rows | 0ffa8d0, release-0ffa8d0; 440eead, whole-440eead | met by the command; a clean-checkout `make signoff` at the release commit is open |
 
 ## Open items and known weaknesses
 
-The rows marked open above stand in `signoff/pending` with their figures. Beyond them, these weaknesses are known and not fixed.
+The pending list is empty. These weaknesses are known and not fixed.
 
 - The last ECO round adds diodes only if its own route needs an antenna repair, and such diodes come after the round's last repair, so only the sign-off electrical check would judge them.
 - The second ECO round's repair_design judges the buffers that it inserts by wire load models (EST-0027), because the round reads SPEF. The last round sees those nets on extracted wires.
 - Every ECO route so far has stopped once on DRT-1231 at the same flop pin and been retried. The retried session keeps the stopped route's stale markers, so its later routes stop at 20 iterations, and the next round's fresh session judges the wires again.
 - A driver copy that splits a heavy net is placed beside its driver, and a repeater on a one-sink net is placed on the straight line from driver to sink. The refusal of a second split of one gate in one round was tried on its own and has not occurred in a build.
 - The global router under-estimates the long nets along the SRAM edges, where its overflow lies (157 cells in groute-513781d).
-- Detailed routing with its antenna rounds takes two to three hours at 14 threads, and `make signoff` from a clean checkout five to seven hours.
-- CI took 26 minutes at its last recorded pass, above its 20-minute aim. Most of it is the timing-driven global placement, and the mutant runs beside it take about 20 minutes on one core.
+- Detailed routing with its antenna rounds took 96 minutes at 14 threads on an otherwise idle machine and 195 minutes beside other runs, and `make signoff` from a clean checkout 3 h 31 min in the first case.
+- CI took 26 minutes at its last recorded landing, and 25 minutes in a clean clone with an empty environment at `CI_THREADS=4`, above its 20-minute aim. At 4 threads the mutant runs on one core take 23 minutes and the flow through global placement about as long.
 - The LEF abstract leaves the notch without an obstruction, since OpenROAD rejects an OVERLAP layer in it (ODB-0176).
 - The design has 48,287 cells, 34% above the plan's estimate of about 36,000, and the deskew FIFO at `DESKEW_DEPTH` 8 tolerates 102.4 ns of channel skew instead of the planned 154 ns.
 - The Murphi models leave out the restart flags and the X1 bypass.
 - The bench cases repeat some stimulus between `tb/` and `tests/`, and some interface details added during closure have no bench case of their own.
 - DRC treats the SRAMs as the kit's black boxes and checks no density, LVS treats them as black boxes, and the IR and power figures rest on the typical-only SRAM view, so they are estimates.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this section. Its flow and RTL are those of commit 440eead, and the commits after it change only the documents, runs/, the CI entry, the sign-off target's handling of `--release` and the pending list.
+
+- Sign-off: SIGNOFF PASS from `signoff run signoff/uta.toml --release` at commit 0ffa8d0 on the database of final-440eead, which `make signoff` built from an empty build folder in a clean clone (run release-0ffa8d0). That `make signoff` itself ended SIGNOFF FAIL, because four pending rows had nothing left under them. A `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the release commit, as the release asks, has not been run.
+- Pending items: none in `signoff/pending`.
+- Weaknesses: those listed under Open items and known weaknesses, among them the 102.4 ns skew tolerance at `DESKEW_DEPTH` 8, the models' scope, the estimates that rest on the typical-only SRAM view, and DRC and LVS with the SRAMs as black boxes.
 
 ## RTL freeze
 

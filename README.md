@@ -37,7 +37,7 @@ The pending list is empty. These weaknesses are known and not fixed.
 - A driver copy that splits a heavy net is placed beside its driver, and a repeater on a one-sink net is placed on the straight line from driver to sink. The refusal of a second split of one gate in one round was tried on its own and has not occurred in a build.
 - The global router under-estimates the long nets along the SRAM edges, where its overflow lies (157 cells in groute-513781d).
 - Detailed routing with its antenna rounds took 96 minutes at 14 threads on an otherwise idle machine and 195 minutes beside other runs, and `make signoff` from a clean checkout 3 h 31 min in the first case.
-- CI took 26 minutes at its last recorded landing, and 25 minutes in a clean clone with an empty environment at `CI_THREADS=4`, above its 20-minute aim. At 4 threads the mutant runs on one core take 23 minutes and the flow through global placement about as long.
+- CI from a clean clone with an empty environment took 17 minutes at `CI_THREADS=12` on an otherwise idle machine (commit 308a0f7) and 25 minutes at `CI_THREADS=4`, where the mutant runs on one core take 23 minutes. The last landing's CI took 26 minutes, so the 20-minute aim is met only with about twelve free cores.
 - The LEF abstract leaves the notch without an obstruction, since OpenROAD rejects an OVERLAP layer in it (ODB-0176).
 - The design has 48,287 cells, 34% above the plan's estimate of about 36,000, and the deskew FIFO at `DESKEW_DEPTH` 8 tolerates 102.4 ns of channel skew instead of the planned 154 ns.
 - The Murphi models leave out the restart flags and the X1 bypass.

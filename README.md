@@ -39,7 +39,7 @@ The pending list is empty. These weaknesses are known and not fixed.
 - Detailed routing with its antenna rounds took 96 minutes at 14 threads on an otherwise idle machine and 195 minutes beside other runs, and `make signoff` from a clean checkout 3 h 31 min in the first case.
 - CI from a clean clone with an empty environment took 17 minutes at `CI_THREADS=12` on an otherwise idle machine (commit 308a0f7) and 25 minutes at `CI_THREADS=4`, where the mutant runs on one core take 23 minutes. The last landing's CI took 26 minutes, so the 20-minute aim is met only with about twelve free cores.
 - The LEF abstract leaves the notch without an obstruction, since OpenROAD rejects an OVERLAP layer in it (ODB-0176).
-- The design has 48,287 cells, 34% above the plan's estimate of about 36,000, and the deskew FIFO at `DESKEW_DEPTH` 8 tolerates 102.4 ns of channel skew instead of the planned 154 ns.
+- The design has 48,277 cells after synthesis (whole-440eead), 34% above the plan's estimate of about 36,000, and the deskew FIFO at `DESKEW_DEPTH` 8 tolerates 102.4 ns of channel skew instead of the planned 154 ns.
 - The Murphi models leave out the restart flags and the X1 bypass.
 - The bench cases repeat some stimulus between `tb/` and `tests/`, and some interface details added during closure have no bench case of their own.
 - DRC treats the SRAMs as the kit's black boxes and checks no density, LVS treats them as black boxes, and the IR and power figures rest on the typical-only SRAM view, so they are estimates.

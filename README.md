@@ -46,7 +46,7 @@ The pending list is empty. These weaknesses are known and not fixed.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its flow and RTL are those of commit 440eead, and the commits after it change only the documents, runs/, the CI entry, the sign-off target's handling of `--release` and the pending list.
+Release 1.0 is the commit that carries this section. Its flow and RTL are those of commit 440eead, and the commits after it change only the README, the documents, runs/, the sign-off target's handling of `--release` and the pending list.
 
 - Sign-off: SIGNOFF PASS from `signoff run signoff/uta.toml --release` at commit 0ffa8d0 on the database of final-440eead, which `make signoff` built from an empty build folder in a clean clone (run release-0ffa8d0). That `make signoff` itself ended SIGNOFF FAIL, because four pending rows had nothing left under them. A `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the release commit, as the release asks, has not been run.
 - Pending items: none in `signoff/pending`.

@@ -153,7 +153,7 @@ A fabric reset clears only the AHB slave, the fabric half of the register handsh
 The time base
 -------------
 
-The GATE parser must drive `gate_time` with its own count of core cycles, the same count in which it gives grant start times. The analyzer stamps every word with it and keeps no time counter of its own, so grants and burst times agree across a reset of the analyzer alone.
+The GATE parser must drive `gate_time` with its own count of core cycles, the same count in which it gives grant start times. The analyzer stamps every word with it and takes burst times from it alone, so grants and burst times agree across a reset of the analyzer alone. Its own cycle count orders grants against envelopes and is never compared with `gate_time`.
 
 Power
 -----

@@ -6,7 +6,7 @@ The analyzer (`uta`) takes the two upstream channel streams of the PON after the
 Ports
 -----
 
-All core-domain ports are sampled or driven on the rising edge of `core_clk`, and the AHB-Lite ports on the rising edge of `fabric_clk`. Every input is registered before use, apart from `rec_ready`, which drives the hold enable of the record output register directly.
+All core-domain ports are sampled or driven on the rising edge of `core_clk`, and the AHB-Lite ports on the rising edge of `fabric_clk`. No input reaches an output without passing a register, apart from `rec_ready`, which drives the hold enable of the record output register directly. Note that `ch0_valid` and `ch1_valid` also open the clock gate of their channel's input register, and the AHB-Lite inputs are decoded in the address phase ahead of the slave's registers, as usual for AHB-Lite.
 
 .. list-table::
    :header-rows: 1
@@ -129,12 +129,12 @@ All core-domain ports are sampled or driven on the rising edge of `core_clk`, an
    * - `scan_in[7:0]`
      - in
      - 8
-     - shift
+     - core (6:0), fabric (7)
      - scan chain inputs
    * - `scan_out[7:0]`
      - out
      - 8
-     - shift
+     - core (6:0), fabric (7)
      - scan chain outputs; tied low in the RTL until the chains are stitched
 
 In functional use `scan_en` and `test_mode` are held at 0.
@@ -142,7 +142,9 @@ In functional use `scan_en` and `test_mode` are held at 0.
 The time base
 -------------
 
-The analyzer keeps no time counter of its own. The GATE parser drives `gate_time` with its own count of core cycles, and the analyzer stamps every channel word and every grant with the `gate_time` value that is sampled in the same cycle. Grant start times are given in the same count, so burst times and grants agree even across a core reset of the analyzer alone. The analyzer uses the values as given and does not require them to advance by one each cycle. Times are compared modulo 2^31, so a difference d counts as negative when bit 30 of d mod 2^31 is set.
+The analyzer stamps every channel word with the `gate_time` value that is sampled in the same cycle. The GATE parser drives `gate_time` with its own count of core cycles, and grant start times are given in the same count, so burst times and grants agree even across a core reset of the analyzer alone. The analyzer uses the values as given and does not require them to advance by one each cycle. Times are compared modulo 2^31, so a difference d counts as negative when bit 30 of d mod 2^31 is set.
+
+For the order of grants against envelopes the analyzer also keeps a local count of core cycles, which a core reset clears. Every word and every grant carries its arrival in that count. Only the grant queue compares arrivals (see grants and grant verdicts), and its comparisons hold however long a grant waits, the context sweep included.
 
 In the rest of this document a cycle is named by the cycle in which a word or grant is in its input register, which is the cycle after it was presented at the ports. The stamp of a word is therefore the `gate_time` presented with it.
 
@@ -199,7 +201,7 @@ Each channel has a programmed delay of 0 to `DESKEW_DEPTH` words (8 in this buil
 
 A channel whose active enable is 0 treats every input word as not valid.
 
-Software writes the requested delay and enable in `CTRL`. A request takes effect in the first cycle in which its channel is idle, which means that no valid word is in the input register, in F1, in F2 or in any entry of the deskew FIFO. Because the FIFO keeps the last `DESKEW_DEPTH` words, a channel becomes idle only `DESKEW_DEPTH` + 3 cycles after its last valid word. A change therefore never repeats or skips a word. While a channel carries traffic without such a gap, its request stays pending, which `STATUS` shows.
+Software writes the requested delay and enable in `CTRL`. A request takes effect in the first cycle in which its channel is idle, which means that no valid word is in the input register, in F1, in F2 or in any entry of the deskew FIFO. Because the FIFO keeps the last `DESKEW_DEPTH` words, a channel whose last valid word is in its input register in cycle a becomes idle in cycle a + 10, or in cycle a + 11 when its active delay is `DESKEW_DEPTH`, if no word arrives before then. The new values are active from the cycle after the first idle cycle. So a word in cycle a + 11 is taken with the new values at a delay below `DESKEW_DEPTH` and with the old ones at the full delay, and every later word with the new ones. A change never repeats or skips a word. While a channel carries traffic without such a gap, its request stays pending, which `STATUS` shows.
 
 Bonding and byte order
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -256,7 +258,7 @@ A core reset sets every skip flag, because a frame may have been cut by it, and 
 Grants
 ------
 
-A grant is present when `gate_valid` is 1, at most one per cycle. A grant whose `gate_llid[15:9]` is not zero is counted on `GRANT_RANGE` and is otherwise ignored. Every other grant is stamped with its arrival (the cycle a in which it is in its input register) and is in the grant queue from cycle a + 3, unless the queue was full then, in which case it is counted on `GRANT_OVERFLOW`. The queue holds `DESKEW_DEPTH` + 4 = 12 grants in arrival order. It keeps grants in order against envelopes: a grant of arrival a is eligible to leave the queue in cycle x only when both channels' M0 words carry later stamps, which is when x >= a + 4 + max(d0, d1), with d0 and d1 the active delays. In the same cycle a grant that leaves the queue and one that joins it are both taken, so a full queue that gives up its head accepts a new grant.
+A grant is present when `gate_valid` is 1, at most one per cycle. A grant whose `gate_llid[15:9]` is not zero is counted on `GRANT_RANGE` and is otherwise ignored. Every other grant is stamped with its arrival (the cycle a in which it is in its input register) and is in the grant queue from cycle a + 3, unless the queue was full then, in which case it is counted on `GRANT_OVERFLOW`. The queue holds `DESKEW_DEPTH` + 4 = 12 grants in arrival order. It keeps grants in order against envelopes: a grant of arrival a is eligible to leave the queue in cycle x only when both channels' M0 words carry later stamps, which is when x >= a + 4 + max(d0, d1), with d0 and d1 the active delays of cycle x - 1. Note that the delays of the cycle before are used, which matters only in the cycle after a delay change, when the changed channel is idle. A grant can wait in the queue for any time, during the sweep or while headers take every slot. In the same cycle a grant that leaves the queue and one that joins it are both taken, so a full queue that gives up its head accepts a new grant.
 
 Each context has one outstanding grant: a 31-bit start, a 16-bit length and a valid bit. A grant's operation replaces the outstanding grant and counts on `GRANTS`, and also on `GRANT_REPLACED` when the previous grant was valid.
 
@@ -278,7 +280,7 @@ For example, if both channels present a header in M0 in cycles x and x + 1, the 
 Grant verdicts
 ~~~~~~~~~~~~~~
 
-A header operation starting in cycle x, for a header with arrival stamp s (the local arrival cycle of its word), uses as its grant the newest grant of its LLID that is still in the grant queue in cycle x and arrived no later than s (arrival a <= s). When there is none, it uses the outstanding grant of its context, as left by every operation that started before it. The waiting grant is left in the queue and is applied in its turn, so the context ends the same whatever the deskew delays.
+A header operation starting in cycle x, for a header with arrival stamp s (the local arrival cycle of its word), uses as its grant the newest grant of its LLID that is still in the grant queue in cycle x and arrived no later than s (arrival a <= s), however long that grant has waited. When there is none, it uses the outstanding grant of its context, as left by every operation that started before it. The waiting grant is left in the queue and is applied in its turn, so the context ends the same whatever the deskew delays.
 
 With burst stamp b (the stamp of the first word of the header's burst), header stamp h, header lane l and n = ceil(length / 8) payload EQs, the envelope's expected end is e = h + floor((l + n) / 2), the stamp of its last word if the burst has no gaps. Against a valid grant with start S and length L:
 
@@ -348,7 +350,7 @@ A write to a read-only register (`ID`, `DOMAIN`, `STATUS`, `CTX_BYTES`, `CTX_TIM
 
 Registers at 0x000 and 0x004 are in the fabric domain and answer without wait states. All others are in the core domain and are reached through a request and acknowledge handshake, during which `hreadyout` is low. Such an access takes about eight fabric cycles.
 
-The fabric domain sees the core reset through a synchronizer, as `DOMAIN` bit 0. The bit rises within three fabric cycles after `core_rst_n` falls, and falls between two and six fabric cycles after it rises. A core-register access whose address phase finds the bit at 1 ends with an ERROR response and has no effect. So does an access whose handshake is in flight when the core reset asserts.
+The fabric domain sees the core reset through a synchronizer, as `DOMAIN` bit 0. The bit rises within three fabric cycles after `core_rst_n` falls, and falls between two and six fabric cycles after it rises. A core-register access whose address phase finds the bit at 1 ends with an ERROR response and has no effect. So does an access whose handshake is in flight when the core reset asserts, unless its acknowledge has already passed the synchronizer into the fabric domain. Such an access ends normally with an OKAY response, and a read then returns a value that the reset may have cut, so the order of the reset and an access in those two or three fabric cycles is free.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -367,7 +369,7 @@ The fabric domain sees the core reset through a synchronizer, as `DOMAIN` bit 0.
      - `DOMAIN`
      - RO
      - 0x00000001 while the core is in reset
-     - bit 0: the core domain is in reset (synchronized, so it lags the pin by up to three fabric cycles)
+     - bit 0: the core domain is in reset (synchronized, so it lags the pin as given under the register handshake)
    * - 0x010
      - `CTRL`
      - RW
@@ -503,15 +505,17 @@ Requests that meet
      - The value is taken in one core cycle of the handshake, which is not specified, so the order of the read and an event near it is free.
    * - AHB access to a core register during a core reset
      - ERROR response, no effect.
+   * - Core reset asserting while a core-register access is in its handshake
+     - ERROR response, unless the acknowledge has already reached the fabric domain, in which case the access ends with OKAY. The order is free in those cycles.
    * - Core-register write in flight when a fabric reset asserts
-     - The order is free. The write takes effect or not, and nothing else in the core domain changes.
+     - The order is free. The write takes effect or not, and nothing else in the core domain changes. A `CTX_SELECT` write that takes effect still runs its inspection and loads the `CTX_*` registers, and the next core-register access waits until that inspection has ended.
 
 Resets
 ------
 
 Each domain has its own active-low reset. It is asserted asynchronously and released through a two-stage synchronizer. While `test_mode` is 1, each synchronized reset follows its pin directly.
 
-A core reset clears the channel pipelines and envelope state, the context pipeline, the grant queue, the record queue, the record buffer and output stage, the counters, `CTRL`, `IRQ_STATUS`, `IRQ_ENABLE` and the `CTX_*` registers. During it `rec_valid` is 0 and the channel and GATE inputs are ignored. A request in flight on the register handshake is abandoned, and the AHB access ends with an ERROR response. The synchronized reset is released two rising edges of `core_clk` after `core_rst_n` rises. The context sweep then writes every context (byte count, last time and grant 0, CRC state 0xFFFFFFFF) in 256 cycles, starting in the first cycle after the release. Headers that reach M0 during those cycles are dropped on `DROP_SWEEP`, and `STATUS` bit 20 is set. `IRQ_STATUS` bit 16 is set when the sweep ends.
+A core reset clears the channel pipelines and envelope state, the context pipeline, the grant queue, the record queue, the record buffer and output stage, the counters, `CTRL`, `IRQ_STATUS`, `IRQ_ENABLE` and the `CTX_*` registers. During it `rec_valid` is 0 and the channel and GATE inputs are ignored. A request in flight on the register handshake is abandoned, and the AHB access ends with an ERROR response unless its acknowledge has already reached the fabric domain (see the register handshake). The synchronized reset is released two rising edges of `core_clk` after `core_rst_n` rises. The context sweep then writes every context (byte count, last time and grant 0, CRC state 0xFFFFFFFF) in 256 cycles, starting in the first cycle after the release. Headers that reach M0 during those cycles are dropped on `DROP_SWEEP`, and `STATUS` bit 20 is set. `IRQ_STATUS` bit 16 is set when the sweep ends.
 
 A fabric reset clears the AHB slave, the fabric half of the handshake and the `irq` output register. `irq` is 0 during it, `hreadyout` is 1 and no transfer is taken. A core-domain write whose handshake is in flight when the fabric reset asserts either takes effect or not; nothing else in the core domain changes. Traffic, records and counters run on unchanged.
 

@@ -1033,9 +1033,26 @@ def build_grants():
     case.expect_record(ch0.one_word(0x60, 8, fe=1), no_grant=0, early=0, overrun=0)
     ch0.finish()
 
+    # channel 1 at the largest delay, a grant into the empty queue after a header of its LLID
+    # Eleven grants follow the 0x60 grant, so the empty queue takes the new grant in the slot that
+    # the 0x60 grant left with its aged flag set. The grant must still wait out the delay, and the
+    # header must see the older grant of 0x61 rather than the new one, which would make it early.
+    t = ch0.cycle + 40
+    case.at(t)
+    case.write(ADDR_CTRL, ctrl(0, DEPTH))
+    case.read(ADDR_STATUS, mask=STATUS_MASK, expect=ctrl(0, DEPTH))
+    t += 120
+    ch1.delay = DEPTH
+    for index in range(model.GRANT_QUEUE_DEPTH - 1):
+        case.grant(t + index, 0x61 + index, case.time(t + 40) - 20, 100)
+    ch1.burst(t + 40)
+    case.expect_record(ch1.one_word(0x61, 8, fe=1), no_grant=0, early=0, overrun=0)
+    ch1.finish()
+    case.grant(t + 41, 0x61, case.time(t + 40) + 100, 100)
+
     case.prime()
     end = case.epilogue()
-    for llid in (0x50, 0x60, 0x70, 0x75, 0x82, 0x89, 0x8B, 0x9B):
+    for llid in (0x50, 0x60, 0x61, 0x70, 0x75, 0x82, 0x89, 0x8B, 0x9B):
         case.inspect(llid)
     case.finish(end)
     return case

@@ -546,6 +546,26 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 0 in the GDS; 0 slew, capacitance or fanout pins; IR 0.346%; 129.7 mW
      - die 7,571,494 um2
      - three rounds
+   * - final-809199a
+     - 809199a (v1.0; flow and RTL of 440eead)
+     - final database, GDS and views, from an empty build folder in a clean checkout
+     - +0.313 (extracted)
+     - 0
+     - +0.024 (ff, extracted)
+     - 157 at global route, SRAM edges
+     - 0 router markers, 0 antenna nets
+     - 7.48e5 um2 of cells
+     - release
+   * - release-809199a
+     - 809199a (database of final-809199a)
+     - `make signoff SIGNOFF_ARGS=--release`, SIGNOFF PASS, 30 checks passed, own checks pass
+     - +0.313
+     - 0
+     - +0.020 (ff)
+     - -
+     - 0 in the GDS; 0 slew, capacitance or fanout pins; IR 0.346%; 129.7 mW
+     - die 7,571,494 um2
+     - release
 
 The records:
 
@@ -561,3 +581,4 @@ The records:
 - `2026-12-24-clean-build.rst`: the build from an empty folder, net splits and repeaters in the ECO, and the crash after diodes were removed.
 - `2026-12-24-last-round.rst`: the slew pins left by the second round, and the ECO in three rounds.
 - `2026-12-24-three-rounds.rst`: the build from an empty folder with the ECO in three rounds, and its sign-off runs.
+- `2026-12-24-release.rst`: release 1.0 from a clean checkout, and the grant-queue fault found after it.

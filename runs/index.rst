@@ -566,6 +566,16 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 0 in the GDS; 0 slew, capacitance or fanout pins; IR 0.346%; 129.7 mW
      - die 7,571,494 um2
      - release
+   * - groute-66a6bb5
+     - 66a6bb5 (RTL of e5a40a9, flow of 440eead)
+     - global route, stopped at FLW-0060 (overflow away from the SRAMs)
+     - +0.072 (after the tree)
+     - 0
+     - +0.049 (ff, after the tree)
+     - 419 (253 at SRAM edges, 150 cells at the lane-2 read edge)
+     - -
+     - 48,488 cells
+     - grant-fix groute
 
 The records:
 
@@ -582,3 +592,4 @@ The records:
 - `2026-12-24-last-round.rst`: the slew pins left by the second round, and the ECO in three rounds.
 - `2026-12-24-three-rounds.rst`: the build from an empty folder with the ECO in three rounds, and its sign-off runs.
 - `2026-12-24-release.rst`: release 1.0 from a clean checkout, and the grant-queue fault found after it.
+- `2026-12-24-grant-fix-groute.rst`: the grant-queue change through global route, which stopped on overflow at the lane-2 read edge.

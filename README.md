@@ -4,7 +4,7 @@
 
 ![Final layout, commit 440eead, run final-440eead (final-809199a is the same layout)](runs/layout.png)
 
-Release 1.0 (commit 809199a, tag v1.0) is signed off: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder built the block to GDS and the hand-off views, and ended SIGNOFF PASS (build final-809199a, sign-off run release-809199a, 3 h 14 min), with the scan shift simulation, the four-state reset simulation, the latency check, the floorplan check and the withdrawn-macro check passing. Its record is `runs/2026-12-24-release.rst`, and each figure below names the commit and the run of the run table (`runs/index.rst`) that made it. After the release, a bench case found a fault in the grant queue, which commit e5a40a9 mends in the RTL. That RTL has passed the bench, coverage and mutants but has not been through layout, so HEAD is not signed off (see Open items and known weaknesses).
+Release 1.0 (commit 809199a, tag v1.0) is signed off: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder built the block to GDS and the hand-off views, and ended SIGNOFF PASS (build final-809199a, sign-off run release-809199a, 3 h 14 min), with the scan shift simulation, the four-state reset simulation, the latency check, the floorplan check and the withdrawn-macro check passing. Its record is `runs/2026-12-24-release.rst`, and each figure below names the commit and the run of the run table (`runs/index.rst`) that made it. After the release, a bench case found a fault in the grant queue, which commit e5a40a9 mends in the RTL. That RTL has passed the bench, coverage and mutants, but its first build stopped at global route on overflow at the lane-2 read edge (groute-66a6bb5), so HEAD is not signed off (see Open items and known weaknesses).
 
 | Target (specification) | Measured | Commit, run | Status |
 |---|---|---|---|
@@ -31,7 +31,7 @@ Release 1.0 (commit 809199a, tag v1.0) is signed off: `make signoff SIGNOFF_ARGS
 
 The pending list is empty. These weaknesses are known and not fixed.
 
-- The layout and every figure in the table above come from the RTL of 96da1b2. Commit e5a40a9 mends a functional fault in that RTL: a header missed a queued grant of its LLID that had waited 128 cycles or more, because the search compared 8-bit arrival stamps modulo 256, and a grant queued 256 cycles or more became ineligible again for up to 12 cycles. Grants wait that long when they arrive during the 256-cycle sweep after a core reset, or when headers take every context slot with fewer than 6 grants queued. The header then took the context's grant, so its record's early, overrun and no-grant flags could be wrong. The new RTL has not been through layout, so HEAD is not signed off until a `make signoff` of it passes.
+- The layout and every figure in the table above come from the RTL of 96da1b2. Commit e5a40a9 mends a functional fault in that RTL: a header missed a queued grant of its LLID that had waited 128 cycles or more, because the search compared 8-bit arrival stamps modulo 256, and a grant queued 256 cycles or more became ineligible again for up to 12 cycles. Grants wait that long when they arrive during the 256-cycle sweep after a core reset, or when headers take every context slot with fewer than 6 grants queued. The header then took the context's grant, so its record's early, overrun and no-grant flags could be wrong. The new RTL has not been through layout, so HEAD is not signed off until a `make signoff` of it passes. Its first build (groute-66a6bb5, `runs/2026-12-24-grant-fix-groute.rst`) stopped at global route: overflow 419, with 150 cells away from the SRAM edges at the read edge of the lane-2 macros, and setup after the tree +0.072 ns at ss against +0.354 ns in the release. The placement moved, while the grant logic itself lies far from that edge, so the flow's closure rests on one placement more than it should.
 
 - The last ECO round adds diodes only if its own route needs an antenna repair, and such diodes come after the round's last repair, so only the sign-off electrical check would judge them.
 - The second ECO round's repair_design judges the buffers that it inserts by wire load models (EST-0027), because the round reads SPEF. The last round sees those nets on extracted wires.
@@ -39,7 +39,8 @@ The pending list is empty. These weaknesses are known and not fixed.
 - A driver copy that splits a heavy net is placed beside its driver, and a repeater on a one-sink net is placed on the straight line from driver to sink. The refusal of a second split of one gate in one round was tried on its own and has not occurred in a build.
 - The global router under-estimates the long nets along the SRAM edges, where its overflow lies (157 cells in groute-513781d).
 - Detailed routing with its antenna rounds took 96 minutes at 14 threads on an otherwise idle machine and 195 minutes beside other runs, and `make signoff` from a clean checkout 3 h 31 min in the first case (whole-440eead) and 3 h 14 min in the release run (release-809199a, 90 minutes of detailed routing).
-- CI from a clean clone with an empty environment took 17 minutes at `CI_THREADS=12` on an otherwise idle machine (commit 308a0f7) and 25 minutes at `CI_THREADS=4`, where the mutant runs on one core take 23 minutes. The last landing's CI took 26 minutes, so the 20-minute aim is met only with about twelve free cores.
+- CI from a clean clone with an empty environment took 16 minutes at `CI_THREADS=12` on an otherwise idle machine (commit 29fd526, 951 s) and 25 minutes at `CI_THREADS=4` (commit 308a0f7), where the mutant runs on one core take 23 minutes. So the 20-minute aim is met only with about twelve free cores.
+- With the grant-queue change the placed design fills 46.0% of the L in the CI flow (commit 29fd526), and the floorplan check passes at the upper end of its 44 to 46%. The outline is frozen, so a further growth of the logic would fail that check.
 - The LEF abstract leaves the notch without an obstruction, since OpenROAD rejects an OVERLAP layer in it (ODB-0176).
 - The design has 48,277 cells after synthesis (release-809199a), and 48,488 with the grant-queue change of e5a40a9 (synthesis only), 34% above the plan's estimate of about 36,000, and the deskew FIFO at `DESKEW_DEPTH` 8 tolerates 102.4 ns of channel skew instead of the planned 154 ns.
 - The part of the `grants` case that catches a grant joining the empty queue on a slot with a stale aged flag depends on which slot the head points to, which neither the model nor the case checks. A change to the case's earlier grants can make it stop catching that fault while it still passes, and only a new mutant run shows this.

@@ -369,7 +369,7 @@ The fabric domain sees the core reset through a synchronizer, as `DOMAIN` bit 0.
      - `DOMAIN`
      - RO
      - 0x00000001 while the core is in reset
-     - bit 0: the core domain is in reset (synchronized, so it lags the pin as given under the register handshake)
+     - bit 0: the core domain is in reset (synchronized, so it lags the pin as given under registers)
    * - 0x010
      - `CTRL`
      - RW
@@ -515,7 +515,7 @@ Resets
 
 Each domain has its own active-low reset. It is asserted asynchronously and released through a two-stage synchronizer. While `test_mode` is 1, each synchronized reset follows its pin directly.
 
-A core reset clears the channel pipelines and envelope state, the context pipeline, the grant queue, the record queue, the record buffer and output stage, the counters, `CTRL`, `IRQ_STATUS`, `IRQ_ENABLE` and the `CTX_*` registers. During it `rec_valid` is 0 and the channel and GATE inputs are ignored. A request in flight on the register handshake is abandoned, and the AHB access ends with an ERROR response unless its acknowledge has already reached the fabric domain (see the register handshake). The synchronized reset is released two rising edges of `core_clk` after `core_rst_n` rises. The context sweep then writes every context (byte count, last time and grant 0, CRC state 0xFFFFFFFF) in 256 cycles, starting in the first cycle after the release. Headers that reach M0 during those cycles are dropped on `DROP_SWEEP`, and `STATUS` bit 20 is set. `IRQ_STATUS` bit 16 is set when the sweep ends.
+A core reset clears the channel pipelines and envelope state, the context pipeline, the grant queue, the record queue, the record buffer and output stage, the counters, `CTRL`, `IRQ_STATUS`, `IRQ_ENABLE` and the `CTX_*` registers. During it `rec_valid` is 0 and the channel and GATE inputs are ignored. A request in flight on the register handshake is abandoned, and the AHB access ends with an ERROR response unless its acknowledge has already reached the fabric domain (see registers). The synchronized reset is released two rising edges of `core_clk` after `core_rst_n` rises. The context sweep then writes every context (byte count, last time and grant 0, CRC state 0xFFFFFFFF) in 256 cycles, starting in the first cycle after the release. Headers that reach M0 during those cycles are dropped on `DROP_SWEEP`, and `STATUS` bit 20 is set. `IRQ_STATUS` bit 16 is set when the sweep ends.
 
 A fabric reset clears the AHB slave, the fabric half of the handshake and the `irq` output register. `irq` is 0 during it, `hreadyout` is 1 and no transfer is taken. A core-domain write whose handshake is in flight when the fabric reset asserts either takes effect or not; nothing else in the core domain changes. Traffic, records and counters run on unchanged.
 

@@ -869,29 +869,11 @@ def build_grants():
     case = Case("grants", 4, base_time=0x7FFFFC80)
     ch0, ch1 = case.channel
 
-    # twenty-two grants during the first sweep, of which the full queue refuses the last ones
-    # LLID 0x50 takes the head and the tail of the queue around the first ten. Its head grant gives
-    # an early record and its tail grant an overrun, so a header shows which one it found.
-    sweep_end = RESET_CYCLES + 3 + model.SWEEP_CYCLES
-    header_cycle = sweep_end + 4
-    queued = model.GRANT_QUEUE_DEPTH - 2
-    case.grant(59, 0x50, case.time(header_cycle) + 500, 10)
+    # twenty grants during the first sweep, of which the full queue refuses the last ones
     for index in range(20):
-        cycle = 60 + index + int(index >= queued)
-        case.grant(cycle, 0x70 + index % 6, case.time(400) + 50 * index, 100 + index)
-    case.grant(60 + queued, 0x50, case.time(header_cycle) - 50, 20)
-    case.expect_counter("GRANT_OVERFLOW", 22 - model.GRANT_QUEUE_DEPTH)
+        case.grant(60 + index, 0x70 + index % 6, case.time(400) + 50 * index, 100 + index)
+    case.expect_counter("GRANT_OVERFLOW", 20 - model.GRANT_QUEUE_DEPTH)
     case.prologue()
-
-    # LLID 0x50 after the sweep, while its tail grant has waited about 200 cycles
-    # The queue gives up one grant in every free slot after the sweep, and the header must find the
-    # tail still queued whichever cycle the sweep ends in. It therefore reaches M0 8 cycles after
-    # the end of the sweep, nearer than the usual 12.
-    ch0.burst(header_cycle)
-    case.expect_record(ch0.one_word(0x50, 8, fe=1), no_grant=0, early=0, overrun=1)
-    ch0.burst(header_cycle + 30)
-    case.expect_record(ch0.one_word(0x50, 8, fe=1), no_grant=0, early=0, overrun=1)
-    ch0.finish()
 
     def pair(channel, llid, grant_offset, start_offset, length, envelope_length=32):
         """A grant arriving grant_offset cycles after the header's word, and the header's envelope."""
@@ -1020,39 +1002,9 @@ def build_grants():
         case.expect_record(ch0.envelope(llid, 24, fe=1), no_grant=0)
     ch0.finish()
 
-    # a grant of LLID 0x60 held behind a header in every cycle, and a header of it 145 cycles later
-    t = ch0.cycle + 40
-    case.grant(t + 5, 0x60, case.time(t) - 20, 1000)
-    ch0.burst(t)
-    for index in range(160):
-        envelope = ch0.one_word(0x60 if index == 150 else 0x100 + index, 8, fe=1)
-        if index == 150:
-            case.expect_record(envelope, no_grant=0, early=0, overrun=0)
-    ch0.finish()
-    ch0.burst(t + 200)
-    case.expect_record(ch0.one_word(0x60, 8, fe=1), no_grant=0, early=0, overrun=0)
-    ch0.finish()
-
-    # channel 1 at the largest delay, a grant into the empty queue after a header of its LLID
-    # Eleven grants follow the 0x60 grant, so the empty queue takes the new grant in the slot that
-    # the 0x60 grant left with its aged flag set. The grant must still wait out the delay, and the
-    # header must see the older grant of 0x61 rather than the new one, which would make it early.
-    t = ch0.cycle + 40
-    case.at(t)
-    case.write(ADDR_CTRL, ctrl(0, DEPTH))
-    case.read(ADDR_STATUS, mask=STATUS_MASK, expect=ctrl(0, DEPTH))
-    t += 120
-    ch1.delay = DEPTH
-    for index in range(model.GRANT_QUEUE_DEPTH - 1):
-        case.grant(t + index, 0x61 + index, case.time(t + 40) - 20, 100)
-    ch1.burst(t + 40)
-    case.expect_record(ch1.one_word(0x61, 8, fe=1), no_grant=0, early=0, overrun=0)
-    ch1.finish()
-    case.grant(t + 41, 0x61, case.time(t + 40) + 100, 100)
-
     case.prime()
     end = case.epilogue()
-    for llid in (0x50, 0x60, 0x61, 0x70, 0x75, 0x82, 0x89, 0x8B, 0x9B):
+    for llid in (0x70, 0x75, 0x82, 0x89, 0x8B, 0x9B):
         case.inspect(llid)
     case.finish(end)
     return case

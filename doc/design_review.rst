@@ -107,3 +107,28 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - Two closes per channel per cycle, truncated first, each with its own lane-0 write-back and record request; every refused request is counted.
      - bench `protocol`; envelope model
+
+Grant-queue change
+------------------
+
+The grant search of release 1.0 compared 8-bit arrival stamps modulo 256, and was found by the bench after the release. The aged flag that mends it changes the grant checker's search and release, so the change had the same review. The reviewer read only the specification's grant queue section and the patch, and worked a grant through the 256-cycle sweep after a core reset, a slot reused after its entry aged, a full queue, counts 0 and 1, and a core reset in mid-queue, cycle by cycle. The bounds were recomputed: an entry is valid from an age of 3, its flag reads 1 from an age of 65, and a searching header is at most 11 cycles old, so the lead of an unflagged entry lies between -11 and 64 and the test against 128 is exact. A random comparison of the patched queue with a queue model that keeps unbounded arrival times gave no difference in 40 runs of 400,000 cycles, and about 104,000 per run on the release's queue. No fault was found in the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - In release 1.0 a header misses a queued grant of its LLID once that grant has waited 128 cycles or more, during the sweep after a core reset or behind headers in every slot, so the record's early, overrun and no-grant flags are wrong. The release age also wraps at 256.
+     - serious
+     - Each entry sets an aged flag at an age of 64, and a flagged entry counts as arrived and released. Released as the ECO of release 1.1.
+     - bench `grants`
+   * - G2
+     - The flag is set when the 8-bit stamp equals the cycle count less 64, so it relies on the cycle count advancing by one every clock, as the release age and the header stamps already do. No input sequence breaks that rule.
+     - none
+     - None. A set on any age from 64 to 127 would also stand a skip of fewer than 64 cycles, should the time base ever change.
+     - review only

@@ -1,0 +1,459 @@
+# Functional ECO stage: the patched RTL's changed cones on the released routed database
+source flow/lib/backend.tcl
+set ::clock_tree_built 1
+set start_dir $::env(ECO_START_DIR)
+load_backend_stage $start_dir/6_final.odb
+foreach corner {slow fast} {
+  read_spef -corner $corner $start_dir/6_final_$corner.spef
+}
+report_corners eco_start
+
+# Edit list from scripts/eco_cones.py: eco_gates, eco_registers, eco_peers, eco_sinks
+source $build_dir/eco_edits.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set stage_log $build_dir/logs/6_route.log
+
+# The database escapes brackets in names, the synthesized netlist does not
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 70 "ECO: no instance $name in the database"
+  }
+  return $inst
+}
+
+# Net names of the new cones get a prefix, so that they never meet a name
+# that the layout already uses
+proc new_net {name} {
+  global new_nets
+  if {![dict exists $new_nets $name]} {
+    set net [odb::dbNet_create [ord::get_db_block] [db_name eco_$name]]
+    if {$net eq "NULL"} {
+      utl::error FLW 71 "ECO: net eco_$name exists already"
+    }
+    dict set new_nets $name $net
+  }
+  return [dict get $new_nets $name]
+}
+
+proc resolve_net {reference} {
+  lassign $reference kind name
+  set block [ord::get_db_block]
+  switch $kind {
+    net {
+      return [new_net $name]
+    }
+    layout {
+      set net [$block findNet [db_name $name]]
+    }
+    reg {
+      set iterm [[find_inst [join [lrange [split $name /] 0 end-1] /]] findITerm [lindex [split $name /] end]]
+      set net [$iterm getNet]
+    }
+    port {
+      set net [[$block findBTerm [db_name $name]] getNet]
+    }
+    default {
+      utl::error FLW 72 "ECO: no rule for a $kind reference ($name)"
+    }
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 73 "ECO: $kind $name has no net in the database"
+  }
+  return $net
+}
+
+# Cells and placement before the change
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fillers
+  }
+}
+remove_fillers
+puts "ECO: $fillers fill cells removed"
+global_route -start_incremental
+
+# New registers on their scan twins. The clock and reset come from the
+# nearest register of the same unit on the same ones, so that the flop
+# hangs on a clock leaf beside it.
+set new_nets [dict create]
+set new_insts {}
+set new_registers {}
+foreach entry $eco_registers {
+  lassign $entry name kind inputs outputs
+  set twin [regsub {__df} $kind {__sdf}]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $twin] [db_name $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 74 "ECO: register $name exists already, or $twin is not a cell"
+  }
+  foreach {pin net_name} $outputs {
+    set net [odb::dbNet_create $block [db_name $net_name]]
+    [$inst findITerm $pin] connect $net
+  }
+  lappend new_insts $inst
+  lappend new_registers $inst
+}
+
+foreach entry $eco_gates {
+  lassign $entry name kind pins
+  set master [[ord::get_db] findMaster $kind]
+  set inst [odb::dbInst_create $block $master [db_name eco_$name]]
+  if {$master eq "NULL" || $inst eq "NULL"} {
+    utl::error FLW 75 "ECO: gate eco_$name of $kind can't be made"
+  }
+  lappend new_insts $inst
+}
+foreach entry $eco_gates {
+  lassign $entry name kind pins
+  set inst [find_inst eco_$name]
+  foreach {pin reference} $pins {
+    [$inst findITerm $pin] connect [resolve_net $reference]
+  }
+}
+
+foreach entry $eco_registers {
+  lassign $entry name kind inputs outputs
+  set inst [find_inst $name]
+  foreach {pin reference} $inputs {
+    if {$pin ni {CLK RESET_B SET_B}} {
+      [$inst findITerm $pin] connect [resolve_net $reference]
+    }
+  }
+}
+
+# Changed sinks move to their new cones
+foreach entry $eco_sinks {
+  lassign $entry name pin reference
+  set iterm [[find_inst $name] findITerm $pin]
+  $iterm disconnect
+  $iterm connect [resolve_net $reference]
+}
+
+# Gates that drive nothing now, and their nets and diodes, go, until none is left
+proc real_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+set removed {}
+set sweeping 1
+while {$sweeping} {
+  set sweeping 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential] || [$master findMTerm GCLK] ne "NULL"} {
+      continue
+    }
+    set outputs 0
+    set live 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [real_loads $net]} {
+        incr live
+      }
+    }
+    if {!$outputs || $live} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+          lappend removed [[$load getInst] getName]
+          odb::dbInst_destroy [$load getInst]
+        }
+      }
+      odb::dbNet_destroy $net
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    set sweeping 1
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "ECO: [llength $new_insts] cells added, [llength $removed] removed by the sweep"
+
+# Each new cell starts at the mean of the pins that it connects to, found
+# by a few rounds of averaging over the new cells' own positions
+set new_names [dict create]
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set position [dict create]
+set sinks_x 0
+set sinks_y 0
+foreach entry $eco_sinks {
+  lassign [[find_inst [lindex $entry 0]] getLocation] x y
+  incr sinks_x $x
+  incr sinks_y $y
+}
+set centre [list [expr {$sinks_x / [llength $eco_sinks]}] [expr {$sinks_y / [llength $eco_sinks]}]]
+foreach inst $new_insts {
+  dict set position [$inst getName] $centre
+}
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $new_insts {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {$other_name eq [$inst getName]} {
+          continue
+        }
+        if {[dict exists $position $other_name]} {
+          lassign [dict get $position $other_name] x y
+        } else {
+          lassign [[$other getInst] getLocation] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set position [$inst getName] [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    }
+  }
+}
+foreach inst $new_insts {
+  $inst setLocation {*}[dict get $position [$inst getName]]
+  $inst setPlacementStatus PLACED
+}
+
+# Clock leaf and reset of the nearest peer
+foreach entry $eco_peers {
+  lassign $entry names peers
+  set peer_insts [lmap peer $peers {find_inst $peer}]
+  foreach name $names {
+    set inst [find_inst $name]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach peer $peer_insts {
+      lassign [$peer getLocation] peer_x peer_y
+      set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $peer
+        set best_distance $distance
+      }
+    }
+    foreach pin {CLK RESET_B SET_B} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL"} {
+        $iterm connect [[$best findITerm $pin] getNet]
+      }
+    }
+    puts "ECO: $name takes clock and reset of [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+  }
+}
+
+# Scan. Each new flop follows a flop of its clock within reach, in the
+# chain that has taken the fewest new flops so far, so that the chains stay
+# within a flop or two of each other. The chain report names flops as the
+# database does.
+set scan_enable [$block findNet scan_en]
+
+# The next flop of a chain, through a buffer that placement repair put
+# between the stages of a synchronizer
+proc scan_successor {net} {
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      return $inst
+    }
+    set output [$inst findITerm X]
+    if {[regexp {__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)} [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
+      set next [scan_successor [$output getNet]]
+      if {$next ne ""} {
+        return $next
+      }
+    }
+  }
+  return ""
+}
+set chains [dict create]
+foreach line [lrange [split [string trim [exec cat $start_dir/reports/scan_chains.txt]] \n] 1 end] {
+  lassign [split $line] chain clock length wire first last
+  set flop [$block findInst $first]
+  set order {}
+  while {1} {
+    lappend order $flop
+    set next [scan_successor [[$flop findITerm Q] getNet]]
+    if {$next eq ""} {
+      break
+    }
+    set flop $next
+  }
+  if {[$flop getName] ne $last || [llength $order] != $length} {
+    utl::error FLW 76 "ECO: chain $chain traced to [$flop getName] with [llength $order] flops, the report gives $last and $length"
+  }
+  dict set chains $chain [list $clock $order 0 $wire $first $last]
+}
+proc direct_scan_load {net} {
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      return $load
+    }
+  }
+  return ""
+}
+
+# A synchronizer's first stage feeds its second stage alone
+set reach [expr {400 * $dbu}]
+foreach inst $new_registers {
+  lassign [$inst getLocation] x y
+  set candidates {}
+  dict for {chain data} $chains {
+    lassign $data clock order added
+    if {$clock ne "core_clk"} {
+      continue
+    }
+    foreach flop [lrange $order 0 end-1] {
+      if {[regexp {(^|\.)stage1\$} [$flop getName]] || [direct_scan_load [[$flop findITerm Q] getNet]] eq ""} {
+        continue
+      }
+      lassign [$flop getLocation] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$distance <= $reach} {
+        lappend candidates [list $added $distance $chain $flop]
+      }
+    }
+  }
+  if {![llength $candidates]} {
+    utl::error FLW 77 "ECO: no scan flop within [expr {$reach / $dbu}] um of [$inst getName]"
+  }
+  set candidates [lsort -integer -index 1 $candidates]
+  set choice [lindex [lsort -integer -index 0 $candidates] 0]
+  lassign $choice - distance chain flop
+  set q_net [[$flop findITerm Q] getNet]
+  set successor [direct_scan_load $q_net]
+  $successor disconnect
+  $successor connect [[$inst findITerm Q] getNet]
+  [$inst findITerm SCD] connect $q_net
+  [$inst findITerm SCE] connect $scan_enable
+  set data [dict get $chains $chain]
+  lset data 2 [expr {[lindex $data 2] + 1}]
+  set order [lindex $data 1]
+  set index [lsearch -exact $order $flop]
+  lset data 1 [linsert $order [expr {$index + 1}] $inst]
+  dict set chains $chain $data
+  puts "ECO: [$inst getName] joins chain $chain after [$flop getName]"
+}
+set file [open $report_dir/scan_chains.txt w]
+puts $file "chain clock flops wire_um first last"
+dict for {chain data} $chains {
+  lassign $data clock order added wire first last
+  puts $file [format "%d %s %d %s %s %s" $chain $clock [llength $order] $wire $first $last]
+}
+close $file
+
+# Slew, load and hold on the new nets. The timer has extracted wires for
+# the rest and judges the new nets by wire load models (EST-0027).
+repair_design_with_test_pins -slew_margin 5 -cap_margin 10
+repair_timing -hold -hold_margin 0.02 -repair_tns 100 -skip_buffer_removal
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set inst_name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $inst_name]
+      && [dict get $before $inst_name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+separate_npc_pairs
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set_placement_padding -masters $tie_cell -left 0 -right 0
+check_placement -verbose
+
+# Every net on a new, moved or resized cell is routed again
+set touched [dict create]
+set added 0
+set moved {}
+set resized {}
+foreach inst [$block getInsts] {
+  set inst_name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $inst_name]} {
+    if {[dict get $before $inst_name] eq $now} {
+      continue
+    }
+    if {[lindex [dict get $before $inst_name] 0] ne [lindex $now 0]} {
+      lappend moved $inst_name
+    } else {
+      lappend resized $inst_name
+    }
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {net_name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: $added cells added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized, [dict size $touched] nets routed again"
+set channel [open $report_dir/eco_function.txt w]
+puts $channel "added $added"
+puts $channel "removed [llength $removed] [lsort $removed]"
+puts $channel "moved [llength $moved] [lsort $moved]"
+puts $channel "resized [llength $resized] [lsort $resized]"
+puts $channel "rerouted [dict size $touched]"
+close $channel
+
+global_route -end_incremental -allow_congestion
+set drc_report $report_dir/6_route.drc.rpt
+route_details $drc_report
+repair_routed_antennas $report_dir/6_route.antenna.rpt $drc_report 3
+puts "ECO: [router_markers $drc_report] router violations"
+
+check_placement -verbose
+report_design_area
+write_stage 6_route

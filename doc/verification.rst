@@ -8,6 +8,8 @@ Running the model
 
 The cases are generated, and the files under `tests/cases/` are committed with their generator. The generator uses a fixed seed for each case, so a rerun writes byte-identical files.
 
+This document describes the bench of release 1.1. The RTL, model, bench and cases of release 1.0 stay as they were under `rtl/`, `model/`, `tb/` and `tests/`, so that `make` rebuilds the released database. The grant-queue ECO changes them by the patches in `eco/grant_aged/` (`rtl.patch` for the RTL, `bench.patch` for the model, the bench and the cases), which `make eco-tree` applies to a copy under `build/eco/tree/`. The `WF` line, the aged-flag parts of `grants` and the last part of `reset_fabric` exist only in that copy, and the ECO's sign-off configuration (`signoff/uta_eco.toml`) runs the bench there.
+
 .. code-block:: sh
 
    python3 -m pytest model/test_model.py
@@ -22,6 +24,8 @@ Reference model
 The model is a cycle loop over the expanded `core.txt`. It names cycles as the interface document does, so a word presented in cycle i is in its input register in cycle i + 1. It follows the deskew delays, the issue priorities, the grant queue, the frame-check event table, the record queue and the 257-record capacity exactly. The output stage is kept simple, and a record held there leaves at one word per cycle while `rec_ready` is high.
 
 A register write in `ahb.txt` is taken to land in the core domain 12 core cycles after the `AT` line before it, and each further access after the same `AT` 13 cycles later, which is about eight fabric cycles. Reads of core registers are evaluated at the same times. After a `P` line the time is unknown, so every access whose value the model supplies follows an `AT`.
+
+A `CTX_SELECT` write holds its access until the inspection has run, and after a fabric reset that cuts such a write, the next core-register access waits for the same inspection. The model does not know how long either wait lasts. It therefore refuses a case that reads a `CTX_*` result while an inspection waits, a `WF` line on any other register, a `WF` line whose write could land after its fabric reset (the reset must come at least 4 core cycles after the latest landing of the three runs), and a `WF` line whose inspection has already run when the reset asserts.
 
 Because the handshake latency and the output latency are not specified, the generator runs each case three times with different settings of that timing and refuses a case whose records, read values or `irq` checks differ between the runs.
 
@@ -107,6 +111,8 @@ Each bench run is one case, a folder `tests/cases/NAME/` with the files `core.tx
      - read ADDR with `hsize` 2 until `(hrdata & MASK) == DATA`, at most N (decimal) reads, else fail
    * - `FR N`
      - hold `fabric_rst_n` low for N (decimal) fabric cycles from the next fabric edge; the next operation starts in the first fabric cycle after the reset ends, which is two fabric edges after the pin is released
+   * - `WF ADDR DATA C N`
+     - write DATA to ADDR and, C (decimal) fabric cycles into the data phase, hold `fabric_rst_n` low for N (decimal) fabric cycles; `hreadyout` must still be low at that point, the response is not checked, and the next operation starts as after `FR`
    * - `IRQ V`
      - check that `irq` equals V now
 
@@ -178,10 +184,10 @@ The reset sets every skip flag, so the first frame end of each LLID after it rep
      - 3,652
      - 733
    * - `reset_fabric`
-     - Fabric resets of 6, 2 and 1 cycles in mid-traffic, each followed by an access in its first fabric cycle. Traffic, records and counters run on unchanged, and `irq` recovers.
+     - Fabric resets of 6, 2 and 1 cycles in mid-traffic, each followed by an access in its first fabric cycle. Traffic, records and counters run on unchanged, and `irq` recovers. Then both channels send a one-word envelope in each of 90 cycles, so that headers take every slot, and a `CTX_SELECT` write of LLID 0x45 is cut by a 2-cycle fabric reset 16 cycles into its wait. The read of `CTX_SELECT` that follows raises its request while the inspection still waits. It must wait for the inspection and return 0x045, and the `CTX_*` registers read later hold the context of LLID 0x45.
      -
-     - 3,520
-     - 730
+     - 3,705
+     - 821
    * - `deskew`
      - Bonded frames with 8 words of skew that pass only with the delay right, on either channel, and with no skew at delay 0. Delay changes from 8 to 0 (written twice) and from 2 to 8, and a channel disable, are written while the channel is busy, and `STATUS` shows them pending until the channel is idle. The short burst after each delay change lies wholly inside the FIFO while F1 and F2 are empty. The disabled channel's traffic is ignored, and the enable is restored on an idle channel. With channel 0 and later channel 1 at delay 8, lane-0 and lane-1 headers truncate envelopes in ten consecutive words each, with FE set and clear, and nine bad headers follow, so that every FIFO entry carries each kind of header mark.
      - R6, R7, S3
@@ -193,7 +199,7 @@ The reset sets every skip flag, so the first frame end of each LLID after it rep
      - 23,816
      - 9,456
 
-The 12 runs take 65,273 core cycles, plus 2,000 cycles at the end of each run. In Verilator they take about 3 s together.
+The 12 runs take 65,458 core cycles, plus 2,000 cycles at the end of each run, with the cases of the grant-queue ECO (release 1.1). In Verilator they take about 3 s together.
 
 Protocol model counterexamples
 ------------------------------
@@ -268,29 +274,38 @@ The following are not checked by these cases.
 - A word that arrives 11 cycles after its channel's last one while a delay or enable change is pending. The reference model applies the change one cycle later than the RTL at delays below `DESKEW_DEPTH`, so no case presents such a word.
 - `hsize` above 2, which a 32-bit AHB-Lite master never drives.
 - A counter write and a count in the same cycle, and an `IRQ_STATUS` clear and set of one bit in the same cycle, because the handshake latency is not specified.
-- An access whose handshake is in flight when a core or fabric reset asserts.
+- An access whose handshake is in flight when a core reset asserts. A fabric reset meets a handshake only in `reset_fabric`, during a `CTX_SELECT` write whose inspection waits.
 - The exact output latency and the exact handshake latency, which the interface document leaves open.
 - `test_mode`, `scan_en` and the scan chains.
 
 Surviving mutants
 -----------------
 
-The sign-off mutants check passes (run `ci-function` on commit 46ea46d: 26 of 30 over all modules and 15 of 20 in control logic or better, see the run table). These mutants survived it, and each is listed here with what we know of it.
+The sign-off mutants check passes (run `hB` on commit be0e4a9: 27 of 30 over all modules and 16 of 20 in control logic, where 26 and 14 are needed). The register-file mutant with `~capture` stuck at 0 in `armed & ~capture` (`uta_reg_file.sv` line 128) is caught by `reset_fabric`. In that mutant the read after the fabric reset clears `armed` when it raises its request during the inspection, so the end of the inspection acknowledges the read, and it returns the old read data (00000000 where 0x045 is expected).
 
-.. list-table::
+No port sequence in functional use tells the other seven survivors apart from the design, for the reasons below.
+
+.. list-table:: Mutants that no port sequence shows
    :header-rows: 1
+   :widths: 30 70
 
    * - Mutant
-     - Status
-   * - `u_merge.m2_early`, `u_fcs.skip_update` and FIFO entry 6's `stored_valid` never reset
-     - Not observable in functional mode, by reasoning: each register loads every cycle or has its clock gate open during reset, from inputs that are themselves reset, and the internal reset spans at least two clock edges. Not proved.
-   * - `u_merge.g_state[1].seq_state` never reset
-     - Not observable, by reasoning: the tag only has to match between a header's operation and its own envelope, and both take it from the same counter. Not proved.
-   * - Counter 7's clock gate enable stuck at 1
-     - Equivalent: with no event and no clear, the counter reloads its own value.
-   * - Channel 1's running-state load stuck at 1
-     - No visible effect found; the stale state still takes every newer state of its LLID. Not proved, and no test aimed at it.
-   * - `u_record.row_free` stuck at 1
-     - Not tested. It can bind only when the buffer holds 256 records and the output stage is empty; a test would fill the buffer and drain it one record at a time.
-   * - `u_regs.u_file.armed` with `~capture` stuck at 0
-     - Not tested. It needs a fabric reset during a handshake while an inspection runs, which the case format cannot express.
+     - Why no port sequence shows it
+   * - `u_merge.m2_early` never reset (`uta_merge.sv` line 447)
+     - It loads `m1_early` at every core edge. The internal reset spans at least two core edges and holds `m1_early` at zero, so the register is zero from the first edge of every reset on. Before that edge it is read only by registers that the reset holds.
+   * - `u_fcs.skip_update` never reset (`uta_fcs.sv` line 363)
+     - It loads at every core edge from the close decisions of M3, which are zero while the M3 registers are held in reset. Before the first edge it drives only the skip-flag groups, which the reset holds at 1.
+   * - `u_frontend0.g_entry[6].stored_valid` never reset (`uta_frontend.sv` line 174)
+     - The entry's clock gate is open during reset, so at the first edge the bit loads `f1_valid`, which the reset clears. Until then F2 reads F1 and not the FIFO, because the reset sets the delay to 0.
+   * - `u_merge.g_state[1].seq_state` never reset (`uta_merge.sv` line 354)
+     - Channel 1's tag count goes on from its value before the reset instead of starting at 0. Only equality between tags matters, and the reset clears every stage that carries a tag from before it, so the same tags match. The tag table is read only at tags that operations after the reset have written.
+   * - `u_counters.g_counter[7].u_gate.enable` stuck at 1 (`uta_counters.sv` line 44)
+     - In a cycle with no event and no clear the counter loads its own value, so the extra clock edges change nothing.
+   * - The load of channel 1's running state stuck at 1 (`uta_fcs.sv` line 594)
+     - After its envelope closes, the running state stays valid and keeps taking every newer state of its LLID, so a C0 lookup that finds it gets the state that the write buffer or the context would give. After a core reset it holds a state from before the reset, but the reset has set that LLID's skip flag. The first frame end of the LLID then reports no verdict whatever its state, and the restart that clears the flag reaches the running state as well.
+   * - `u_record.row_free` stuck at 1 in `room` (`uta_record.sv` line 68)
+     - The reader issues a read whenever the buffer holds a record and fewer than three words are on their way out, and at most one word leaves per cycle. So while 256 records wait in the buffer, a record whose second word has been read is still held, and `held` is 257. The row check never binds alone.
+
+We also applied the four lost resets (FIFO entry 6 in both front ends) and the running-state load by hand in copies of the RTL and ran them against 16 trial cases, whose core reset falls one cycle later each in a stream of truncations at delay 5. The resets met `m2_early` holding closes, `skip_update` set, every FIFO entry valid and every value of the tag count, and every trial passed with each mutant. A copy that holds `m2_early` through the reset instead of loading it failed two of the trials. A copy with a check on `row_free` ran the twelve cases and a trial with random `rec_ready` stalls, and `row_free` was low in 1,164 cycles, each with 257 records held.
+
+Note that a reset pulse that meets no core edge would leave `m2_early` and `skip_update` set and could show them. Such a pulse can only come from the pin with `test_mode` at 1, which functional use never sets and which the case format cannot drive.

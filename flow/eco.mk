@@ -9,7 +9,7 @@ ECO_TREE := $(ECO_DIR)/tree
 ECO_FLOW := $(ECO_TREE)/build/uta
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_SOURCES := $(RTL_FILES) $(wildcard model/*.py) $(shell find tests/cases -type f | sort)
+ECO_SOURCES := $(RTL_FILES) $(wildcard model/*.py) $(shell find tb tests/cases -type f | sort)
 ECO_SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 ECO_SRAM_LIB := $(FLOW_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
@@ -21,15 +21,15 @@ eco-function: $(ECO_FLOW)/6_route.odb
 eco-final: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
 eco-views: $(ECO_FLOW)/handoff/stamp
 
-# Patched copy of the RTL, the model and the cases, with the bench
-# configuration pointed at it
+# Patched copy of the RTL, the model, the bench and the cases, with the
+# bench configuration pointed at it
 $(ECO_STAMPS)/tree.sha: $(ECO_SOURCES) $(ECO_PATCHES) design.json FORCE
 	$(content_stamp)
 
 $(ECO_TREE)/stamp: $(ECO_STAMPS)/tree.sha
-	rm -rf $(ECO_TREE)/rtl $(ECO_TREE)/model $(ECO_TREE)/tests
+	rm -rf $(ECO_TREE)/rtl $(ECO_TREE)/model $(ECO_TREE)/tb $(ECO_TREE)/tests
 	mkdir -p $(ECO_TREE)/tests $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	cp -r rtl model $(ECO_TREE)/
+	cp -r rtl model tb $(ECO_TREE)/
 	cp -r tests/cases $(ECO_TREE)/tests/
 	for patch in $(ECO_PATCHES); do patch -p1 --quiet --forward -d $(ECO_TREE) < $$patch || exit 1; done
 	for folder in flow constraints scripts; do ln -sfn $(CURDIR)/$$folder $(ECO_TREE)/$$folder; done

@@ -13,9 +13,10 @@ args = parser.parse_args()
 with open(args.design) as file:
     design = json.load(file)
 
-# The RTL and the cases come from the copy, the bench and its models from the project
+# The RTL, the bench and the cases come from the copy
 design["files"] = [f"{args.tree}/{path}" for path in design["files"]]
 bench = design["bench"]
+bench["files"] = [f"{args.tree}/{path}" for path in bench["files"]]
 bench["data"] = [f"{args.tree}/{path}" for path in bench["data"]]
 bench["plusargs"] = [f"{entry} +casedir={args.tree}/tests/cases" for entry in bench["plusargs"]]
 

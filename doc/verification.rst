@@ -281,7 +281,7 @@ The following are not checked by these cases.
 Surviving mutants
 -----------------
 
-The sign-off mutants check passes (run `hB` on commit be0e4a9: 27 of 30 over all modules and 16 of 20 in control logic, where 26 and 14 are needed). The register-file mutant with `~capture` stuck at 0 in `armed & ~capture` (`uta_reg_file.sv` line 128) is caught by `reset_fabric`. In that mutant the read after the fabric reset clears `armed` when it raises its request during the inspection, so the end of the inspection acknowledges the read, and it returns the old read data (00000000 where 0x045 is expected).
+The sign-off mutants check of the ECO configuration passes (run eco-function on commit 4b90e63: 27 of 30 over all modules and 16 of 20 in control logic, where 26 and 14 are needed). The register-file mutant with `~capture` stuck at 0 in `armed & ~capture` (`uta_reg_file.sv` line 128) is caught by `reset_fabric`. In that mutant the read after the fabric reset clears `armed` when it raises its request during the inspection, so the end of the inspection acknowledges the read, and it returns the old read data (00000000 where 0x045 is expected).
 
 No port sequence in functional use tells the other seven survivors apart from the design, for the reasons below.
 

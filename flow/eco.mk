@@ -145,3 +145,9 @@ $(ECO_FLOW)/handoff/stamp: $(ECO_STAMPS)/views.sha
 	    > build/uta/logs/7_read_timing_$$corner.log 2>&1 || { tail -n 20 build/uta/logs/7_read_timing_$$corner.log; exit 1; }; \
 	done
 	touch $@
+
+# The ECO configuration's frozen table and goals, committed with this generator
+.PHONY: eco-frozen
+eco-frozen: $(ECO_FLOW)/6_route.odb
+	$(PYTHON) scripts/eco_frozen.py --cones $(ECO_FLOW)/reports/eco_cones.txt --stage $(ECO_FLOW)/reports/eco_function.txt \
+	  --start $(FLOW_DIR)/6_final.odb --out signoff/uta_eco.frozen.toml

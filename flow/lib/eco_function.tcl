@@ -449,8 +449,30 @@ puts $channel "rerouted [dict size $touched]"
 close $channel
 
 global_route -end_incremental -allow_congestion
+
+# The router can stop on a pin without an access point (DRT-1231). The
+# wires of every net on that pin's cell go, and the route runs again.
 set drc_report $report_dir/6_route.drc.rpt
-route_details $drc_report
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {route_details $drc_report} message]} {
+    break
+  }
+  set channel [open $stage_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {$attempt > 4 || ![string match *DRT-1231* $message] || ![llength $pins]} {
+    error $message
+  }
+  set pin [lindex $pins end]
+  set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: no access point at $pin, the nets of [$inst getName] are routed again"
+}
 repair_routed_antennas $report_dir/6_route.antenna.rpt $drc_report 3
 puts "ECO: [router_markers $drc_report] router violations"
 

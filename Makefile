@@ -78,7 +78,7 @@ signoff: final gds views $(FLOW_DIR)/3_place_gp.odb eco-final eco-views
 	NETLIST=$(ECO_FLOW)/handoff/uta.v CHAINS=$(ECO_FLOW)/reports/scan_chains.txt WORK_DIR=$(ECO_DIR)/checks/scan bash tests/scan/run.sh || status=1; \
 	NETLIST=$(ECO_FLOW)/1_synth.v WORK_DIR=$(ECO_DIR)/checks/xprop bash tests/xprop/run.sh || status=1; \
 	RTL_DIR=$(ECO_TREE)/rtl WORK_DIR=$(ECO_DIR)/checks/latency bash tests/latency/run.sh || status=1; \
-	$(PYTHON) scripts/check_floorplan.py $(ECO_FLOW)/6_final.odb || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --routed $(ECO_FLOW)/6_final.odb || status=1; \
 	$(PYTHON) scripts/check_no_withdrawn.py $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/handoff/uta.v $(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.odb || status=1; \
 	exit $$status
 

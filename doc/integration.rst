@@ -176,4 +176,4 @@ State at hand-off
 
 Release 1.0 (commit 809199a, tag v1.0) is signed off. `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder built the final database, GDS and views, with the ECO in three rounds, and ended SIGNOFF PASS (runs final-809199a and release-809199a), and the project's own checks passed in the same run. Setup is +0.313 ns at ss and hold +0.020 ns at ff, no pin is over the slew, capacitance or fanout limit at any corner, every port register is within 500 ps of its clock's mean and no clock pin is over 150 ps of slew at tt. DRC ran with the SRAMs as the kit's black boxes and without a density check, and LVS with the SRAMs as black boxes. The status table of the overview (uta: upstream traffic analyzer) gives the figures of each item and the run that made it.
 
-The release has one erratum. A header misses a queued grant of its LLID that has waited 128 cycles or more, which happens to grants that arrive during the sweep after a core reset or that wait while headers take every context slot, and the header's record can then carry wrong early, overrun and no-grant flags. A later RTL change mends it (an aged flag in each grant-queue entry) and passes the bench, but its first build stopped at global route (groute-66a6bb5), so views of that RTL do not exist yet.
+The release has one erratum. A header misses a queued grant of its LLID that has waited 128 cycles or more, which happens to grants that arrive during the sweep after a core reset or that wait while headers take every context slot, and the header's record can then carry wrong early, overrun and no-grant flags. The grant-queue ECO mends it (an aged flag in each grant-queue entry). It is made on the released database, as release 1.1: the RTL and bench changes are patches in `eco/grant_aged/`, `make eco-final eco-views` applies them to a copy under `build/eco/tree/`, copies the changed logic into the released layout and writes the views under `build/eco/tree/build/uta/handoff/`, and `signoff/uta_eco.toml` signs it off. Nothing changes at the ports, the pins or the outline, which the ECO configuration holds frozen. The ECO's layout has not passed sign-off yet (see the overview's Release 1.1 section), so the release 1.0 views are still the ones to use.

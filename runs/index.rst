@@ -576,6 +576,46 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - -
      - 48,488 cells
      - grant-fix groute
+   * - final-35600dc
+     - 35600dc
+     - final database and views (release 1.0 rebuilt, 2 h 35 min)
+     - +0.313
+     - 0
+     - +0.024 (ff, flow)
+     - -
+     - -
+     - same as final-809199a
+     - grant ECO
+   * - eco-function
+     - 4b90e63
+     - ECO configuration: lock, design, bench, coverage, mutants on the patched copy
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 48,488 cells (synthesis)
+     - grant ECO
+   * - eco-route-1
+     - a99fc8f
+     - ECO stage, stopped in detailed routing (global route 17 min with overflow, 30,759 violations at 30%, one worker)
+     - -
+     - -
+     - -
+     - congestion
+     - 30,759+
+     - +1,976 / -1,723 cells
+     - grant ECO
+   * - eco-route-2
+     - a99fc8f
+     - ECO stage with the new cells on the swept cells' places, stopped in detailed routing (64,281 violations at 60%)
+     - -
+     - -
+     - -
+     - congestion
+     - 64,281+
+     - +1,982 / -1,723 cells
+     - grant ECO
 
 The records:
 
@@ -593,3 +633,4 @@ The records:
 - `2026-12-24-three-rounds.rst`: the build from an empty folder with the ECO in three rounds, and its sign-off runs.
 - `2026-12-24-release.rst`: release 1.0 from a clean checkout, and the grant-queue fault found after it.
 - `2026-12-24-grant-fix-groute.rst`: the grant-queue change through global route, which stopped on overflow at the lane-2 read edge.
+- `2026-12-25-grant-eco.rst`: the grant-queue fix as an ECO on the release 1.0 database: the patched bench, the cone copy, its equivalence and the routes that did not converge.

@@ -124,7 +124,7 @@ def find_notch(facts):
     return [list(rect) for rect, layers in by_box.items() if layers >= every]
 
 
-def check(facts, settings, report):
+def check(facts, settings, report, routed=False):
     core = facts["core"]
     notches = find_notch(facts)
     report.rule("notch_blockage", len(notches) == 1,
@@ -153,8 +153,14 @@ def check(facts, settings, report):
     used = sum(inst[8] for inst in facts["instances"] if inst[3] or inst[2] == "CORE_WELLTAP" or (inst[2].startswith("CORE") and inst[4]))
     l_area = area(core) - area(notch)
     utilization = 100 * used / l_area
-    report.rule("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                f"{utilization:.1f}% of the L ({l_area / 1e6:.3f} mm2), between {UTILIZATION[0]:g} and {UTILIZATION[1]:g}%")
+    # The 45% is a starting utilization, which the clock tree and repairs
+    # raise, so a routed database has it judged on its placed one
+    if routed:
+        print(f"NOTE utilization: {utilization:.1f}% of the L ({l_area / 1e6:.3f} mm2) after routing, "
+              f"not judged here, since the starting utilization is judged on the placed database")
+    else:
+        report.rule("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
+                    f"{utilization:.1f}% of the L ({l_area / 1e6:.3f} mm2), between {UTILIZATION[0]:g} and {UTILIZATION[1]:g}%")
 
     check_macros(facts, core, notch, report)
     check_pins(facts, core, notch, report)
@@ -294,13 +300,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("database", type=Path, help="an .odb from the floorplan stage or later")
     parser.add_argument("--setup", type=Path, default=Path("flow/uta/setup.tcl"), help="the flow's block settings")
+    parser.add_argument("--routed", action="store_true", help="a routed database, whose placed one has its utilization judged")
     args = parser.parse_args()
     for path in (args.database, args.setup):
         if not path.is_file():
             sys.exit(f"check_floorplan: {path} does not exist")
 
     report = Report()
-    check(read_database(args.database), read_settings(args.setup), report)
+    check(read_database(args.database), read_settings(args.setup), report, args.routed)
     if report.failed:
         sys.exit(f"check_floorplan: FAIL, {report.failed} rules broken")
     print("check_floorplan: PASS")

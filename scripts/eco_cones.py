@@ -159,8 +159,10 @@ class Netlist:
             return hashlib.sha1(text.encode()).hexdigest()[:16]
         return self.evaluate(net, self.memo, lambda current, leaf: ":".join(leaf), at_gate)
 
-    def value(self, net, random_value):
+    def value(self, net, random_value, memo=None):
         """Values of a net over random leaf values, one pattern a bit."""
+        memo = self.values if memo is None else memo
+
         def at_leaf(current, leaf):
             if leaf[0] == "const":
                 return -1 if leaf[1] == "1" else 0
@@ -169,9 +171,23 @@ class Netlist:
         def at_gate(kind, pin, inputs):
             if (kind, pin) not in self.functions:
                 sys.exit(f"eco_cones: no function for {kind}/{pin}")
-            scope = {input_pin: self.values[source] for input_pin, source in inputs}
+            scope = {input_pin: memo[source] for input_pin, source in inputs}
             return eval(self.functions[(kind, pin)], {}, scope)
-        return self.evaluate(net, self.values, at_leaf, at_gate)
+        return self.evaluate(net, memo, at_leaf, at_gate)
+
+    def cone_nets(self, roots):
+        """Nets driven by gates in the cones behind the roots."""
+        nets = set()
+        stack = list(roots)
+        while stack:
+            net = stack.pop()
+            if net in nets or self.leaf(net):
+                continue
+            nets.add(net)
+            name, _ = self.drivers[net]
+            kind, pins = self.cells[name]
+            stack.extend(source for pin, source in pins.items() if not is_output(self.outputs_of, kind, pin))
+        return nets
 
     def sinks(self):
         """Every input pin of a register, clock gate or macro, and every output port."""
@@ -200,6 +216,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--patterns-log2", type=int, default=16)
     parser.add_argument("--layout-nets", help="nets of the layout with their driving pins")
+    parser.add_argument("--proof-leaves", type=int, default=20, help="most leaves of a reused net's cone")
     args = parser.parse_args()
 
     outputs, functions = read_cells(args.liberty)
@@ -258,10 +275,52 @@ def main():
                 continue
             reusable.setdefault(old.value(net, random_value) & mask, net)
 
+    # Equal values over random patterns do not prove two nets equal: a reuse
+    # that differed in 10 of 262,144 patterns broke the equivalence of one
+    # register. So a net is reused only when both cones read the same leaves,
+    # at most 20 of them, and agree on every combination of their values.
+    proven = {}
+
+    def support(netlist, net):
+        leaves = set()
+        for other in netlist.cone_nets([net]) | {net}:
+            if netlist.leaf(other):
+                leaves.add(other)
+                continue
+            name, _ = netlist.drivers[other]
+            kind, pins = netlist.cells[name]
+            leaves.update(source for pin, source in pins.items()
+                          if not is_output(outputs, kind, pin) and netlist.leaf(source))
+        return leaves
+
+    def equal_everywhere(net, layout):
+        leaves = support(new, net)
+        if leaves != support(old, layout) or len(leaves) > args.proof_leaves:
+            return False
+        count = 1 << len(leaves)
+        full = (1 << count) - 1
+        table = {}
+        for index, leaf in enumerate(sorted(leaves)):
+            block = 1 << index
+            pattern = ((1 << block) - 1) << block
+            value = 0
+            for start in range(0, count, 2 * block):
+                value |= pattern << start
+            table[leaf] = value
+
+        def exhaustive(leaf_net):
+            return table[leaf_net]
+        return new.value(net, exhaustive, {}) & full == old.value(layout, exhaustive, {}) & full
+
     def layout_net(net):
         if new.leaf(net):
             return None
-        return reusable.get(new.value(net, random_value) & mask)
+        candidate = reusable.get(new.value(net, random_value) & mask)
+        if candidate is None:
+            return None
+        if net not in proven:
+            proven[net] = equal_everywhere(net, candidate)
+        return candidate if proven[net] else None
 
     # The new cones, gate by gate
     roots = [new_sinks[key] for key in changed]
@@ -286,18 +345,7 @@ def main():
         stack.extend(source for pin, source in pins.items() if not is_output(outputs, kind, pin))
 
     # The released netlist's cones of the changed sinks, which the sweep can free
-    old_cone = set()
-    stack = [old_sinks[key] for key in changed]
-    seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen or old.leaf(net):
-            continue
-        seen.add(net)
-        name, _ = old.drivers[net]
-        old_cone.add(name)
-        kind, pins = old.cells[name]
-        stack.extend(source for pin, source in pins.items() if not is_output(outputs, kind, pin))
+    old_cone = {old.drivers[net][0] for net in old.cone_nets([old_sinks[key] for key in changed])}
     cone_nets = set()
     for name in cone + added_registers:
         cone_nets.update(new.cells[name][1].values())

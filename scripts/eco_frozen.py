@@ -2,6 +2,7 @@
 """The ECO configuration's frozen table and goals, from the cone report and the ECO stage's report."""
 
 import argparse
+import json
 import math
 import re
 
@@ -28,19 +29,21 @@ nets = figure("nets of the new cones and registers")
 released = figure("gates in the released cones")
 added_registers = re.findall(r"^  (\S+)$", cones.split("added registers:")[1].split("removed registers:")[0], re.M)
 
-removed = []
+listed = {}
 for line in open(args.stage):
     words = line.split()
-    if words and words[0] == "removed":
-        removed = words[2:]
-        if len(removed) != int(words[1]):
-            raise SystemExit(f"eco_frozen: {args.stage} lists {len(removed)} removed cells, not {words[1]}")
+    if words and words[0] in ("removed", "moved"):
+        listed[words[0]] = words[2:]
+        if len(words[2:]) != int(words[1]):
+            raise SystemExit(f"eco_frozen: {args.stage} lists {len(words) - 2} {words[0]} cells, not {words[1]}")
+removed = listed.get("removed", [])
+moved = listed.get("moved", [])
 if not removed:
     raise SystemExit(f"eco_frozen: no removed cells in {args.stage}")
 
 
 def toml_list(names):
-    return "[\n" + "".join(f'  "{name}",\n' for name in names) + "]"
+    return "[\n" + "".join(f"  {json.dumps(name)},\n" for name in names) + "]"
 
 
 # A quarter above the patch's own size leaves room for the repair's buffers and diodes
@@ -51,13 +54,13 @@ with open(args.out, "w") as file:
     file.write(f'start = "{args.start}"\n')
     file.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
     file.write("except = " + toml_list(sorted(set(
-        [name.split("$")[0] + "*" for name in added_registers] + removed + ["FILLER_*"]))) + "\n")
+        [name.split("$")[0] + "*" for name in added_registers] + removed + moved))) + "\n")
     file.write('reason = "the added flops join the clock tree; the swept cells are the released cones that the '
-               'new ones replace, with their buffers and diodes; fill is placed again after the new cells"\n\n')
+               'new ones replace, with their buffers (removed diodes are not counted); the moved cells are drivers that repair upsized for the new loads, which the legalizer then shifted"\n\n')
     bounds = [
         ("cells_added", math.ceil(margin * (gates + registers)), f"{gates} gates and {registers} registers of the new cones"),
         ("cells_removed", math.ceil(margin * released), f"{released} gates of the released cones"),
-        ("cells_moved", 0, "only new and resized cells move"),
+        ("cells_moved", math.ceil(0.01 * (gates + registers)), "a hundredth of the new cones' cells: drivers that repair upsizes for the new loads"),
         ("nets_rerouted", math.ceil(margin * nets), f"{nets} nets of the new cones and registers"),
     ]
     for name, bound, source in bounds:

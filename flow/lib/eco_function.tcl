@@ -82,7 +82,8 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 puts "ECO: $fillers fill cells removed"
-global_route -start_incremental
+# Without capacity limits (see the end of the change)
+global_route -start_incremental -allow_congestion -infinite_cap -congestion_iterations 1
 
 # New registers on their scan twins. The clock and reset come from the
 # nearest register of the same unit on the same ones, so that the flop
@@ -132,10 +133,13 @@ foreach entry $eco_registers {
   }
 }
 
-# Changed sinks move to their new cones
+# Changed sinks move to their new cones. A net that loses a pin keeps a
+# wire to it, so its name is kept for a new route.
+set lost_pins [dict create]
 foreach entry $eco_sinks {
   lassign $entry name pin reference
   set iterm [[find_inst $name] findITerm $pin]
+  dict set lost_pins [[$iterm getNet] getName] 1
   $iterm disconnect
   $iterm connect [resolve_net $reference]
 }
@@ -152,6 +156,8 @@ proc real_loads {net} {
 }
 
 set removed {}
+set removed_diodes {}
+set freed {}
 set sweeping 1
 while {$sweeping} {
   set sweeping 0
@@ -182,13 +188,19 @@ while {$sweeping} {
       }
       foreach load [$net getITerms] {
         if {[[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
-          lappend removed [[$load getInst] getName]
+          lappend removed_diodes [[$load getInst] getName]
           odb::dbInst_destroy [$load getInst]
         }
       }
       odb::dbNet_destroy $net
     }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set lost_pins [[$iterm getNet] getName] 1
+      }
+    }
     lappend removed [$inst getName]
+    lappend freed [$inst getLocation]
     odb::dbInst_destroy $inst
     set sweeping 1
   }
@@ -198,7 +210,7 @@ foreach net [$block getNets] {
     odb::dbNet_destroy $net
   }
 }
-puts "ECO: [llength $new_insts] cells added, [llength $removed] removed by the sweep"
+puts "ECO: [llength $new_insts] cells added, [llength $removed] removed by the sweep, with [llength $removed_diodes] diodes"
 
 # Each new cell starts at the mean of the pins that it connects to, found
 # by a few rounds of averaging over the new cells' own positions
@@ -246,6 +258,48 @@ for {set round 0} {$round < 20} {incr round} {
     if {$count} {
       dict set position [$inst getName] [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
     }
+  }
+}
+# The cells would then crowd round their centre, and such a crowd of 2,000
+# cells left global routing with overflow and detailed routing stuck on one
+# worker. So each takes the nearest place that a swept cell has left, in
+# bins of 20 um, and the cone keeps the density of the one it replaces.
+set bin_size [expr {20 * $dbu}]
+set bins [dict create]
+foreach place $freed {
+  lassign $place x y
+  dict lappend bins "[expr {$x / $bin_size}],[expr {$y / $bin_size}]" $place
+}
+foreach inst $new_insts {
+  lassign [dict get $position [$inst getName]] x y
+  set best ""
+  for {set ring 0} {$best eq "" && $ring < 50} {incr ring} {
+    for {set dx -$ring} {$dx <= $ring} {incr dx} {
+      for {set dy -$ring} {$dy <= $ring} {incr dy} {
+        if {max(abs($dx), abs($dy)) != $ring} {
+          continue
+        }
+        set key "[expr {$x / $bin_size + $dx}],[expr {$y / $bin_size + $dy}]"
+        if {![dict exists $bins $key]} {
+          continue
+        }
+        foreach place [dict get $bins $key] {
+          lassign $place place_x place_y
+          set distance [expr {abs($place_x - $x) + abs($place_y - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $place
+            set best_key $key
+            set best_distance $distance
+          }
+        }
+      }
+    }
+  }
+  if {$best ne ""} {
+    set places [dict get $bins $best_key]
+    set index [lsearch -exact $places $best]
+    dict set bins $best_key [lreplace $places $index $index]
+    dict set position [$inst getName] $best
   }
 }
 foreach inst $new_insts {
@@ -362,6 +416,7 @@ foreach inst $new_registers {
   lassign $choice - distance chain flop
   set q_net [[$flop findITerm Q] getNet]
   set successor [direct_scan_load $q_net]
+  dict set lost_pins [$q_net getName] 1
   $successor disconnect
   $successor connect [[$inst findITerm Q] getNet]
   [$inst findITerm SCD] connect $q_net
@@ -433,6 +488,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict for {net_name -} $lost_pins {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched $net_name $net
+  }
+}
 dict for {net_name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -443,12 +504,20 @@ puts "ECO: $added cells added, [llength $removed] removed, [llength $moved] move
 set channel [open $report_dir/eco_function.txt w]
 puts $channel "added $added"
 puts $channel "removed [llength $removed] [lsort $removed]"
+puts $channel "diodes [llength $removed_diodes] [lsort $removed_diodes]"
 puts $channel "moved [llength $moved] [lsort $moved]"
 puts $channel "resized [llength $resized] [lsort $resized]"
 puts $channel "rerouted [dict size $touched]"
 close $channel
 
-global_route -end_incremental -allow_congestion
+write_db $build_dir/6_eco_placed.odb
+
+# The global router counts the whole block's overflow, which detailed
+# routing had cleared at release, and with 3,000 dirty nets it went on to
+# rip up routed nets around them (20 minutes of maze routing, then 30,000
+# detailed-route violations). The new nets are local, so their guides are
+# taken without capacity limits and the detailed router settles the rest.
+global_route -end_incremental -allow_congestion -infinite_cap -congestion_iterations 1
 
 # The router can stop on a pin without an access point (DRT-1231). The
 # wires of every net on that pin's cell go, and the route runs again.

@@ -1,0 +1,106 @@
+Grant-queue ECO on the release 1.0 database
+===========================================
+
+Release 1.0 has one erratum: the grant search compared 8-bit arrival stamps modulo 256, so a header missed a queued grant of its LLID that had waited 128 cycles or more. The fix gives each queue entry an aged flag, set at an age of 64. Rebuilding the block for it moved the placement and stopped at global route (groute-66a6bb5), so the fix is made as an ECO on the released routed database instead. The frozen design (`rtl/`, `model/`, `tb/`, `tests/`, constraints and flow) is the one of release 1.0, and `make` rebuilds its database. The RTL change and the bench change are the patches in `eco/grant_aged/`.
+
+Bench on the patched and the unpatched RTL
+------------------------------------------
+
+The ECO's cases (`make eco-tree`) were run on the RTL of release 1.0 with the ECO's bench, through a configuration that names the release RTL and the patched cases (run eco-unpatched, commit 4b90e63). Only `grants` fails, at its first aged-flag part:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 39 s
+         fail run/case=grants,casedir=cases: BENCH FAIL record 1 mismatch: expected 7ffffd8b 10004140, received 7ffffd8b 08004140
+
+On the patched copy the ECO configuration passes lock, design, bench, coverage and mutants (run eco-function, commit 4b90e63): lines 99.5%, branches 99.0%, mutants 27 of 30 and 16 of 20. The `grants` case now refills every one of the 12 queue slots after the sweep has aged them, and a copy of the patched RTL that never clears the flag of one slot fails the case for each of the 12 slots. `reset_fabric` gained a `CTX_SELECT` write cut by a fabric reset, which catches the register-file mutant that survived release 1.0's mutant check. The seven other survivors have their reasons in the verification document (Verification, Surviving mutants).
+
+The release database rebuilt
+----------------------------
+
+`make final gds views BACKEND_THREADS=14` on commit 35600dc, from an empty build folder, took 2 h 35 min (final-35600dc). It gave the figures of final-809199a: setup +0.354 ns at ss after the tree, and on the final database +0.313 ns at ss and +0.024 ns at ff in the flow's own report. The ECO starts from this database.
+
+The cone copy
+-------------
+
+`scripts/eco_cones.py` compares the released and the patched netlist, both from the release's synthesis script. A register input whose cone has another structure is then compared over 65,536 random patterns, because Yosys orders cells by name and ABC then permutes the pins of cones that the change never touched (2,453 sinks were of another structure but equal). 112 register inputs changed (`found_start`, `found_length`, `released` and the two `hit` flags), and the 12 aged flags are new.
+
+.. code-block:: text
+
+   old netlist: 48287 cells, new netlist: 48488 cells
+   changed sinks 112, added registers 12, removed registers 0, cone gates 1958
+   gates in the released cones: 2540
+   layout nets that the cones reuse: 228
+
+The new cones reach back to registers, ports and the released nets that equal one of their nets. The first stage on the released database (eco-placed, on the database that the ECO stage writes before it routes) found the cone copy right in all but one register:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   FAIL  frozen       6 of 7 items passed
+         fail listed: 11 frozen.except names that match no change: ANTENNA_317, ANTENNA_318, ...
+   FAIL  equiv        5 of 6 items passed
+         fail registers: 1 of 12016 registers' next states differ from the synthesised netlist: u_grant.found_start[31]
+
+The register's cone reused a released net that equalled its new net over the 65,536 patterns but differed in 10 of 262,144 others. A net of the layout is now reused only when both cones read the same leaves, at most 20 of them, and agree on all their combinations. That leaves 234 reuses and 2,116 gates to copy. The frozen check counts neither antenna diodes nor fill, so the diodes that go with the swept nets are listed apart and left out of its exceptions, as is the fill. On the next ECO database before routing (eco-placed, commit of this record), equivalence and the frozen table pass:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  equiv        6 of 6 items passed, 74 s
+   PASS  frozen       7 of 7 items passed, 90 s
+   goals: cells_added 2143 (at most 2660), cells_removed 1902 (at most 3175),
+          cells_moved 1 (at most 22), nets_rerouted 3165 (at most 4043)
+
+The moved cell, `_61936_`, is one of three released drivers that repair upsized for the loads of the new cones. The legalizer then shifted it by 1.4 um and 2.7 um (R0 to MX), since resized cells are not locked.
+
+.. list-table:: Before and after the cone copy (database before routing)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (final-35600dc)
+     - ECO (eco-placed)
+   * - Cells
+     - 48,277 after synthesis
+     - +2,143, -1,902 (and 10 diodes)
+   * - Registers
+     - 12,004 scan flops
+     - +12 (the aged flags), chains of 1,704 to 1,708
+   * - Equivalence with the patched RTL's netlist
+     - -
+     - pass, 12,016 registers
+   * - Setup at ss, hold at ff (flow, extracted)
+     - +0.313 ns, +0.024 ns
+     - not measured: no routed ECO database
+
+Routing
+-------
+
+The ECO stage removes the fill, copies the cones, sweeps the gates that drive nothing any more (1,723 cells), puts the aged flops on the clock leaf and reset net of the nearest register of the same clock and reset, adds each to a scan chain within 400 um that has taken the fewest new flops (chains of 1,704 to 1,708 flops), repairs slew and hold, legalizes the new cells with every other cell locked, and routes the nets of new cells and the nets that lost a pin. None of its routes converged this session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route
+     - Detailed route
+   * - eco-route-1
+     - new cells at the mean of their connections
+     - 17 min of maze routing, ended with congestion
+     - 30,759 violations at 30% of the first pass, then one worker for 15 minutes, stopped
+   * - eco-route-2
+     - new cells on the places of the swept cells (total displacement 1,695 um), guides without capacity limits
+     - 7 minutes
+     - 30,205 violations at 30%, 64,281 at 60%, stopped
+   * - eco-route-3
+     - proven reuse only, and also the nets that lost a pin in the sweep routed again (3,406 nets)
+     - 6 minutes
+     - see below
+
+The release's own ECO rounds, which route about 260 nets on the same database, start with 487 violations at 30% of the first pass. A count a hundred times that, for ten times the nets, points at wires that the change left in conflict, not at the density, since the cells take the released cells' places. The nets that lost a pin in the sweep kept their wires to the removed pins (the input nets of 1,723 swept gates), and the third run routes them again. The third run routes them again.
+
+Not run
+-------
+
+No ECO database was routed, so the sign-off of the ECO configuration, the scan shift simulation of its netlist and its views have not run. The four-state reset simulation and the latency check passed on the patched netlist and RTL (a99fc8f).

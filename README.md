@@ -4,7 +4,7 @@
 
 ![Final layout, commit 440eead, run final-440eead (final-809199a is the same layout)](runs/layout.png)
 
-Release 1.0 (commit 809199a, tag v1.0) is signed off: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder built the block to GDS and the hand-off views, and ended SIGNOFF PASS (build final-809199a, sign-off run release-809199a, 3 h 14 min), with the scan shift simulation, the four-state reset simulation, the latency check, the floorplan check and the withdrawn-macro check passing. Its record is `runs/2026-12-24-release.rst`, and each figure below names the commit and the run of the run table (`runs/index.rst`) that made it. After the release, a bench case found a fault in the grant queue, which commit e5a40a9 mends in the RTL. That RTL has passed the bench, coverage and mutants, but its first build stopped at global route on overflow at the lane-2 read edge (groute-66a6bb5), so HEAD is not signed off (see Open items and known weaknesses).
+Release 1.0 (commit 809199a, tag v1.0) is signed off: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder built the block to GDS and the hand-off views, and ended SIGNOFF PASS (build final-809199a, sign-off run release-809199a, 3 h 14 min), with the scan shift simulation, the four-state reset simulation, the latency check, the floorplan check and the withdrawn-macro check passing. Its record is `runs/2026-12-24-release.rst`, and each figure below names the commit and the run of the run table (`runs/index.rst`) that made it. After the release, a bench case found a fault in the grant queue. Its fix is made as an ECO on the released database, release 1.1, which is not signed off yet (see Release 1.1). `rtl/`, `tb/`, `tests/`, the constraints and the flow are those of release 1.0, and `make` rebuilds its database: the rebuild of this session (final-35600dc, 2 h 35 min to the views) gave the flow figures of final-809199a, setup +0.354 ns after the tree and +0.313 ns at ss on the final database.
 
 | Target (specification) | Measured | Commit, run | Status |
 |---|---|---|---|
@@ -31,7 +31,7 @@ Release 1.0 (commit 809199a, tag v1.0) is signed off: `make signoff SIGNOFF_ARGS
 
 The pending list is empty. These weaknesses are known and not fixed.
 
-- The layout and every figure in the table above come from the RTL of 96da1b2. Commit e5a40a9 mends a functional fault in that RTL: a header missed a queued grant of its LLID that had waited 128 cycles or more, because the search compared 8-bit arrival stamps modulo 256, and a grant queued 256 cycles or more became ineligible again for up to 12 cycles. Grants wait that long when they arrive during the 256-cycle sweep after a core reset, or when headers take every context slot with fewer than 6 grants queued. The header then took the context's grant, so its record's early, overrun and no-grant flags could be wrong. The new RTL has not been through layout, so HEAD is not signed off until a `make signoff` of it passes. Its first build (groute-66a6bb5, `runs/2026-12-24-grant-fix-groute.rst`) stopped at global route: overflow 419, with 150 cells away from the SRAM edges at the read edge of the lane-2 macros, and setup after the tree +0.072 ns at ss against +0.354 ns in the release. The placement moved, while the grant logic itself lies far from that edge, so the flow's closure rests on one placement more than it should.
+- Release 1.1 is not signed off. Its ECO stage copies the changed cones into the released database, and the result is proven equivalent to the patched RTL's netlist before routing, but its routes did not converge this session (see Release 1.1), so the layout checks of `signoff/uta_eco.toml` have not run on a routed ECO database. Until they pass, the erratum of release 1.0 stands for any chip built from its views.
 
 - The last ECO round adds diodes only if its own route needs an antenna repair, and such diodes come after the round's last repair, so only the sign-off electrical check would judge them.
 - The second ECO round's repair_design judges the buffers that it inserts by wire load models (EST-0027), because the round reads SPEF. The last round sees those nets on extracted wires.
@@ -40,10 +40,10 @@ The pending list is empty. These weaknesses are known and not fixed.
 - The global router under-estimates the long nets along the SRAM edges, where its overflow lies (157 cells in groute-513781d).
 - Detailed routing with its antenna rounds took 96 minutes at 14 threads on an otherwise idle machine and 195 minutes beside other runs, and `make signoff` from a clean checkout 3 h 31 min in the first case (whole-440eead) and 3 h 14 min in the release run (release-809199a, 90 minutes of detailed routing).
 - CI from a clean clone with an empty environment took 16 minutes at `CI_THREADS=12` on an otherwise idle machine (commit 29fd526, 951 s) and 25 minutes at `CI_THREADS=4` (commit 308a0f7), where the mutant runs on one core take 23 minutes. So the 20-minute aim is met only with about twelve free cores.
-- With the grant-queue change the placed design fills 46.0% of the L in the CI flow (commit 29fd526), and the floorplan check passes at the upper end of its 44 to 46%. The outline is frozen, so a further growth of the logic would fail that check.
 - The LEF abstract leaves the notch without an obstruction, since OpenROAD rejects an OVERLAP layer in it (ODB-0176).
-- The design has 48,277 cells after synthesis (release-809199a), and 48,488 with the grant-queue change of e5a40a9 (synthesis only), 34% above the plan's estimate of about 36,000, and the deskew FIFO at `DESKEW_DEPTH` 8 tolerates 102.4 ns of channel skew instead of the planned 154 ns.
-- The part of the `grants` case that catches a grant joining the empty queue on a slot with a stale aged flag depends on which slot the head points to, which neither the model nor the case checks. A change to the case's earlier grants can make it stop catching that fault while it still passes, and only a new mutant run shows this.
+- The design has 48,277 cells after synthesis (release-809199a), and 48,488 with the grant-queue ECO's RTL (synthesis only), 34% above the plan's estimate of about 36,000, and the deskew FIFO at `DESKEW_DEPTH` 8 tolerates 102.4 ns of channel skew instead of the planned 154 ns.
+- The ECO copies whole cones: 2,116 gates and 12 flops replace 1,902 released gates for an RTL change of about 200 cells, because Yosys and ABC restructure the search logic when the aged flag joins it, and only 234 released nets, proven equal on every combination of at most 20 leaves, are reused. A search for patch points (released nets whose function the change alters, driven from their new counterparts) found 150 points, but their new cones were as large, so it was not kept.
+- A copy of the patched RTL that sets a slot's aged flag without testing its valid bit passes the `grants` case. We take it to be equivalent, since the push that fills an empty slot always clears its flag, but that is not proved.
 - The Murphi models leave out the restart flags and the X1 bypass.
 - The bench cases repeat some stimulus between `tb/` and `tests/`, and some interface details added during closure have no bench case of their own.
 - DRC treats the SRAMs as the kit's black boxes and checks no density, LVS treats them as black boxes, and the IR and power figures rest on the typical-only SRAM view, so they are estimates.
@@ -54,12 +54,26 @@ Release 1.0 is commit 809199a, tagged v1.0. Its flow and RTL are those of commit
 
 - Sign-off: `make signoff SIGNOFF_ARGS=--release BACKEND_THREADS=14` from a clean checkout of 809199a, with an empty build folder and beside the locked limits, ended SIGNOFF PASS with 30 checks passed (run release-809199a). The scan shift simulation, the four-state reset simulation, the latency check, the floorplan check and the withdrawn-macro check passed in the same run. Every figure equals the record in runs/signoff.csv, which the record check compared.
 - Pending items: none in `signoff/pending`.
-- Erratum: a header misses a queued grant of its LLID that has waited 128 cycles or more, and takes the context's grant, so the early, overrun and no-grant flags of its record can be wrong. Grants wait that long when they arrive during the 256-cycle sweep after a core reset, or when headers take every context slot with fewer than 6 grants queued. A grant queued 256 cycles or more also leaves the queue up to 12 cycles late. Commit e5a40a9 mends this after the release.
+- Erratum: a header misses a queued grant of its LLID that has waited 128 cycles or more, and takes the context's grant, so the early, overrun and no-grant flags of its record can be wrong. Grants wait that long when they arrive during the 256-cycle sweep after a core reset, or when headers take every context slot with fewer than 6 grants queued. A grant queued 256 cycles or more also leaves the queue up to 12 cycles late. The grant-queue ECO (`eco/grant_aged/`, release 1.1) mends this.
 - Weaknesses: those listed under Open items and known weaknesses, among them the 102.4 ns skew tolerance at `DESKEW_DEPTH` 8, the models' scope, the estimates that rest on the typical-only SRAM view, and DRC and LVS with the SRAMs as black boxes.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with the grant-queue ECO, and it is not signed off. The ECO leaves `rtl/`, `tb/`, `tests/`, the constraints and the flow as release 1.0 built them. `eco/grant_aged/rtl.patch` adds the aged flag and `eco/grant_aged/bench.patch` the bench, model and case changes. `make eco-tree` applies them to a copy under `build/eco/tree/`, `make eco-final eco-views` builds the ECO on the released database, and `make signoff` runs the sign-off command on `signoff/uta.toml` and `signoff/uta_eco.toml` side by side, with our own checks on each. The ECO configuration has the same limits, a `[frozen]` table with the released database as its start (ports, pins, pin order, outline, placement and clock tree kept, and each exception given with its reason), and goals on the cells added, removed and moved and the nets rerouted, each a quarter above the patch's own size.
+
+| Item | Result | Commit, run |
+|---|---|---|
+| Bench, coverage, mutants on the patched copy | pass; lines 99.5%, branches 99.0%, mutants 27 of 30 and 16 of 20 | 4b90e63, eco-function |
+| ECO cases on the release 1.0 RTL | only `grants` fails (record 1: expected 7ffffd8b 10004140, received 7ffffd8b 08004140) | 4b90e63, eco-unpatched |
+| Four-state reset simulation and latency check on the patched RTL and its netlist | pass (48,488 cells) | a99fc8f, own checks |
+| Design review of the change | no fault; the flag's reliance on the cycle count advancing by one is listed as G2 | review only |
+| ECO stage on the released database, before routing | 2,143 cells added, 1,902 removed, 1 moved (an upsized driver), 3,165 nets to route, all within the goals; equivalence with the patched RTL's netlist passes for all 12,016 registers, and the frozen table passes | eco-placed (this commit) |
+| ECO routing | detailed routing did not converge in the runs of this session (see `runs/2026-12-25-grant-eco.rst`) | open (eco-route-1 to 3) |
+| Sign-off of the ECO configuration | not run on an ECO database | open |
 
 ## RTL freeze
 
-The RTL was frozen at commit 96da1b2. From there on an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it names that reason. One change has come since: commit e5a40a9 gives each grant-queue entry an aged flag, with the failing `grants` bench case as its reason (see Open items and known weaknesses). Coverage (99.5% of lines and 99.0% of branches, 90% required) is part of the CI run from the commit that declares the freeze.
+The RTL was frozen at commit 96da1b2. From there on an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it names that reason. After release 1.0 such a change is an ECO: `rtl/` keeps the released RTL, and the change is a patch in `eco/`. The one ECO so far, `eco/grant_aged/`, gives each grant-queue entry an aged flag, with the failing `grants` bench case as its reason, and went through a design review of its own (Design review, Grant-queue change). Coverage (99.5% of lines and 99.0% of branches, 90% required) is part of the CI run from the commit that declares the freeze.
 
 ## Documents
 
@@ -84,7 +98,7 @@ The test command, which CI runs:
 
     make test
 
-It runs the model's unit checks and the memory-list test, then `signoff run signoff/uta.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement (`make ci-flow`), then `signoff run signoff/uta.toml --early` on the placed database beside the floorplan check. `CI_THREADS` (15 by default) gives the cores: a third to the RTL checks and the rest to the flow. A failing step fails the run, after every step beside it has ended. At 6 cores a clean clone took 31 min, against 36 min with the steps one after another.
+It runs the model's unit checks and the memory-list test, builds the ECO's patched copy (`make eco-tree`), then `signoff run signoff/uta.toml --only lock,design,bench,coverage,mutants` and after it `signoff run signoff/uta_eco.toml --only lock,design,bench` beside the flow through global placement (`make ci-flow`), then `signoff run signoff/uta.toml --early` on the placed database beside the floorplan check. `CI_THREADS` (15 by default) gives the cores: a third to the RTL checks and the rest to the flow. A failing step fails the run, after every step beside it has ended. At 6 cores a clean clone took 31 min, against 36 min with the steps one after another.
 
 Other targets:
 
@@ -97,7 +111,8 @@ Other targets:
 | `make model` | the Murphi models (outside CI) |
 | `make xprop` | four-state reset simulation of the synthesized netlist in Icarus |
 | `make latency` | the two fixed latencies, measured on the RTL |
-| `make signoff` | the whole build, the sign-off command (`--record`, `SIGNOFF_THREADS` cores, 14 by default; `SIGNOFF_ARGS=--release` for a release) and every own check from a clean checkout |
+| `make eco-tree`, `eco-synth`, `eco-function`, `eco-final`, `eco-views`, `eco-frozen` | the grant-queue ECO: the patched copy, its synthesis with the release's script, the cone copy on the released database (`scripts/eco_cones.py`, `flow/lib/eco_function.tcl`), the release's timing rounds, final stage, GDS and views in the copy, and the ECO configuration's frozen table and goals (`scripts/eco_frozen.py`) |
+| `make signoff` | the whole build, the ECO, the sign-off command (`--record`, `SIGNOFF_THREADS` cores, 14 by default; `SIGNOFF_ARGS=--release` for a release) and every own check from a clean checkout |
 
 `build/` holds every generated file. It may be a link to a cache folder, and `make` rebuilds everything in it from the committed files.
 

@@ -42,7 +42,7 @@ The new cones reach back to registers, ports and the released nets that equal on
    FAIL  equiv        5 of 6 items passed
          fail registers: 1 of 12016 registers' next states differ from the synthesised netlist: u_grant.found_start[31]
 
-The register's cone reused a released net that equalled its new net over the 65,536 patterns but differed in 10 of 262,144 others. A net of the layout is now reused only when both cones read the same leaves, at most 20 of them, and agree on all their combinations. That leaves 234 reuses and 2,116 gates to copy. The frozen check counts neither antenna diodes nor fill, so the diodes that go with the swept nets are listed apart and left out of its exceptions, as is the fill. On the next ECO database before routing (eco-placed, commit of this record), equivalence and the frozen table pass:
+The register's cone reused a released net that equalled its new net over the 65,536 patterns but differed in 10 of 262,144 others. A net of the layout is now reused only when both cones read the same leaves, at most 20 of them, and agree on all their combinations. That leaves 234 reuses and 2,116 gates to copy. The frozen check counts neither antenna diodes nor fill, so the diodes that go with the swept nets are listed apart and left out of its exceptions, as is the fill. On the next ECO database before routing (eco-placed, commit a2ec0ef), equivalence and the frozen table pass:
 
 .. code-block:: text
 
@@ -76,7 +76,7 @@ The moved cell, `_61936_`, is one of three released drivers that repair upsized 
 Routing
 -------
 
-The ECO stage removes the fill, copies the cones, sweeps the gates that drive nothing any more (1,723 cells), puts the aged flops on the clock leaf and reset net of the nearest register of the same clock and reset, adds each to a scan chain within 400 um that has taken the fewest new flops (chains of 1,704 to 1,708 flops), repairs slew and hold, legalizes the new cells with every other cell locked, and routes the nets of new cells and the nets that lost a pin. None of its routes converged this session:
+The ECO stage removes the fill, copies the cones, sweeps the gates that drive nothing any more (1,723 cells in the first two runs, 1,902 in the third), puts the aged flops on the clock leaf and reset net of the nearest register of the same clock and reset, adds each to a scan chain within 400 um that has taken the fewest new flops (chains of 1,704 to 1,708 flops), repairs slew and hold, legalizes the new cells with every other cell locked, and routes the nets of new cells and the nets that lost a pin. None of its routes converged this session:
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +96,19 @@ The ECO stage removes the fill, copies the cones, sweeps the gates that drive no
    * - eco-route-3
      - proven reuse only, and also the nets that lost a pin in the sweep routed again (3,406 nets)
      - 6 minutes
-     - see below
+     - 28,247 violations at 30%, 122,120 after the first pass, stopped
 
-The release's own ECO rounds, which route about 260 nets on the same database, start with 487 violations at 30% of the first pass. A count a hundred times that, for ten times the nets, points at wires that the change left in conflict, not at the density, since the cells take the released cells' places. The nets that lost a pin in the sweep kept their wires to the removed pins (the input nets of 1,723 swept gates), and the third run routes them again. The third run routes them again.
+The release's own ECO rounds, which route about 260 nets on the same database, start with 487 violations at 30% of the first pass. A count a hundred times that, for ten times the nets, points at wires that the change left in conflict, not at the density, since the cells take the released cells' places. The nets that lost a pin in the sweep kept their wires to the removed pins (the input nets of 1,723 swept gates), and the third run routes them again, with no better result. Its first pass ended with these violations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 122120.
+   Viol/Layer        mcon   met1    via   met2   via2   met3   met4
+   Cut Spacing        167      0      2      0     31      0      0
+   Metal Spacing        0   5273      0   3482      0    922      0
+   Short                0  71116    260  36952     31   2716    331
+
+Shorts on met1 and met2 are 90% of them, about 30 for each new cell, so the new cells or their nets meet wires that the stage does not remove, or the router's first pass is denied the tracks that the swept nets left. The next step is a detailed route of one iteration on the saved database before routing (`6_eco_placed.odb`), with its marker report, to see which nets the shorts join and where they lie, before any other change.
 
 Not run
 -------

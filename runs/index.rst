@@ -616,6 +616,36 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 64,281+
      - +1,982 / -1,723 cells
      - grant ECO
+   * - eco-unpatched
+     - 4b90e63
+     - the ECO's bench and cases on the release 1.0 RTL: only grants fails
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - grant ECO
+   * - eco-placed
+     - a2ec0ef
+     - ECO database before routing: structure, equiv (12,016 registers), frozen and the ECO goals pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - +2,143 / -1,902 cells, 1 moved
+     - grant ECO
+   * - eco-route-3
+     - a2ec0ef
+     - ECO stage with proven reuse and lost-pin nets, stopped after the first detailed-route pass
+     - -
+     - -
+     - -
+     - -
+     - 122,120 (first pass)
+     - +2,143 / -1,902 cells
+     - grant ECO
 
 The records:
 

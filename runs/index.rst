@@ -597,7 +597,7 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 48,488 cells (synthesis)
      - grant ECO
    * - eco-route-1
-     - a99fc8f
+     - ebdaebb
      - ECO stage, stopped in detailed routing (global route 17 min with overflow, 30,759 violations at 30%, one worker)
      - -
      - -
@@ -607,7 +607,7 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - +1,976 / -1,723 cells
      - grant ECO
    * - eco-route-2
-     - a99fc8f
+     - ebdaebb with the placement and guide changes of a2ec0ef
      - ECO stage with the new cells on the swept cells' places, stopped in detailed routing (64,281 violations at 60%)
      - -
      - -

@@ -306,6 +306,6 @@ No port sequence in functional use tells the other seven survivors apart from th
    * - `u_record.row_free` stuck at 1 in `room` (`uta_record.sv` line 68)
      - The reader issues a read whenever the buffer holds a record and fewer than three words are on their way out, and at most one word leaves per cycle. So while 256 records wait in the buffer, a record whose second word has been read is still held, and `held` is 257. The row check never binds alone.
 
-We also applied the four lost resets (FIFO entry 6 in both front ends) and the running-state load by hand in copies of the RTL and ran them against 16 trial cases, whose core reset falls one cycle later each in a stream of truncations at delay 5. The resets met `m2_early` holding closes, `skip_update` set, every FIFO entry valid and every value of the tag count, and every trial passed with each mutant. A copy that holds `m2_early` through the reset instead of loading it failed two of the trials. A copy with a check on `row_free` ran the twelve cases and a trial with random `rec_ready` stalls, and `row_free` was low in 1,164 cycles, each with 257 records held.
+The four lost resets (FIFO entry 6 in both front ends) and the running-state load were also applied in copies of the RTL and run against 16 trial cases, whose core reset falls one cycle later each in a stream of truncations at delay 5. The resets met `m2_early` holding closes, `skip_update` set, every FIFO entry valid and every value of the tag count, and every trial passed with each mutant. A copy that holds `m2_early` through the reset instead of loading it failed two of the trials. A copy with a check on `row_free` ran the twelve cases and a trial with random `rec_ready` stalls, and `row_free` was low in 1,164 cycles, each with 257 records held.
 
 Note that a reset pulse that meets no core edge would leave `m2_early` and `skip_update` set and could show them. Such a pulse can only come from the pin with `test_mode` at 1, which functional use never sets and which the case format cannot drive.

@@ -283,10 +283,7 @@ def main():
 
     def support(netlist, net):
         leaves = set()
-        for other in netlist.cone_nets([net]) | {net}:
-            if netlist.leaf(other):
-                leaves.add(other)
-                continue
+        for other in netlist.cone_nets([net]):
             name, _ = netlist.drivers[other]
             kind, pins = netlist.cells[name]
             leaves.update(source for pin, source in pins.items()

@@ -30,16 +30,21 @@ released = figure("gates in the released cones")
 added_registers = re.findall(r"^  (\S+)$", cones.split("added registers:")[1].split("removed registers:")[0], re.M)
 
 listed = {}
+region_nets = None
 for line in open(args.stage):
     words = line.split()
     if words and words[0] in ("removed", "moved"):
         listed[words[0]] = words[2:]
         if len(words[2:]) != int(words[1]):
             raise SystemExit(f"eco_frozen: {args.stage} lists {len(words) - 2} {words[0]} cells, not {words[1]}")
+    if words and words[0] == "region":
+        region_nets = int(words[5])
 removed = listed.get("removed", [])
 moved = listed.get("moved", [])
 if not removed:
     raise SystemExit(f"eco_frozen: no removed cells in {args.stage}")
+if region_nets is None:
+    raise SystemExit(f"eco_frozen: no routing region in {args.stage}")
 
 
 def toml_list(names):
@@ -61,7 +66,8 @@ with open(args.out, "w") as file:
         ("cells_added", math.ceil(margin * (gates + registers)), f"{gates} gates and {registers} registers of the new cones"),
         ("cells_removed", math.ceil(margin * released), f"{released} gates of the released cones"),
         ("cells_moved", math.ceil(0.01 * (gates + registers)), "a hundredth of the new cones' cells: drivers that repair upsizes for the new loads"),
-        ("nets_rerouted", math.ceil(margin * nets), f"{nets} nets of the new cones and registers"),
+        ("nets_rerouted", math.ceil(margin * nets) + region_nets,
+         f"{nets} nets of the new cones and registers, and the {region_nets} released nets that lie wholly within 20 um of the new cells and are routed again to make room"),
     ]
     for name, bound, source in bounds:
         file.write(f"# {source}\n[[goal]]\nfigure = \"{name}\"\nmax = {bound}\n\n")

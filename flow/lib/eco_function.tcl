@@ -157,7 +157,6 @@ proc real_loads {net} {
 
 set removed {}
 set removed_diodes {}
-set freed {}
 set sweeping 1
 while {$sweeping} {
   set sweeping 0
@@ -200,7 +199,6 @@ while {$sweeping} {
       }
     }
     lappend removed [$inst getName]
-    lappend freed [$inst getLocation]
     odb::dbInst_destroy $inst
     set sweeping 1
   }
@@ -212,13 +210,11 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $new_insts] cells added, [llength $removed] removed by the sweep, with [llength $removed_diodes] diodes"
 
-# Each new cell starts at the mean of the pins that it connects to, found
-# by a few rounds of averaging over the new cells' own positions
-set new_names [dict create]
-foreach inst $new_insts {
-  dict set new_names [$inst getName] 1
-}
-set position [dict create]
+# New cells by global placement, with every other cell locked and the
+# release's target density. They start at the centre of the changed sinks.
+# Averaging over neighbours and then taking the swept cells' places gave
+# three times the wire of the swept cones, which detailed routing could not
+# fit (about 120,000 shorts after its first pass).
 set sinks_x 0
 set sinks_y 0
 foreach entry $eco_sinks {
@@ -227,83 +223,21 @@ foreach entry $eco_sinks {
   incr sinks_y $y
 }
 set centre [list [expr {$sinks_x / [llength $eco_sinks]}] [expr {$sinks_y / [llength $eco_sinks]}]]
-foreach inst $new_insts {
-  dict set position [$inst getName] $centre
-}
-for {set round 0} {$round < 20} {incr round} {
-  foreach inst $new_insts {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_name [[$other getInst] getName]
-        if {$other_name eq [$inst getName]} {
-          continue
-        }
-        if {[dict exists $position $other_name]} {
-          lassign [dict get $position $other_name] x y
-        } else {
-          lassign [[$other getInst] getLocation] x y
-        }
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-      }
-    }
-    if {$count} {
-      dict set position [$inst getName] [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
-    }
-  }
-}
-# The cells would then crowd round their centre, and such a crowd of 2,000
-# cells left global routing with overflow and detailed routing stuck on one
-# worker. So each takes the nearest place that a swept cell has left, in
-# bins of 20 um, and the cone keeps the density of the one it replaces.
-set bin_size [expr {20 * $dbu}]
-set bins [dict create]
-foreach place $freed {
-  lassign $place x y
-  dict lappend bins "[expr {$x / $bin_size}],[expr {$y / $bin_size}]" $place
-}
-foreach inst $new_insts {
-  lassign [dict get $position [$inst getName]] x y
-  set best ""
-  for {set ring 0} {$best eq "" && $ring < 50} {incr ring} {
-    for {set dx -$ring} {$dx <= $ring} {incr dx} {
-      for {set dy -$ring} {$dy <= $ring} {incr dy} {
-        if {max(abs($dx), abs($dy)) != $ring} {
-          continue
-        }
-        set key "[expr {$x / $bin_size + $dx}],[expr {$y / $bin_size + $dy}]"
-        if {![dict exists $bins $key]} {
-          continue
-        }
-        foreach place [dict get $bins $key] {
-          lassign $place place_x place_y
-          set distance [expr {abs($place_x - $x) + abs($place_y - $y)}]
-          if {$best eq "" || $distance < $best_distance} {
-            set best $place
-            set best_key $key
-            set best_distance $distance
-          }
-        }
-      }
-    }
-  }
-  if {$best ne ""} {
-    set places [dict get $bins $best_key]
-    set index [lsearch -exact $places $best]
-    dict set bins $best_key [lreplace $places $index $index]
-    dict set position [$inst getName] $best
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 foreach inst $new_insts {
-  $inst setLocation {*}[dict get $position [$inst getName]]
+  $inst setLocation {*}$centre
+  $inst setPlacementStatus PLACED
+}
+# A site of padding on each side keeps room for the new cells' pins, which
+# sit far denser than the released cells around them
+global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
@@ -337,7 +271,6 @@ foreach entry $eco_peers {
 # chain that has taken the fewest new flops so far, so that the chains stay
 # within a flop or two of each other. The chain report names flops as the
 # database does.
-set scan_enable [$block findNet scan_en]
 
 # The next flop of a chain, through a buffer that placement repair put
 # between the stages of a synchronizer
@@ -420,7 +353,7 @@ foreach inst $new_registers {
   $successor disconnect
   $successor connect [[$inst findITerm Q] getNet]
   [$inst findITerm SCD] connect $q_net
-  [$inst findITerm SCE] connect $scan_enable
+  [$inst findITerm SCE] connect [[$flop findITerm SCE] getNet]
   set data [dict get $chains $chain]
   lset data 2 [expr {[lindex $data 2] + 1}]
   set order [lindex $data 1]
@@ -453,13 +386,18 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set new_sta_insts [lmap inst $new_insts {sta::find_instance [$inst getName]}]
+set_placement_padding -instances $new_sta_insts -left 1 -right 1
 detailed_placement
 separate_npc_pairs
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 set_placement_padding -masters $tie_cell -left 0 -right 0
+set_placement_padding -instances $new_sta_insts -left 0 -right 0
 check_placement -verbose
+# New cells join the supplies by the grid's rules, which the database keeps
+global_connect
 
 # Every net on a new, moved or resized cell is routed again
 set touched [dict create]
@@ -494,13 +432,52 @@ dict for {net_name -} $lost_pins {
     dict set touched $net_name $net
   }
 }
+
+# Nets that lie wholly within 20 um of the new cells' extent are routed again
+# as well, on their released guides. With only the changed nets free, the
+# router had to thread 3,400 nets between fixed wires and left 38,000
+# violations after its first pass.
+set margin [expr {20 * $dbu}]
+set edges_x {}
+set edges_y {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend edges_x [$box xMin] [$box xMax]
+  lappend edges_y [$box yMin] [$box yMax]
+}
+set region_x0 [expr {[tcl::mathfunc::min {*}$edges_x] - $margin}]
+set region_x1 [expr {[tcl::mathfunc::max {*}$edges_x] + $margin}]
+set region_y0 [expr {[tcl::mathfunc::min {*}$edges_y] - $margin}]
+set region_y1 [expr {[tcl::mathfunc::max {*}$edges_y] + $margin}]
+set region_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"
+      || [llength [$net getBTerms]] || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set inside 1
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {[$box xMin] < $region_x0 || [$box xMax] > $region_x1 || [$box yMin] < $region_y0 || [$box yMax] > $region_y1} {
+      set inside 0
+      break
+    }
+  }
+  if {$inside} {
+    dict set touched [$net getName] $net
+    incr region_nets
+  }
+}
 dict for {net_name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: $added cells added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized, [dict size $touched] nets routed again"
+puts "ECO: $added cells added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized, [dict size $touched] nets routed again, $region_nets of them only for room"
 set channel [open $report_dir/eco_function.txt w]
 puts $channel "added $added"
 puts $channel "removed [llength $removed] [lsort $removed]"
@@ -508,6 +485,7 @@ puts $channel "diodes [llength $removed_diodes] [lsort $removed_diodes]"
 puts $channel "moved [llength $moved] [lsort $moved]"
 puts $channel "resized [llength $resized] [lsort $resized]"
 puts $channel "rerouted [dict size $touched]"
+puts $channel "region [expr {$region_x0 / $dbu}] [expr {$region_y0 / $dbu}] [expr {$region_x1 / $dbu}] [expr {$region_y1 / $dbu}] $region_nets"
 close $channel
 
 write_db $build_dir/6_eco_placed.odb

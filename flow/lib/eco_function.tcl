@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 puts "ECO: $fillers fill cells removed"
 # Without capacity limits (see the end of the change)
-global_route -start_incremental -allow_congestion -infinite_cap -congestion_iterations 1
+global_route -start_incremental -allow_congestion -congestion_iterations 10
 
 # New registers on their scan twins. The clock and reset come from the
 # nearest register of the same unit on the same ones, so that the flop
@@ -234,9 +234,10 @@ foreach inst $new_insts {
   $inst setLocation {*}$centre
   $inst setPlacementStatus PLACED
 }
-# A site of padding on each side keeps room for the new cells' pins, which
-# sit far denser than the released cells around them
-global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
+# Two sites of padding on each side keep room for the new cells' pins. With
+# one, 20 um bins held up to 144 signal pins, where the release's densest
+# held 114, and detailed routing stalled at about 50,000 violations.
+global_placement -skip_io -density $place_density -pad_left 2 -pad_right 2
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -387,7 +388,7 @@ foreach inst [$block getInsts] {
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set new_sta_insts [lmap inst $new_insts {sta::find_instance [$inst getName]}]
-set_placement_padding -instances $new_sta_insts -left 1 -right 1
+set_placement_padding -instances $new_sta_insts -left 2 -right 2
 detailed_placement
 separate_npc_pairs
 foreach inst $locked {
@@ -469,6 +470,10 @@ foreach net [$block getNets] {
   if {$inside} {
     dict set touched [$net getName] $net
     incr region_nets
+    # A pin taken off and put back marks the net for the global router
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 dict for {net_name net} $touched {
@@ -490,12 +495,12 @@ close $channel
 
 write_db $build_dir/6_eco_placed.odb
 
-# The global router counts the whole block's overflow, which detailed
-# routing had cleared at release, and with 3,000 dirty nets it went on to
-# rip up routed nets around them (20 minutes of maze routing, then 30,000
-# detailed-route violations). The new nets are local, so their guides are
-# taken without capacity limits and the detailed router settles the rest.
-global_route -end_incremental -allow_congestion -infinite_cap -congestion_iterations 1
+# The new nets and the region's nets get guides within the tracks' capacity.
+# Guides without limits sent them through full cells. The router also
+# counts the overflow that detailed routing cleared at release and rips up
+# routed nets for it (20 minutes of maze routing in one run), so its
+# rounds are bounded.
+global_route -end_incremental -allow_congestion -congestion_iterations 10
 
 # The router can stop on a pin without an access point (DRT-1231). The
 # wires of every net on that pin's cell go, and the route runs again.
@@ -519,8 +524,14 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   puts "ECO: no access point at $pin, the nets of [$inst getName] are routed again"
+  # The markers of the stopped route stay to the end of the session, so the
+  # next route stops after 20 iterations rather than 64
+  set ::env(ROUTE_END_ITER) 20
 }
-repair_routed_antennas $report_dir/6_route.antenna.rpt $drc_report 3
+# Antennas are repaired by the timing rounds that follow, each in a session
+# of its own. In this session repair_antennas crashed (signal 11 in
+# setDiodeLoc), on the global router's state from before the sweep.
+check_antennas -report_file $report_dir/6_route.antenna.rpt
 puts "ECO: [router_markers $drc_report] router violations"
 
 check_placement -verbose

@@ -76,7 +76,7 @@ The moved cell, `_61936_`, is one of three released drivers that repair upsized 
 Routing
 -------
 
-The ECO stage removes the fill, copies the cones, sweeps the gates that drive nothing any more (1,723 cells in the first two runs, 1,902 in the third), puts the aged flops on the clock leaf and reset net of the nearest register of the same clock and reset, adds each to a scan chain within 400 um that has taken the fewest new flops (chains of 1,704 to 1,708 flops), repairs slew and hold, legalizes the new cells with every other cell locked, and routes the nets of new cells and the nets that lost a pin. None of its routes converged this session:
+The ECO stage removes the fill, copies the cones, sweeps the gates that drive nothing any more (1,723 cells in the first two runs, 1,902 in the third), puts the aged flops on the clock leaf and reset net of the nearest register of the same clock and reset, adds each to a scan chain within 400 um that has taken the fewest new flops (chains of 1,704 to 1,708 flops), repairs slew and hold, legalizes the new cells with every other cell locked, and routes the nets of new cells and the nets that lost a pin. The first three runs did not converge:
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,7 @@ The ECO stage removes the fill, copies the cones, sweeps the gates that drive no
      - 6 minutes
      - 28,247 violations at 30%, 122,120 after the first pass, stopped
 
-The release's own ECO rounds, which route about 260 nets on the same database, start with 487 violations at 30% of the first pass. A count a hundred times that, for ten times the nets, points at wires that the change left in conflict, not at the density, since the cells take the released cells' places. The nets that lost a pin in the sweep kept their wires to the removed pins (the input nets of 1,723 swept gates), and the third run routes them again, with no better result. Its first pass ended with these violations:
+The third run's first pass ended with these violations:
 
 .. code-block:: text
 
@@ -108,7 +108,59 @@ The release's own ECO rounds, which route about 260 nets on the same database, s
    Metal Spacing        0   5273      0   3482      0    922      0
    Short                0  71116    260  36952     31   2716    331
 
-Shorts on met1 and met2 are 90% of them, about 30 for each new cell, so the new cells or their nets meet wires that the stage does not remove, or the router's first pass is denied the tracks that the swept nets left. The next step is a detailed route of one iteration on the saved database before routing (`6_eco_placed.odb`), with its marker report, to see which nets the shorts join and where they lie, before any other change.
+Cause and fix
+-------------
+
+A control route on the released database, with the fill removed and nothing changed, was clean after one pass (0 violations in 2 min 52 s on 3 threads), so the start was sound and the shorts came from the change. Three faults of the stage were found on the saved database before routing:
+
+- The placement was poor. The 3,404 nets to route had a half-perimeter wire length of 370 mm, where the 3,029 nets of the swept cells had 114 mm. All new cells started at one point, and each then took the nearest free place in turn, so the later ones landed far from their neighbours. Global placement of the new cells alone, with every released cell locked, gave 195 mm.
+- The new cells had no supply connection (8,464 unconnected supply pins), since `global_connect` never ran on them. This made little difference to the router (16,155 against 16,697 violations at 30% of the first pass) but would have failed the layout checks.
+- The new scan flops took `scan_en` at the root of its buffer tree, so that 2.9 mm net went back to the router whole. They now take the enable branch of the flop that they follow in the chain.
+
+With these fixes (eco-route-4) the first pass ended at 38,116 violations, and the second pass fell only slowly. The new cells sat in 20 um bins with up to 144 signal pins, where the release's densest bin in the same area held 114, and the router had to thread them between fixed wires. In eco-route-5 the 5,097 released nets that lie wholly within 20 um of the new cells were also routed again, on their released guides. The passes went 34,120, 23,789, 57,929 and 47,552, so that was stopped.
+
+eco-route-6 gave the new cells two sites of padding on each side (the densest bin then held 128 pins), and made the global router route the new nets and the region's nets together within the tracks' capacity (bounded to 10 rounds, since it also works on the overflow that detailed routing cleared at release). Global route took under a minute, and detailed routing fell from 11,367 to 3,644 violations in two passes of under 3 minutes each. At the third pass the router stopped on a pin without access point (DRT-1231, `u_merge.m2_early[18]/RESET_B`), and the stage routed that cell's nets again. The markers of the stopped route then stayed to the end of the session, so the count stood at exactly 3,644 for 60 passes. After that, `repair_antennas` crashed (signal 11 in `setDiodeLoc`) on the global router's state from before the sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Detailed route
+   * - eco-route-4
+     - global placement of the new cells (one site of padding), supplies connected, scan enable from the branch
+     - 38,116 after the first pass, 36,339 at 30% of the second, stopped
+   * - eco-route-5
+     - also the region's 5,097 released nets routed again (8,515 nets in all)
+     - 34,120, 23,789, 57,929, 47,552 after the first four passes, stopped
+   * - eco-route-6
+     - two sites of padding, guides within capacity for the region (9,443 nets)
+     - 11,367, 3,644, then DRT-1231 and 3,644 stale markers to the end; crash in antenna repair
+   * - eco-route-7
+     - route after a stop limited to 20 passes, antenna repair left to the timing rounds
+     - as eco-route-6, then 3,644 stale markers; routed database written; extracted setup -40.238 ns at ss
+
+The stage now limits the route after such a stop to 20 passes, as the release's timing rounds do, and leaves antenna repair to those rounds, which run in sessions of their own. With that, eco-route-7 (commit 5fefae7) wrote the first routed ECO database in 22 minutes on 14 threads. Its route repeated eco-route-6 exactly up to the stop, and the route after it ended at the 3,644 stale markers, with 64 antenna nets for the timing rounds. On that database the sign-off command passed the logic and frozen checks, and its figures lie within the goals:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 18 s
+   PASS  equiv        6 of 6 items passed, 51 s
+   PASS  frozen       7 of 7 items passed, 99 s
+   cells_added 2148 (at most 2660), cells_removed 1902 (at most 3175), cells_moved 1 (at most 22),
+   cells_resized 3, nets_rerouted 9156 (at most 10068)
+
+The nets_rerouted goal now counts the region's released nets as well as the cones' own (6,025 nets wholly within 20 um of the new cells, taken from the stage's report), since routing them again is part of the change.
+
+The first timing round skipped itself, as it does on a routed database with more than 50 router markers, and the second one's extracted timing showed the copied cones unsized:
+
+.. code-block:: text
+
+   6_eco2_before: slow setup wns -40.238 tns -2761.552, slow hold wns 0.185 tns 0.000,
+                  fast setup wns -1.497 tns -15.890, fast hold wns 0.014 tns 0.000
+   eco__60625_/Y (sky130_fd_sc_hd__o21ai_0)   slew 16.74 ns, 0.32 pF
+
+The stage had repaired slew and load with extracted wires for the released nets and wire load models for the new ones (EST-0027), which found only 8 slew violations. The cones keep the synthesis netlist's sizes, and their nets now run up to a few hundred microns, so the stage now repairs slew, load, setup and hold on placement estimates for every net before legalization. That round was stopped.
 
 Not run
 -------

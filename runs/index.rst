@@ -646,6 +646,46 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 122,120 (first pass)
      - +2,143 / -1,902 cells
      - grant ECO
+   * - eco-route-4
+     - cec074a without the region rip-up
+     - ECO stage with global placement of the new cells, supplies connected, scan enable from the branch; stopped in the second detailed-route pass
+     - -
+     - -
+     - -
+     - -
+     - 38,116 (first pass)
+     - +2,146 / -1,902 cells
+     - grant ECO
+   * - eco-route-5
+     - cec074a
+     - as eco-route-4, and the region's 5,097 released nets routed again; stopped after four passes
+     - -
+     - -
+     - -
+     - -
+     - 34,120, 23,789, 57,929, 47,552
+     - +2,148 / -1,902 cells
+     - grant ECO
+   * - eco-route-6
+     - 5fefae7 without the 20-pass limit
+     - two sites of padding, guides within capacity; DRT-1231 stop, then a crash in antenna repair
+     - -
+     - -
+     - -
+     - GRT-0115 (congestion warning)
+     - 11,367, 3,644, then 3,644 stale markers
+     - +2,148 / -1,902 cells
+     - grant ECO
+   * - eco-route-7
+     - 5fefae7
+     - routed ECO database; structure, equiv, frozen pass; goals' figures within bounds; extracted setup of the unsized cones failing
+     - -40.238 (ss, extracted, first timing round)
+     - -2761.552
+     - +0.014 (ff)
+     - -
+     - 3,644 stale markers
+     - +2,148 / -1,902, 1 moved, 9,156 nets rerouted
+     - grant ECO
 
 The records:
 

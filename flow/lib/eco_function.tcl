@@ -371,10 +371,15 @@ dict for {chain data} $chains {
 }
 close $file
 
-# Slew, load and hold on the new nets. The timer has extracted wires for
-# the rest and judges the new nets by wire load models (EST-0027).
+# Slew, load, setup and hold on placement estimates for every net. With
+# extracted wires for the rest and wire load models for the new nets
+# (EST-0027), the copied cones looked fast, and the first extraction of a
+# routed ECO found slews of 16 ns on their nets and -40 ns of setup slack.
+estimate_parasitics -placement
 repair_design_with_test_pins -slew_margin 5 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02 -repair_tns 100 -skip_buffer_removal
+report_corners eco_placed
 
 # Only new and resized cells move
 set locked {}

@@ -139,6 +139,9 @@ eco-route-6 gave the new cells two sites of padding on each side (the densest bi
    * - eco-route-7
      - route after a stop limited to 20 passes, antenna repair left to the timing rounds
      - as eco-route-6, then 3,644 stale markers; routed database written; extracted setup -40.238 ns at ss
+   * - eco-route-8
+     - repair of slew, load, setup and hold on placement estimates before legalization
+     - 3,842 stale markers after the DRT-1231 stop; extracted setup -6.624 ns at ss before the timing rounds
 
 The stage now limits the route after such a stop to 20 passes, as the release's timing rounds do, and leaves antenna repair to those rounds, which run in sessions of their own. With that, eco-route-7 (commit 5fefae7) wrote the first routed ECO database in 22 minutes on 14 threads. Its route repeated eco-route-6 exactly up to the stop, and the route after it ended at the 3,644 stale markers, with 64 antenna nets for the timing rounds. On that database the sign-off command passed the logic and frozen checks, and its figures lie within the goals:
 
@@ -162,7 +165,19 @@ The first timing round skipped itself, as it does on a routed database with more
 
 The stage had repaired slew and load with extracted wires for the released nets and wire load models for the new ones (EST-0027), which found only 8 slew violations. The cones keep the synthesis netlist's sizes, and their nets now run up to a few hundred microns, so the stage now repairs slew, load, setup and hold on placement estimates for every net before legalization. That round was stopped.
 
+In eco-route-8 (commit f5f3037) the repair on estimates inserted 100 buffers for slew and load and upsized 86 cells for 109 setup endpoints, and ended at +0.021 ns setup and +0.048 ns hold before routing. The route took the same course as before, with the DRT-1231 stop on the same pin, and wrote the database after 35 minutes in all. On it the logic and frozen checks pass again, and the goals' figures are cells_added 2,234 (at most 2,660), cells_removed 1,902, cells_moved 16 (at most 22), cells_resized 38 and nets_rerouted 9,591 (at most 10,790, with 6,747 region nets). The 16 moved cells are released drivers that setup repair upsized and the legalizer shifted, and the regenerated frozen table lists them.
+
+Extraction shows that the estimates were far too low for the new nets. Before the second timing round the slow corner had -6.624 ns of setup slack (TNS -503.7 ns), on paths through the copied search logic whose buffers drive up to 0.64 pF:
+
+.. code-block:: text
+
+   6_eco2_before: slow setup wns -6.624 tns -503.730, slow hold wns 0.190 tns 0.000,
+                  fast setup wns 3.787 tns 0.000, fast hold wns 0.017 tns 0.000
+   eco__60997_/X (sky130_fd_sc_hd__buf_4)   fanout 10, 0.64 pF, slew 2.73 ns
+
+The new cells are spread over about 520 by 530 um, so many of the copied nets span 400 um or more, and their routes through the crowded region are longer than a Steiner estimate. The release's timing rounds then repair on the extracted wires.
+
 Not run
 -------
 
-No ECO database was routed, so the sign-off of the ECO configuration, the scan shift simulation of its netlist and its views have not run. The four-state reset simulation and the latency check passed on the patched netlist and RTL (a99fc8f).
+The ECO's timing rounds, its final stage, GDS and views, and so the layout sign-off of the ECO configuration, the scan shift simulation of its netlist and its views, had not finished when this record was written. The four-state reset simulation and the latency check passed on the patched netlist and RTL (a99fc8f). The aged flops take their clock leaf and reset from registers of the same clock and reset 87 to 161 um away, since the nearest registers of the grant queue sit on gated clocks or have no reset.

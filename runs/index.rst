@@ -686,6 +686,16 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 3,644 stale markers
      - +2,148 / -1,902, 1 moved, 9,156 nets rerouted
      - grant ECO
+   * - eco-route-8
+     - f5f3037 (frozen table of 753be5a)
+     - routed ECO database with repair on estimates; structure, equiv, frozen pass, goals' figures within bounds; timing rounds running
+     - -6.624 (ss, extracted, before the timing rounds)
+     - -503.730
+     - +0.017 (ff)
+     - GRT-0115 (congestion warning)
+     - 3,842 stale markers
+     - +2,234 / -1,902, 16 moved, 9,591 nets rerouted
+     - grant ECO
 
 The records:
 

@@ -31,7 +31,7 @@ Release 1.0 (commit 809199a, tag v1.0) is signed off: `make signoff SIGNOFF_ARGS
 
 The pending list is empty. These weaknesses are known and not fixed.
 
-- Release 1.1 is not signed off. Its ECO stage copies the changed cones into the released database, and the result is proven equivalent to the patched RTL's netlist before routing, but its routes did not converge this session (see Release 1.1), so the layout checks of `signoff/uta_eco.toml` have not run on a routed ECO database. Until they pass, the erratum of release 1.0 stands for any chip built from its views.
+- Release 1.1 is not signed off. Its ECO stage now routes: on the routed ECO database (eco-route-8, commit f5f3037) the structure, equivalence and frozen checks of `signoff/uta_eco.toml` pass and its goals' figures lie within their bounds. The extracted setup slack of the copied cones was -6.624 ns at ss before the ECO's timing rounds, and the rest of its layout sign-off has not run (see Release 1.1). Until it passes, the erratum of release 1.0 stands for any chip built from its views.
 
 - The last ECO round adds diodes only if its own route needs an antenna repair, and such diodes come after the round's last repair, so only the sign-off electrical check would judge them.
 - The second ECO round's repair_design judges the buffers that it inserts by wire load models (EST-0027), because the round reads SPEF. The last round sees those nets on extracted wires.
@@ -59,7 +59,7 @@ Release 1.0 is commit 809199a, tagged v1.0. Its flow and RTL are those of commit
 
 ## Release 1.1
 
-Release 1.1 is release 1.0 with the grant-queue ECO, and it is not signed off. The ECO leaves `rtl/`, `tb/`, `tests/`, the constraints and the flow as release 1.0 built them. `eco/grant_aged/rtl.patch` adds the aged flag and `eco/grant_aged/bench.patch` the bench, model and case changes. `make eco-tree` applies them to a copy under `build/eco/tree/`, `make eco-final eco-views` builds the ECO on the released database, and `make signoff` runs the sign-off command on `signoff/uta.toml` and `signoff/uta_eco.toml` side by side, with our own checks on each. The ECO configuration has the same limits, a `[frozen]` table with the released database as its start (ports, pins, pin order, outline, placement and clock tree kept, and each exception given with its reason), and goals on the cells added, removed and moved and the nets rerouted, each a quarter above the patch's own size.
+Release 1.1 is release 1.0 with the grant-queue ECO, and it is not signed off. The ECO leaves `rtl/`, `tb/`, `tests/`, the constraints and the flow as release 1.0 built them. `eco/grant_aged/rtl.patch` adds the aged flag and `eco/grant_aged/bench.patch` the bench, model and case changes. `make eco-tree` applies them to a copy under `build/eco/tree/`, `make eco-final eco-views` builds the ECO on the released database, and `make signoff` runs the sign-off command on `signoff/uta.toml` and `signoff/uta_eco.toml` side by side, with our own checks on each. The ECO configuration has the same limits, a `[frozen]` table with the released database as its start (ports, pins, pin order, outline, placement and clock tree kept, and each exception given with its reason), and goals on the cells added, removed and moved and the nets rerouted, each a quarter above the patch's own size. The bound on rerouted nets also counts the released nets that lie wholly within 20 um of the new cells, which the stage routes again to give the router room (6,747 in eco-route-8).
 
 | Item | Result | Commit, run |
 |---|---|---|
@@ -67,9 +67,11 @@ Release 1.1 is release 1.0 with the grant-queue ECO, and it is not signed off. T
 | ECO cases on the release 1.0 RTL | only `grants` fails (record 1: expected 7ffffd8b 10004140, received 7ffffd8b 08004140) | 4b90e63, eco-unpatched |
 | Four-state reset simulation and latency check on the patched RTL and its netlist | pass (48,488 cells) | a99fc8f, own checks |
 | Design review of the change | no fault; the flag's reliance on the cycle count advancing by one is listed as G2 | review only |
-| ECO stage on the released database, before routing | 2,143 cells added, 1,902 removed, 1 moved (an upsized driver), 3,165 nets to route, all within the goals; equivalence with the patched RTL's netlist passes for all 12,016 registers, and the frozen table passes | eco-placed (this commit) |
-| ECO routing | detailed routing did not converge in the runs of this session (see `runs/2026-12-25-grant-eco.rst`) | open (eco-route-1 to 3) |
-| Sign-off of the ECO configuration | not run on an ECO database | open |
+| ECO stage on the released database, before routing | 2,143 cells added, 1,902 removed, 1 moved (an upsized driver), 3,165 nets to route, all within the goals; equivalence with the patched RTL's netlist passes for all 12,016 registers, and the frozen table passes | a2ec0ef, eco-placed |
+| ECO routing | routed in 22 to 35 minutes at 14 threads after the stage's placement, supply and guide fixes; the route after a DRT-1231 stop ends on the stopped route's 3,844 stale markers, which the next round's fresh session judges again | f5f3037, eco-route-8 (eco-route-1 to 7 in `runs/2026-12-25-grant-eco.rst`) |
+| Structure, equivalence, frozen and the ECO goals on the routed ECO database | pass; 2,234 cells added (at most 2,660), 1,902 removed (at most 3,175), 16 moved (at most 22, drivers that setup repair upsized), 38 resized, 9,591 nets rerouted (at most 10,790) | 753be5a, eco-route-8 |
+| Setup and hold of the ECO | +0.021 ns setup and +0.048 ns hold on placement estimates before routing; -6.624 ns setup at ss (TNS -503.7 ns) and +0.017 ns hold at ff extracted after routing, before the timing rounds | f5f3037, eco-route-8 |
+| Sign-off of the ECO configuration | not run on a final ECO database | open |
 
 ## RTL freeze
 

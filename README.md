@@ -43,6 +43,10 @@ The pending list is empty. These weaknesses are known and not fixed.
 - The LEF abstract leaves the notch without an obstruction, since OpenROAD rejects an OVERLAP layer in it (ODB-0176).
 - The design has 48,277 cells after synthesis (release-809199a), and 48,488 with the grant-queue ECO's RTL (synthesis only), 34% above the plan's estimate of about 36,000, and the deskew FIFO at `DESKEW_DEPTH` 8 tolerates 102.4 ns of channel skew instead of the planned 154 ns.
 - The ECO copies whole cones: 2,116 gates and 12 flops replace 1,902 released gates for an RTL change of about 200 cells, because Yosys and ABC restructure the search logic when the aged flag joins it, and only 234 released nets, proven equal on every combination of at most 20 leaves, are reused. A search for patch points (released nets whose function the change alters, driven from their new counterparts) found 150 points, but their new cones were as large, so it was not kept.
+- The ECO's new cells are placed by global placement with every released cell locked and two sites of padding, which the router needed, so they spread over about 520 by 530 um. Their nets are long, the placement estimates under-rate them, and the routed ECO had -6.624 ns of setup slack at ss before the timing rounds (eco-route-8). Timing-driven placement of the new cells and less padding were not tried.
+- The ECO routes 6,747 released nets again, those lying wholly within 20 um of the new cells, because the new nets could not be threaded between fixed wires. This is two thirds of its rerouted nets.
+- The aged flops take their clock leaf and reset from registers of the same clock and reset net 87 to 161 um away, not from a leaf beside them.
+- The ECO's detailed route stops once on DRT-1231 at `u_merge.m2_early[18]/RESET_B` (a released flop) and is retried, so the routed ECO database carries the stopped route's stale markers into the first timing round, which then skips itself.
 - A copy of the patched RTL that sets a slot's aged flag without testing its valid bit passes the `grants` case. We take it to be equivalent, since the push that fills an empty slot always clears its flag, but that is not proved.
 - The Murphi models leave out the restart flags and the X1 bypass.
 - The bench cases repeat some stimulus between `tb/` and `tests/`, and some interface details added during closure have no bench case of their own.

@@ -39,7 +39,7 @@ The pending list is empty. These weaknesses are known and not fixed.
 - A driver copy that splits a heavy net is placed beside its driver, and a repeater on a one-sink net is placed on the straight line from driver to sink. The refusal of a second split of one gate in one round was tried on its own and has not occurred in a build.
 - The global router under-estimates the long nets along the SRAM edges, where its overflow lies (157 cells in groute-513781d).
 - Detailed routing with its antenna rounds took 96 minutes at 14 threads on an otherwise idle machine and 195 minutes beside other runs, and `make signoff` from a clean checkout 3 h 31 min in the first case (whole-440eead) and 3 h 14 min in the release run (release-809199a, 90 minutes of detailed routing).
-- CI from a clean clone with an empty environment took 16 minutes at `CI_THREADS=12` on an otherwise idle machine (commit 29fd526, 951 s), 20 minutes at `CI_THREADS=6` beside an ECO route, with the ECO's bench added (commit a2ec0ef, 1,200 s), and 25 minutes at `CI_THREADS=4` (commit 308a0f7), where the mutant runs on one core take 23 minutes. So the 20-minute aim is met only with about six or more free cores.
+- CI from a clean clone with an empty environment took 16 minutes at `CI_THREADS=12` on an otherwise idle machine (commit 29fd526, 951 s), 20 minutes at `CI_THREADS=6` beside an ECO route, with the ECO's bench added (commit a2ec0ef, 1,200 s), 18 minutes at `CI_THREADS=4` beside an ECO timing round (commit 753be5a, 1,072 s), and 25 minutes at `CI_THREADS=4` (commit 308a0f7), where the mutant runs on one core take 23 minutes. So the 20-minute aim is met only with about six or more free cores.
 - The LEF abstract leaves the notch without an obstruction, since OpenROAD rejects an OVERLAP layer in it (ODB-0176).
 - The design has 48,277 cells after synthesis (release-809199a), and 48,488 with the grant-queue ECO's RTL (synthesis only), 34% above the plan's estimate of about 36,000, and the deskew FIFO at `DESKEW_DEPTH` 8 tolerates 102.4 ns of channel skew instead of the planned 154 ns.
 - The ECO copies whole cones: 2,116 gates and 12 flops replace 1,902 released gates for an RTL change of about 200 cells, because Yosys and ABC restructure the search logic when the aged flag joins it, and only 234 released nets, proven equal on every combination of at most 20 leaves, are reused. A search for patch points (released nets whose function the change alters, driven from their new counterparts) found 150 points, but their new cones were as large, so it was not kept.

@@ -210,6 +210,34 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $new_insts] cells added, [llength $removed] removed by the sweep, with [llength $removed_diodes] diodes"
 
+# The antenna repair names a new diode ANTENNA_<n> from a count of those in
+# the block, and crashes when that name exists (signal 11 in setDiodeLoc).
+# The swept diodes leave gaps in the numbers, so the highest-numbered
+# diodes take the free ones.
+set diode_numbers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+    lappend diode_numbers $number
+  }
+}
+set diode_count [llength $diode_numbers]
+set taken [dict create]
+foreach number $diode_numbers {
+  dict set taken $number 1
+}
+set free_numbers {}
+for {set number 1} {$number <= $diode_count} {incr number} {
+  if {![dict exists $taken $number]} {
+    lappend free_numbers $number
+  }
+}
+foreach number [lsort -integer $diode_numbers] {
+  if {$number > $diode_count} {
+    set free_numbers [lassign $free_numbers free_number]
+    [$block findInst ANTENNA_$number] rename ANTENNA_$free_number
+  }
+}
+
 # New cells by global placement, with every other cell locked and the
 # release's target density. They start at the centre of the changed sinks.
 # Averaging over neighbours and then taking the swept cells' places gave

@@ -562,8 +562,7 @@ for {set attempt 1} {1} {incr attempt} {
   set ::env(ROUTE_END_ITER) 20
 }
 # Antennas are repaired by the timing rounds that follow, each in a session
-# of its own. In this session repair_antennas crashed (signal 11 in
-# setDiodeLoc), on the global router's state from before the sweep.
+# of its own, whose routes start without a stopped route's stale markers
 check_antennas -report_file $report_dir/6_route.antenna.rpt
 puts "ECO: [router_markers $drc_report] router violations"
 

@@ -141,7 +141,7 @@ eco-route-6 gave the new cells two sites of padding on each side (the densest bi
      - as eco-route-6, then 3,644 stale markers; routed database written; extracted setup -40.238 ns at ss
    * - eco-route-8
      - repair of slew, load, setup and hold on placement estimates before legalization
-     - 3,842 stale markers after the DRT-1231 stop; extracted setup -6.624 ns at ss before the timing rounds
+     - 3,842 stale markers after the DRT-1231 stop; extracted setup -6.624 ns at ss before the timing rounds; the second round's route reached 0, then antenna repair crashed on a diode name
 
 The stage now limits the route after such a stop to 20 passes, as the release's timing rounds do, and leaves antenna repair to those rounds, which run in sessions of their own. With that, eco-route-7 (commit 5fefae7) wrote the first routed ECO database in 22 minutes on 14 threads. Its route repeated eco-route-6 exactly up to the stop, and the route after it ended at the 3,644 stale markers, with 64 antenna nets for the timing rounds. On that database the sign-off command passed the logic and frozen checks, and its figures lie within the goals:
 
@@ -176,6 +176,8 @@ Extraction shows that the estimates were far too low for the new nets. Before th
    eco__60997_/X (sky130_fd_sc_hd__buf_4)   fanout 10, 0.64 pF, slew 2.73 ns
 
 The new cells are spread over about 520 by 530 um, so many of the copied nets span 400 um or more, and their routes through the crowded region are longer than a Steiner estimate. The release's timing rounds then repair on the extracted wires.
+
+The first round skipped itself on the stale markers. The second upsized 45 cells, cloned 4 and buffered the heaviest nets, and ended with "Unable to repair all setup violations" (RSZ-0062). Its route of 1,253 nets reached 0 violations after 13,158, 3,972 and 2,976 in its first passes, which shows that the stale markers were the only ones left. Then `repair_antennas` crashed again (signal 11 in `setDiodeLoc`) on 82 antenna nets, in a fresh session this time. The repair names a new diode `ANTENNA_<n>` from a count of the diodes in the block, and `dbInst::create` returns nothing for a name that exists. The released database numbers its 6,553 diodes from 1 to 6,553, and the sweep removed 10 of them, so the next name was taken. The stage now gives the highest-numbered diodes the free numbers (6,543 diodes numbered 1 to 6,543 on that database), and antenna repair stays in the timing rounds. The stage, the timing rounds and the final stage were started again with this fix (commit d9692a8) and had not finished when this record was written.
 
 Not run
 -------

@@ -688,7 +688,7 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - grant ECO
    * - eco-route-8
      - f5f3037 (frozen table of 753be5a)
-     - routed ECO database with repair on estimates; structure, equiv, frozen pass, goals' figures within bounds; timing rounds running
+     - routed ECO database with repair on estimates; structure, equiv, frozen pass, goals' figures within bounds; the second timing round routed to 0 violations and then crashed in antenna repair (diode name taken)
      - -6.624 (ss, extracted, before the timing rounds)
      - -503.730
      - +0.017 (ff)

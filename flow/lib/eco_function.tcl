@@ -213,7 +213,8 @@ puts "ECO: [llength $new_insts] cells added, [llength $removed] removed by the s
 # The antenna repair names a new diode ANTENNA_<n> from a count of those in
 # the block, and crashes when that name exists (signal 11 in setDiodeLoc).
 # The swept diodes leave gaps in the numbers, so the highest-numbered
-# diodes take the free ones.
+# diodes take the free ones, and their places before the change go with
+# their names.
 set diode_numbers {}
 foreach inst [$block getInsts] {
   if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
@@ -235,6 +236,8 @@ foreach number [lsort -integer $diode_numbers] {
   if {$number > $diode_count} {
     set free_numbers [lassign $free_numbers free_number]
     [$block findInst ANTENNA_$number] rename ANTENNA_$free_number
+    dict set before ANTENNA_$free_number [dict get $before ANTENNA_$number]
+    dict unset before ANTENNA_$number
   }
 }
 

@@ -177,7 +177,7 @@ Extraction shows that the estimates were far too low for the new nets. Before th
 
 The new cells are spread over about 520 by 530 um, so many of the copied nets span 400 um or more, and their routes through the crowded region are longer than a Steiner estimate. The release's timing rounds then repair on the extracted wires.
 
-The first round skipped itself on the stale markers. The second upsized 45 cells, cloned 4 and buffered the heaviest nets, and ended with "Unable to repair all setup violations" (RSZ-0062). Its route of 1,253 nets reached 0 violations after 13,158, 3,972 and 2,976 in its first passes, which shows that the stale markers were the only ones left. Then `repair_antennas` crashed again (signal 11 in `setDiodeLoc`) on 82 antenna nets, in a fresh session this time. The repair names a new diode `ANTENNA_<n>` from a count of the diodes in the block, and `dbInst::create` returns nothing for a name that exists. The released database numbers its 6,553 diodes from 1 to 6,553, and the sweep removed 10 of them, so the next name was taken. The stage now gives the highest-numbered diodes the free numbers (6,543 diodes numbered 1 to 6,543 on that database), and antenna repair stays in the timing rounds. The stage, the timing rounds and the final stage were started again with this fix (commit d9692a8) and had not finished when this record was written.
+The first round skipped itself on the stale markers. The second upsized 45 cells, cloned 4 and buffered the heaviest nets, and ended with "Unable to repair all setup violations" (RSZ-0062). Its route of 1,253 nets reached 0 violations after 13,158, 3,972 and 2,976 in its first passes, which shows that the stale markers were the only ones left. Then `repair_antennas` crashed again (signal 11 in `setDiodeLoc`) on 82 antenna nets, in a fresh session this time. The repair names a new diode `ANTENNA_<n>` from a count of the diodes in the block, and `dbInst::create` returns nothing for a name that exists. The released database numbers its 6,553 diodes from 1 to 6,553, and the sweep removed 10 of them, so the next name was taken. The stage now gives the highest-numbered diodes the free numbers (6,543 diodes numbered 1 to 6,543 on that database), and antenna repair stays in the timing rounds. The stage, the timing rounds and the final stage were started again with this fix (commit bc94480) and had not finished when this record was written.
 
 Not run
 -------

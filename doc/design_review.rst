@@ -111,7 +111,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 Grant-queue change
 ------------------
 
-The grant search of release 1.0 compared 8-bit arrival stamps modulo 256. The aged flag that mends it changes the grant checker's search and release, so its cases were worked cycle by cycle from the specification's grant queue section and the patch: a grant through the 256-cycle sweep after a core reset, a slot reused after its entry aged, a full queue, counts 0 and 1, and a core reset in mid-queue. The bounds were recomputed: an entry is valid from an age of 3, its flag reads 1 from an age of 65, and a searching header is at most 11 cycles old, so the lead of an unflagged entry lies between -11 and 64 and the test against 128 is exact. A random comparison of the patched queue with a queue model that keeps unbounded arrival times gave no difference in 40 runs of 400,000 cycles, and about 104,000 per run on the release's queue. No fault was found in the change.
+The grant search of release 1.0 compared 8-bit arrival stamps modulo 256. The aged flag that mends it changes the grant checker's search and release, so its cases were worked cycle by cycle from the specification's grant queue section and the patch: a grant through the 256-cycle sweep after a core reset, a slot reused after its entry aged, a full queue, counts 0 and 1, and a core reset in mid-queue. The bounds were recomputed: an entry is valid from an age of 3, its flag reads 1 from an age of 65, and a searching header is at most 11 cycles old, so an unflagged entry's lead lies between -11 and 64 and the test against 128 is exact. A random comparison of the patched queue with a queue model that keeps unbounded arrival times gave no difference in 40 runs of 400,000 cycles, and about 104,000 per run on the release's queue. No fault was found in the change.
 
 .. list-table::
    :header-rows: 1

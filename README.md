@@ -72,7 +72,7 @@ Release 1.1 is release 1.0 with the grant-queue ECO, and it is not signed off. T
 | Four-state reset simulation and latency check on the patched RTL and its netlist | pass (48,488 cells) | a99fc8f, own checks |
 | Design review of the change | no fault; the flag's reliance on the cycle count advancing by one is listed as G2 | review only |
 | ECO stage on the released database, before routing | 2,143 cells added, 1,902 removed, 1 moved (an upsized driver), 3,165 nets to route, all within the goals; equivalence with the patched RTL's netlist passes for all 12,016 registers, and the frozen table passes | a2ec0ef, eco-placed |
-| ECO routing | routed in 22 to 35 minutes at 14 threads after the stage's placement, supply and guide fixes; the route after a DRT-1231 stop ends on the stopped route's 3,844 stale markers, which the next round's fresh session judges again | f5f3037, eco-route-8 (eco-route-1 to 7 in `runs/2026-12-25-grant-eco.rst`) |
+| ECO routing | routed in 22 to 35 minutes at 14 threads after the stage's placement, supply and guide fixes; the route after a DRT-1231 stop ends on the stopped route's 3,842 stale markers, which the next round's fresh session judges again | f5f3037, eco-route-8 (eco-route-1 to 7 in `runs/2026-12-25-grant-eco.rst`) |
 | Structure, equivalence, frozen and the ECO goals on the routed ECO database | pass; 2,234 cells added (at most 2,660), 1,902 removed (at most 3,175), 16 moved (at most 22, drivers that setup repair upsized), 38 resized, 9,591 nets rerouted (at most 10,790) | 753be5a, eco-route-8 |
 | Setup and hold of the ECO | +0.021 ns setup and +0.048 ns hold on placement estimates before routing; -6.624 ns setup at ss (TNS -503.7 ns) and +0.017 ns hold at ff extracted after routing, before the timing rounds | f5f3037, eco-route-8 |
 | ECO timing rounds and final database | the second round's route reached 0 violations, then antenna repair crashed on a diode name that the sweep had left taken; the stage now renumbers the diodes, and the rerun had not finished | open (eco-route-8; rerun at bc94480) |

@@ -148,6 +148,7 @@ $(ECO_FLOW)/handoff/stamp: $(ECO_STAMPS)/views.sha
 
 # The ECO configuration's frozen table and goals, committed with this generator
 .PHONY: eco-frozen
-eco-frozen: $(ECO_FLOW)/6_route.odb
+eco-frozen: $(ECO_FLOW)/6_final.def
 	$(PYTHON) scripts/eco_frozen.py --cones $(ECO_FLOW)/reports/eco_cones.txt --stage $(ECO_FLOW)/reports/eco_function.txt \
-	  --start $(FLOW_DIR)/6_final.odb --out signoff/uta_eco.frozen.toml
+	  --start $(FLOW_DIR)/6_final.odb --start-def $(FLOW_DIR)/6_final.def --final-def $(ECO_FLOW)/6_final.def \
+	  --out signoff/uta_eco.frozen.toml

@@ -82,7 +82,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 puts "ECO: $fillers fill cells removed"
-# Without capacity limits (see the end of the change)
+# Guides for what the change adds, within the tracks' capacity
 global_route -start_incremental -allow_congestion -congestion_iterations 10
 
 # New registers on their scan twins. The clock and reset come from the
@@ -402,73 +402,157 @@ dict for {chain data} $chains {
 }
 close $file
 
-# Slew, load, setup and hold on placement estimates for every net. With
-# extracted wires for the rest and wire load models for the new nets
-# (EST-0027), the copied cones looked fast, and the first extraction of a
-# routed ECO found slews of 16 ns on their nets and -40 ns of setup slack.
-estimate_parasitics -placement
-repair_design_with_test_pins -slew_margin 5 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.02 -repair_tns 100 -skip_buffer_removal
-report_corners eco_placed
-
-# Only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set inst_name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $inst_name]
-      && [dict get $before $inst_name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Repair changes the ECO's cells alone. Released cells and nets that no new
+# cell touches are held, since their extracted figures passed at release
+# and estimates of their wires would only add buffers there. Released
+# drivers of nets that new cells load stay free for upsizing.
+proc hold_released {reference hold} {
+  set block [ord::get_db_block]
+  set free_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $reference [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set free_nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
   }
-}
-set_placement_padding -masters $tie_cell -left 1 -right 1
-set new_sta_insts [lmap inst $new_insts {sta::find_instance [$inst getName]}]
-set_placement_padding -instances $new_sta_insts -left 2 -right 2
-detailed_placement
-separate_npc_pairs
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set_placement_padding -masters $tie_cell -left 0 -right 0
-set_placement_padding -instances $new_sta_insts -left 0 -right 0
-check_placement -verbose
-# New cells join the supplies by the grid's rules, which the database keeps
-global_connect
-
-# Every net on a new, moved or resized cell is routed again
-set touched [dict create]
-set added 0
-set moved {}
-set resized {}
-foreach inst [$block getInsts] {
-  set inst_name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $inst_name]} {
-    if {[dict get $before $inst_name] eq $now} {
+  set held 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![dict exists $free_nets [$net getName]]} {
+      $net setDoNotTouch $hold
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $reference [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
       continue
     }
-    if {[lindex [dict get $before $inst_name] 0] ne [lindex $now 0]} {
-      lappend moved $inst_name
-    } else {
-      lappend resized $inst_name
+    set drives_change 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $free_nets [[$iterm getNet] getName]]} {
+        set drives_change 1
+      }
     }
-  } else {
-    incr added
+    if {!$drives_change} {
+      $inst setDoNotTouch $hold
+      incr held
+    }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
+  return $held
+}
+
+proc repair_change {reference slew_margin cap_margin} {
+  set held [hold_released $reference 1]
+  puts "ECO: $held released cells held for repair"
+  repair_design_with_test_pins -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.02 -repair_tns 100 -skip_buffer_removal
+  hold_released $reference 0
+}
+
+# Cells added, moved or resized since a snapshot of the layout
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+
+proc changed_cells {reference} {
+  set changes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set inst_name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $reference $inst_name]} {
+      lappend changes [list $inst added]
+    } elseif {[lindex [dict get $reference $inst_name] 0] ne [lindex $now 0]} {
+      lappend changes [list $inst moved]
+    } elseif {[dict get $reference $inst_name] ne $now} {
+      lappend changes [list $inst resized]
+    }
+  }
+  return $changes
+}
+
+# Only cells changed since the snapshot move, and cells new since the start
+# keep two sites of room on each side for their pins
+proc legalize_change {reference} {
+  global before tie_cell
+  set block [ord::get_db_block]
+  set locked {}
+  set padded {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {![dict exists $before $inst_name]} {
+      lappend padded [sta::find_instance $inst_name]
+    }
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $reference $inst_name]
+        && [dict get $reference $inst_name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters $tie_cell -left 1 -right 1
+  set_placement_padding -instances $padded -left 2 -right 2
+  detailed_placement
+  separate_npc_pairs
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set_placement_padding -masters $tie_cell -left 0 -right 0
+  set_placement_padding -instances $padded -left 0 -right 0
+  check_placement -verbose
+  # New cells join the supplies by the grid's rules, which the database keeps
+  global_connect
+}
+
+# Signal nets on the given cells, with the nets that lost a pin
+proc signal_nets {insts} {
+  global lost_pins
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {net_name -} $lost_pins {
+    set net [$block findNet $net_name]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+      dict set nets $net_name $net
+    }
+  }
+  return $nets
+}
+
+proc destroy_wires {nets} {
+  dict for {net_name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
 }
-dict for {net_name -} $lost_pins {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    dict set touched $net_name $net
-  }
-}
+
+# Slew, load, setup and hold on placement estimates for every net of the
+# change. With extracted wires for the rest and wire load models for the
+# new nets (EST-0027), the copied cones looked fast, and the first
+# extraction of a routed ECO found slews of 16 ns on their nets and -40 ns
+# of setup slack.
+estimate_parasitics -placement
+repair_change $before 5 10
+report_corners eco_placed
+legalize_change $before
+estimate_parasitics -placement
+report_corners eco_legalized
+
+# Every net on a new, moved or resized cell is routed again
+set touched [signal_nets [lmap change [changed_cells $before] {lindex $change 0}]]
 
 # Nets that lie wholly within 20 um of the new cells' extent are routed again
 # as well, on their released guides. With only the changed nets free, the
@@ -489,7 +573,7 @@ set region_x0 [expr {[tcl::mathfunc::min {*}$edges_x] - $margin}]
 set region_x1 [expr {[tcl::mathfunc::max {*}$edges_x] + $margin}]
 set region_y0 [expr {[tcl::mathfunc::min {*}$edges_y] - $margin}]
 set region_y1 [expr {[tcl::mathfunc::max {*}$edges_y] + $margin}]
-set region_nets 0
+set region_nets [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"
       || [llength [$net getBTerms]] || [$net getNonDefaultRule] ne "NULL"} {
@@ -505,31 +589,14 @@ foreach net [$block getNets] {
   }
   if {$inside} {
     dict set touched [$net getName] $net
-    incr region_nets
+    dict set region_nets [$net getName] $net
     # A pin taken off and put back marks the net for the global router
     set iterm [lindex [$net getITerms] 0]
     $iterm disconnect
     $iterm connect $net
   }
 }
-dict for {net_name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: $added cells added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized, [dict size $touched] nets routed again, $region_nets of them only for room"
-set channel [open $report_dir/eco_function.txt w]
-puts $channel "added $added"
-puts $channel "removed [llength $removed] [lsort $removed]"
-puts $channel "diodes [llength $removed_diodes] [lsort $removed_diodes]"
-puts $channel "moved [llength $moved] [lsort $moved]"
-puts $channel "resized [llength $resized] [lsort $resized]"
-puts $channel "rerouted [dict size $touched]"
-puts $channel "region [expr {$region_x0 / $dbu}] [expr {$region_y0 / $dbu}] [expr {$region_x1 / $dbu}] [expr {$region_y1 / $dbu}] $region_nets"
-close $channel
-
-write_db $build_dir/6_eco_placed.odb
+destroy_wires $touched
 
 # The new nets and the region's nets get guides within the tracks' capacity.
 # Guides without limits sent them through full cells. The router also
@@ -538,17 +605,67 @@ write_db $build_dir/6_eco_placed.odb
 # rounds are bounded.
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 
-# The router can stop on a pin without an access point (DRT-1231). The
-# wires of every net on that pin's cell go, and the route runs again.
-set drc_report $report_dir/6_route.drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {route_details $drc_report} message]} {
-    break
+# Repair again on the global routes, with the release's margins at this
+# step. On placement estimates alone the change looked met (+0.021 ns),
+# and extraction of its route then gave -6.6 ns at the slow corner, on
+# nets that the routes take round the crowded region.
+estimate_parasitics -global_routing
+report_corners eco_groute
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout}
+set routed [cell_states]
+repair_change $before 10 20
+global_route -start_incremental -allow_congestion -congestion_iterations 10
+legalize_change $routed
+set repaired_nets [signal_nets [lmap change [changed_cells $routed] {lindex $change 0}]]
+destroy_wires $repaired_nets
+global_route -end_incremental -allow_congestion -congestion_iterations 10
+estimate_parasitics -global_routing
+report_corners eco_groute_repaired
+
+# What the change added, moved, resized and routed again
+set added 0
+set moved {}
+set resized {}
+foreach change [changed_cells $before] {
+  lassign $change inst kind
+  switch $kind {
+    added {
+      incr added
+    }
+    moved {
+      lappend moved [$inst getName]
+    }
+    resized {
+      lappend resized [$inst getName]
+    }
   }
+}
+set touched [dict merge $touched $repaired_nets [signal_nets [lmap change [changed_cells $before] {lindex $change 0}]]]
+puts "ECO: $added cells added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized, [dict size $touched] nets routed again, [dict size $region_nets] of them only for room"
+set channel [open $report_dir/eco_function.txt w]
+puts $channel "added $added"
+puts $channel "removed [llength $removed] [lsort $removed]"
+puts $channel "diodes [llength $removed_diodes] [lsort $removed_diodes]"
+puts $channel "moved [llength $moved] [lsort $moved]"
+puts $channel "resized [llength $resized] [lsort $resized]"
+puts $channel "rerouted [dict size $touched]"
+puts $channel "region [expr {$region_x0 / $dbu}] [expr {$region_y0 / $dbu}] [expr {$region_x1 / $dbu}] [expr {$region_y1 / $dbu}] [dict size $region_nets]"
+close $channel
+
+write_db $build_dir/6_eco_placed.odb
+
+# Pins without an access point (DRT-1231) are looked for ahead of the
+# route. A route that stops on one keeps its markers to the end of the
+# session, and the first timing round then skips a database with that
+# many. The nets of the pin's cell lose their wires, which let the stopped
+# route through on its retry.
+proc clear_pin_cell {message} {
+  global stage_log
+  set block [ord::get_db_block]
   set channel [open $stage_log]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
   close $channel
-  if {$attempt > 4 || ![string match *DRT-1231* $message] || ![llength $pins]} {
+  if {![string match *DRT-1231* $message] || ![llength $pins]} {
     error $message
   }
   set pin [lindex $pins end]
@@ -560,6 +677,21 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   puts "ECO: no access point at $pin, the nets of [$inst getName] are routed again"
+}
+for {set attempt 1} {[catch {pin_access} message]} {incr attempt} {
+  if {$attempt > 4} {
+    error $message
+  }
+  clear_pin_cell $message
+}
+
+# The router can still stop on such a pin, and the route runs again
+set drc_report $report_dir/6_route.drc.rpt
+for {set attempt 1} {[catch {route_details $drc_report} message]} {incr attempt} {
+  if {$attempt > 4} {
+    error $message
+  }
+  clear_pin_cell $message
   # The markers of the stopped route stay to the end of the session, so the
   # next route stops after 20 iterations rather than 64
   set ::env(ROUTE_END_ITER) 20

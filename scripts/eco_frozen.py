@@ -48,22 +48,26 @@ if region_nets is None:
     raise SystemExit(f"eco_frozen: no routing region in {args.stage}")
 
 
-# Placed cells of a DEF: name to (x, y, orientation)
+# Placed cells of a DEF but fill: name to (x, y, orientation). The final
+# stage fills the rows anew, under new names.
 def placements(path):
     text = open(path).read()
     section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
         raise SystemExit(f"eco_frozen: no COMPONENTS in {path}")
     cells = {}
+    read = 0
     for entry in section.group(2).split(";"):
         if not entry.strip():
             continue
-        match = re.match(r"\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
         if not match:
             raise SystemExit(f"eco_frozen: unread component in {path}: {entry.strip()[:80]}")
-        cells[match.group(1)] = match.group(2, 3, 4)
-    if len(cells) != int(section.group(1)):
-        raise SystemExit(f"eco_frozen: {path} declares {section.group(1)} components and places {len(cells)}")
+        read += 1
+        if not re.search(r"__(fill|decap)_\d+$", match.group(2)):
+            cells[match.group(1)] = match.group(3, 4, 5)
+    if read != int(section.group(1)):
+        raise SystemExit(f"eco_frozen: {path} declares {section.group(1)} components and places {read}")
     return cells
 
 

@@ -402,64 +402,7 @@ dict for {chain data} $chains {
 }
 close $file
 
-# Repair changes the ECO's cells alone. Released cells and nets that no new
-# cell touches are held, since their extracted figures passed at release
-# and estimates of their wires would only add buffers there. Released
-# drivers of nets that new cells load stay free for upsizing.
-proc hold_released {reference hold} {
-  set block [ord::get_db_block]
-  set free_nets [dict create]
-  foreach inst [$block getInsts] {
-    if {![dict exists $reference [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          dict set free_nets [[$iterm getNet] getName] 1
-        }
-      }
-    }
-  }
-  set held 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && ![dict exists $free_nets [$net getName]]} {
-      $net setDoNotTouch $hold
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {![dict exists $reference [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set drives_change 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $free_nets [[$iterm getNet] getName]]} {
-        set drives_change 1
-      }
-    }
-    if {!$drives_change} {
-      $inst setDoNotTouch $hold
-      incr held
-    }
-  }
-  return $held
-}
-
-proc repair_change {reference slew_margin cap_margin} {
-  set held [hold_released $reference 1]
-  puts "ECO: $held released cells held for repair"
-  repair_design_with_test_pins -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin 0.02 -repair_tns 100 -skip_buffer_removal
-  hold_released $reference 0
-}
-
 # Cells added, moved or resized since a snapshot of the layout
-proc cell_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $states
-}
-
 proc changed_cells {reference} {
   set changes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -539,13 +482,18 @@ proc destroy_wires {nets} {
   }
 }
 
-# Slew, load, setup and hold on placement estimates for every net of the
-# change. With extracted wires for the rest and wire load models for the
-# new nets (EST-0027), the copied cones looked fast, and the first
-# extraction of a routed ECO found slews of 16 ns on their nets and -40 ns
-# of setup slack.
+# Slew, load, setup and hold on placement estimates for every net. With
+# extracted wires for the rest and wire load models for the new nets
+# (EST-0027), the copied cones looked fast, and the first extraction of a
+# routed ECO found slews of 16 ns on their nets and -40 ns of setup slack.
+# Holding the released nets and cells that no new cell touches (set
+# dont_touch) stopped the repair: repair_design buffering a new net ahead
+# of a held load (RSZ-3006), and repair_timing moving a pin of a held net
+# (ODB-0372).
 estimate_parasitics -placement
-repair_change $before 5 10
+repair_design_with_test_pins -slew_margin 5 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.02 -repair_tns 100 -skip_buffer_removal
 report_corners eco_placed
 legalize_change $before
 estimate_parasitics -placement
@@ -605,22 +553,13 @@ destroy_wires $touched
 # rounds are bounded.
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 
-# Repair again on the global routes, with the release's margins at this
-# step. On placement estimates alone the change looked met (+0.021 ns),
-# and extraction of its route then gave -6.6 ns at the slow corner, on
-# nets that the routes take round the crowded region.
+# Timing on the global routes, for the record. Placement estimates gave
+# -0.092 ns after legalization and these routes -4.964 ns, on the same
+# cells. A repair_design here stopped on EST-0104 (inconsistent parasitics
+# state).
 estimate_parasitics -global_routing
 report_corners eco_groute
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout}
-set routed [cell_states]
-repair_change $before 10 20
-global_route -start_incremental -allow_congestion -congestion_iterations 10
-legalize_change $routed
-set repaired_nets [signal_nets [lmap change [changed_cells $routed] {lindex $change 0}]]
-destroy_wires $repaired_nets
-global_route -end_incremental -allow_congestion -congestion_iterations 10
-estimate_parasitics -global_routing
-report_corners eco_groute_repaired
 
 # What the change added, moved, resized and routed again
 set added 0
@@ -640,7 +579,7 @@ foreach change [changed_cells $before] {
     }
   }
 }
-set touched [dict merge $touched $repaired_nets [signal_nets [lmap change [changed_cells $before] {lindex $change 0}]]]
+set touched [dict merge $touched [signal_nets [lmap change [changed_cells $before] {lindex $change 0}]]]
 puts "ECO: $added cells added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized, [dict size $touched] nets routed again, [dict size $region_nets] of them only for room"
 set channel [open $report_dir/eco_function.txt w]
 puts $channel "added $added"

@@ -696,6 +696,46 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 3,842 stale markers
      - +2,234 / -1,902, 16 moved, 9,591 nets rerouted
      - grant ECO
+   * - final-2b56c99
+     - 2b56c99
+     - release database rebuilt on a new machine, to the views (3 h 39 min)
+     - +0.313
+     - 0.000
+     - +0.024 (ff)
+     - -
+     - 0
+     - as final-809199a
+     - ECO timing
+   * - eco-route-9
+     - 5a5f6e7
+     - ECO stage with the released cells and nets held in repair; stopped by RSZ-3006 in repair_design
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ECO timing
+   * - eco-route-10
+     - 5a5f6e7 with only nets held
+     - stopped by ODB-0372 in repair_timing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ECO timing
+   * - eco-route-11
+     - 5a5f6e7 without holds
+     - repair on global routes stopped by EST-0104; timing after legalization -0.092 and on global routes -4.964
+     - -4.964 (ss, global routes)
+     - -373.996
+     - -0.056 (ff)
+     - GRT-0115 (congestion warning)
+     - -
+     - +2,234 / -1,902 cells
+     - ECO timing
 
 The records:
 
@@ -714,3 +754,4 @@ The records:
 - `2026-12-24-release.rst`: release 1.0 from a clean checkout, and the grant-queue fault found after it.
 - `2026-12-24-grant-fix-groute.rst`: the grant-queue change through global route, which stopped on overflow at the lane-2 read edge.
 - `2026-12-25-grant-eco.rst`: the grant-queue fix as an ECO on the release 1.0 database: the patched bench, the cone copy, its equivalence and the routes that did not converge.
+- `2026-12-26-eco-timing.rst`: where the ECO's setup slack goes between placement and global route, the repair on global routes that the tools stopped, and pin access before the route.

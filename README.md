@@ -4,7 +4,7 @@
 
 ![Final layout, commit 440eead, run final-440eead (final-809199a is the same layout)](runs/layout.png)
 
-Release 1.0 (commit 809199a, tag v1.0) is signed off: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder built the block to GDS and the hand-off views, and ended SIGNOFF PASS (build final-809199a, sign-off run release-809199a, 3 h 14 min), with the scan shift simulation, the four-state reset simulation, the latency check, the floorplan check and the withdrawn-macro check passing. Its record is `runs/2026-12-24-release.rst`, and each figure below names the commit and the run of the run table (`runs/index.rst`) that made it. After the release, a bench case found a fault in the grant queue. Its fix is made as an ECO on the released database, release 1.1, which is not signed off yet (see Release 1.1). `rtl/`, `tb/`, `tests/`, the constraints and the flow are those of release 1.0, and `make` rebuilds its database: the rebuild of this session (final-35600dc, 2 h 35 min to the views) gave the flow figures of final-809199a, setup +0.354 ns after the tree and +0.313 ns at ss on the final database.
+Release 1.0 (commit 809199a, tag v1.0) is signed off: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder built the block to GDS and the hand-off views, and ended SIGNOFF PASS (build final-809199a, sign-off run release-809199a, 3 h 14 min), with the scan shift simulation, the four-state reset simulation, the latency check, the floorplan check and the withdrawn-macro check passing. Its record is `runs/2026-12-24-release.rst`, and each figure below names the commit and the run of the run table (`runs/index.rst`) that made it. After the release, a bench case found a fault in the grant queue. Its fix is made as an ECO on the released database, release 1.1, which is not signed off yet (see Release 1.1). `rtl/`, `tb/`, `tests/`, the constraints and the flow are those of release 1.0, and `make` rebuilds its database: the latest rebuild, on a new machine (final-2b56c99, 3 h 39 min to the views), gave the flow figures of final-809199a, +0.313 ns of setup at ss and +0.024 ns of hold at ff on the final database.
 
 | Target (specification) | Measured | Commit, run | Status |
 |---|---|---|---|
@@ -31,11 +31,11 @@ Release 1.0 (commit 809199a, tag v1.0) is signed off: `make signoff SIGNOFF_ARGS
 
 The pending list is empty. These weaknesses are known and not fixed.
 
-- Release 1.1 is not signed off. Its ECO stage now routes: on the routed ECO database (eco-route-8, commit f5f3037) the structure, equivalence and frozen checks of `signoff/uta_eco.toml` pass and its goals' figures lie within their bounds. The extracted setup slack of the copied cones was -6.624 ns at ss before the ECO's timing rounds, and the rest of its layout sign-off has not run (see Release 1.1). Until it passes, the erratum of release 1.0 stands for any chip built from its views.
+- Release 1.1 is not signed off. Its ECO stage routes to 0 violations (eco-route-12, commit 43a8751), and on that database the structure, equivalence and frozen checks of `signoff/uta_eco.toml` pass and its goals' figures lie within their bounds. The copied cones' setup slack was -6.854 ns at ss on extracted wires before the ECO's timing rounds. It appears at global route (-0.092 ns on placement estimates after legalization, -4.964 ns on the global routes of the same cells), where the new nets detour round the crowded region (see Release 1.1). Until the ECO signs off, the erratum of release 1.0 stands for any chip built from its views.
 
 - The last ECO round adds diodes only if its own route needs an antenna repair, and such diodes come after the round's last repair, so only the sign-off electrical check would judge them.
 - The second ECO round's repair_design judges the buffers that it inserts by wire load models (EST-0027), because the round reads SPEF. The last round sees those nets on extracted wires.
-- Every ECO route so far has stopped once on DRT-1231 at the same flop pin and been retried. The retried session keeps the stopped route's stale markers, so its later routes stop at 20 iterations, and the next round's fresh session judges the wires again.
+- A timing round whose route stops on DRT-1231 retries it in the same session, which keeps the stopped route's stale markers, so its later routes stop at 20 iterations, and the next round's fresh session judges the wires again. The ECO stage looks for such pins with `pin_access` before its route; in eco-route-12 it found none, and the route ran once to 0 violations.
 - A driver copy that splits a heavy net is placed beside its driver, and a repeater on a one-sink net is placed on the straight line from driver to sink. The refusal of a second split of one gate in one round was tried on its own and has not occurred in a build.
 - The global router under-estimates the long nets along the SRAM edges, where its overflow lies (157 cells in groute-513781d).
 - Detailed routing with its antenna rounds took 96 minutes at 14 threads on an otherwise idle machine and 195 minutes beside other runs, and `make signoff` from a clean checkout 3 h 31 min in the first case (whole-440eead) and 3 h 14 min in the release run (release-809199a, 90 minutes of detailed routing).
@@ -43,10 +43,9 @@ The pending list is empty. These weaknesses are known and not fixed.
 - The LEF abstract leaves the notch without an obstruction, since OpenROAD rejects an OVERLAP layer in it (ODB-0176).
 - The design has 48,277 cells after synthesis (release-809199a), and 48,488 with the grant-queue ECO's RTL (synthesis only), 34% above the plan's estimate of about 36,000, and the deskew FIFO at `DESKEW_DEPTH` 8 tolerates 102.4 ns of channel skew instead of the planned 154 ns.
 - The ECO copies whole cones: 2,116 gates and 12 flops replace 1,902 released gates for an RTL change of about 200 cells, because Yosys and ABC restructure the search logic when the aged flag joins it, and only 234 released nets, proven equal on every combination of at most 20 leaves, are reused. A search for patch points (released nets whose function the change alters, driven from their new counterparts) found 150 points, but their new cones were as large, so it was not kept.
-- The ECO's new cells are placed by global placement with every released cell locked and two sites of padding, which the router needed, so they spread over about 520 by 530 um. Their nets are long, the placement estimates under-rate them, and the routed ECO had -6.624 ns of setup slack at ss before the timing rounds (eco-route-8). Timing-driven placement of the new cells and less padding were not tried.
+- The ECO's new cells are placed by global placement with every released cell locked and two sites of padding, which the router needed, so they spread over about 520 by 530 um. The global routes of their nets detour round the released wires: the guides of the failing paths' new nets cover 5 to 7 times their half perimeter, their capacitance is three to four times the placement estimate, and setup falls from -0.092 ns after legalization to -4.964 ns on the global routes (eco-route-11). A repair on global-route parasitics in the stage stopped on EST-0104, and holding the untouched released cells or nets with dont_touch stopped repair on RSZ-3006 and ODB-0372, so the stage repairs on placement estimates only. Two attempts at the ECO's timing have been made.
 - The ECO routes 6,747 released nets again, those lying wholly within 20 um of the new cells, because the new nets could not be threaded between fixed wires. This is two thirds of its rerouted nets.
 - The aged flops take their clock leaf and reset from registers of the same clock and reset net 87 to 161 um away, not from a leaf beside them.
-- The ECO's detailed route stops once on DRT-1231 at `u_merge.m2_early[18]/RESET_B` (a released flop) and is retried, so the routed ECO database carries the stopped route's stale markers into the first timing round, which then skips itself.
 - A copy of the patched RTL that sets a slot's aged flag without testing its valid bit passes the `grants` case. We take it to be equivalent, since the push that fills an empty slot always clears its flag, but that is not proved.
 - The Murphi models leave out the restart flags and the X1 bypass.
 - The bench cases repeat some stimulus between `tb/` and `tests/`, and some interface details added during closure have no bench case of their own.
@@ -72,9 +71,9 @@ Release 1.1 is release 1.0 with the grant-queue ECO, and it is not signed off. T
 | Four-state reset simulation and latency check on the patched RTL and its netlist | pass (48,488 cells) | a99fc8f, own checks |
 | Design review of the change | no fault; the flag's reliance on the cycle count advancing by one is listed as G2 | review only |
 | ECO stage on the released database, before routing | 2,143 cells added, 1,902 removed, 1 moved (an upsized driver), 3,165 nets to route, all within the goals; equivalence with the patched RTL's netlist passes for all 12,016 registers, and the frozen table passes | a2ec0ef, eco-placed |
-| ECO routing | routed in 22 to 35 minutes at 14 threads after the stage's placement, supply and guide fixes; the route after a DRT-1231 stop ends on the stopped route's 3,842 stale markers, which the next round's fresh session judges again | f5f3037, eco-route-8 (eco-route-1 to 7 in `runs/2026-12-25-grant-eco.rst`) |
-| Structure, equivalence, frozen and the ECO goals on the routed ECO database | pass; 2,234 cells added (at most 2,660), 1,902 removed (at most 3,175), 16 moved (at most 22, drivers that setup repair upsized), 38 resized, 9,591 nets rerouted (at most 10,790) | 753be5a, eco-route-8 |
-| Setup and hold of the ECO | +0.021 ns setup and +0.048 ns hold on placement estimates before routing; -6.624 ns setup at ss (TNS -503.7 ns) and +0.017 ns hold at ff extracted after routing, before the timing rounds | f5f3037, eco-route-8 |
+| ECO routing | routed to 0 violations in one route, the stage in 32 minutes at 14 threads; `pin_access` before the route found no pin without an access point | 43a8751, eco-route-12 (eco-route-1 to 8 in `runs/2026-12-25-grant-eco.rst`) |
+| Structure, equivalence, frozen and the ECO goals on the routed ECO database | pass; 2,234 cells added (at most 2,660), 1,902 removed (at most 3,175), 16 moved (at most 22, drivers that setup repair upsized), 38 resized, 9,531 nets rerouted (at most 10,790) | 43a8751 with the frozen table of 753be5a, eco-route-12 |
+| Setup and hold of the ECO | +0.021 ns setup on placement estimates after repair, -0.092 ns after legalization, -4.964 ns on the global routes; -6.854 ns setup at ss (TNS -533.6 ns) and +0.018 ns hold at ff extracted after routing, before the timing rounds | 43a8751, eco-route-11 and eco-route-12 |
 | ECO timing rounds and final database | the second round's route reached 0 violations, then antenna repair crashed on a diode name that the sweep had left taken; the stage now renumbers the diodes, and the rerun had not finished | open (eco-route-8; rerun at bc94480) |
 | Sign-off of the ECO configuration | not run on a final ECO database | open |
 

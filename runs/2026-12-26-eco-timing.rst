@@ -65,3 +65,10 @@ eco-route-12 (commit 43a8751) wrote the routed ECO database in 32 minutes at 14 
    ECO: 2234 cells added, 1902 removed, 16 moved, 22 resized, 10281 nets routed again, 6747 of them only for room
 
 On it, with the frozen table of 753be5a, the sign-off command's structure, equiv and frozen checks pass, and the goals' figures are cells_added 2,234 (at most 2,660), cells_removed 1,902 (at most 3,175), cells_moved 16 (at most 22), cells_resized 38 and nets_rerouted 9,531 (at most 10,790). The goals check itself fails in such a subset run on the two figures that only the bench and the placement check measure. Extracted, the slow corner had -6.854 ns of setup slack before the timing rounds (TNS -533.6 ns), and the fast corner +0.018 ns of hold. Since the route left no markers, the first timing round ran this time, with 1,058 pins over the slew or load limit and 8 clock leaves over 0.045 pF.
+
+The first timing round on extracted wires split 8 heavy clock leaves and the heaviest data nets, buffered one-sink nets, upsized 328 cells on the failing paths in four passes, then repaired slew, load, hold and setup, and ended at +0.022 ns on its own estimates, whose new buffers the timer judges by wire load models (EST-0027). Its route of 1,196 nets started at 12,957 violations and needed more than 15 passes of about 5 minutes each, where the release's rounds route in minutes, because it works in the same crowded region. The rounds, the final stage and the views had not finished when this record was written, so the ECO's extracted timing after repair and its layout sign-off are not known.
+
+Next
+----
+
+The slack is lost at global route, in the crowded region around the new cells. The third attempt should give the new nets routing room, for example by also freeing the released nets that only pass through the region, or by copying smaller cones, and should be judged on the global routes before detailed routing.

@@ -736,6 +736,16 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - -
      - +2,234 / -1,902 cells
      - ECO timing
+   * - eco-route-12
+     - 43a8751 (frozen table of 753be5a)
+     - routed ECO database with no DRT-1231 stop; structure, equiv, frozen pass, goals' figures within bounds; the first timing round ran, its route slow to converge
+     - -6.854 (ss, extracted, before the timing rounds)
+     - -533.589
+     - +0.018 (ff)
+     - GRT-0115 (congestion warning)
+     - 0
+     - +2,234 / -1,902, 16 moved, 9,531 nets rerouted
+     - ECO timing
 
 The records:
 

@@ -29,7 +29,7 @@ Release 1.0 (commit 809199a, tag v1.0) is signed off: `make signoff SIGNOFF_ARGS
 
 ## Open items and known weaknesses
 
-The pending list is empty. These weaknesses are known and not fixed.
+`signoff/pending` holds one row, the ECO's setup slack (uta_eco:slack, -6.854 ns at ss before its timing rounds, run eco-route-12). These weaknesses are known and not fixed.
 
 - Release 1.1 is not signed off. Its ECO stage routes to 0 violations (eco-route-12, commit 43a8751), and on that database the structure, equivalence and frozen checks of `signoff/uta_eco.toml` pass and its goals' figures lie within their bounds. The copied cones' setup slack was -6.854 ns at ss on extracted wires before the ECO's timing rounds. It appears at global route (-0.092 ns on placement estimates after legalization, -4.964 ns on the global routes of the same cells), where the new nets detour round the crowded region (see Release 1.1). Until the ECO signs off, the erratum of release 1.0 stands for any chip built from its views.
 

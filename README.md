@@ -62,7 +62,7 @@ Release 1.0 is commit 809199a, tagged v1.0. Its flow and RTL are those of commit
 
 ## Release 1.1
 
-Release 1.1 is release 1.0 with the grant-queue ECO, and it is not signed off. The ECO leaves `rtl/`, `tb/`, `tests/`, the constraints and the flow as release 1.0 built them. `eco/grant_aged/rtl.patch` adds the aged flag and `eco/grant_aged/bench.patch` the bench, model and case changes. `make eco-tree` applies them to a copy under `build/eco/tree/`, `make eco-final eco-views` builds the ECO on the released database, and `make signoff` runs the sign-off command on `signoff/uta.toml` and `signoff/uta_eco.toml` side by side, with our own checks on each. The ECO configuration has the same limits, a `[frozen]` table with the released database as its start (ports, pins, pin order, outline, placement and clock tree kept, and each exception given with its reason), and goals on the cells added, removed and moved and the nets rerouted, each a quarter above the patch's own size. The bound on rerouted nets also counts the released nets that lie wholly within 20 um of the new cells, which the stage routes again to give the router room (6,747 in eco-route-8).
+Release 1.1 is release 1.0 with the grant-queue ECO, and it is not signed off. The ECO leaves `rtl/`, `tb/`, `tests/`, the constraints and the flow as release 1.0 built them. `eco/grant_aged/rtl.patch` adds the aged flag and `eco/grant_aged/bench.patch` the bench, model and case changes. `make eco-tree` applies them to a copy under `build/eco/tree/`, `make eco-final eco-views` builds the ECO on the released database, and `make signoff` runs the sign-off command on `signoff/uta.toml` and `signoff/uta_eco.toml` side by side, with our own checks on each. The ECO configuration has the same limits, a `[frozen]` table with the released database as its start (ports, pins, pin order, outline, placement and clock tree kept, and each exception given with its reason), and goals on the cells added, removed and moved and the nets rerouted, each a quarter above the patch's own size. The bound on rerouted nets also counts the released nets that lie wholly within 20 um of the new cells, which the stage routes again to give the router room (6,747 in eco-route-8). `make eco-frozen` now takes the moved cells from the released and the ECO's final DEF, so that cells that the timing rounds move are listed too. The committed table is still the one that its earlier form wrote from the stage's report on eco-route-8 (753be5a), since no ECO run has reached a final DEF with this generator.
 
 | Item | Result | Commit, run |
 |---|---|---|

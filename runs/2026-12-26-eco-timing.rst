@@ -68,6 +68,8 @@ On it, with the frozen table of 753be5a, the sign-off command's structure, equiv
 
 The first timing round on extracted wires split 8 heavy clock leaves and the heaviest data nets, buffered one-sink nets, upsized 328 cells on the failing paths in four passes, then repaired slew, load, hold and setup, and ended at +0.022 ns on its own estimates, whose new buffers the timer judges by wire load models (EST-0027). Its route of 1,196 nets started at 12,957 violations and needed more than 15 passes of about 5 minutes each, where the release's rounds route in minutes, because it works in the same crowded region. The rounds, the final stage and the views had not finished when this record was written, so the ECO's extracted timing after repair and its layout sign-off are not known.
 
+A trial of the stage with `global_placement -timing_driven -routability_driven` for the new cells (eco-gpl-modes, in a scratch copy of the flow, stopped after legalization) gave the same placement to the last digit (+0.021 ns after repair, -0.092 ns after legalization). The placer's log shows neither mode at work, and its overflow fell from 0.83 to its target in 434 iterations.
+
 Next
 ----
 

@@ -579,7 +579,6 @@ foreach change [changed_cells $before] {
     }
   }
 }
-set touched [dict merge $touched [signal_nets [lmap change [changed_cells $before] {lindex $change 0}]]]
 puts "ECO: $added cells added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized, [dict size $touched] nets routed again, [dict size $region_nets] of them only for room"
 set channel [open $report_dir/eco_function.txt w]
 puts $channel "added $added"

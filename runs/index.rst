@@ -746,6 +746,16 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - 0
      - +2,234 / -1,902, 16 moved, 9,531 nets rerouted
      - ECO timing
+   * - eco-gpl-modes
+     - 43a8751 with timing- and routability-driven global placement of the new cells, in a scratch copy
+     - stopped after legalization; the same placement as eco-route-12, neither mode engaged
+     - -0.092 (ss, placement estimates)
+     - -0.149
+     - +0.048 (ff)
+     - -
+     - -
+     - +2,234 / -1,902 cells
+     - ECO timing
 
 The records:
 

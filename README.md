@@ -73,7 +73,7 @@ Release 1.1 is release 1.0 with the grant-queue ECO, and it is not signed off. T
 | ECO stage on the released database, before routing | 2,143 cells added, 1,902 removed, 1 moved (an upsized driver), 3,165 nets to route, all within the goals; equivalence with the patched RTL's netlist passes for all 12,016 registers, and the frozen table passes | a2ec0ef, eco-placed |
 | ECO routing | routed to 0 violations in one route, the stage in 32 minutes at 14 threads; `pin_access` before the route found no pin without an access point | 43a8751, eco-route-12 (eco-route-1 to 8 in `runs/2026-12-25-grant-eco.rst`) |
 | Structure, equivalence, frozen and the ECO goals on the routed ECO database | pass; 2,234 cells added (at most 2,660), 1,902 removed (at most 3,175), 16 moved (at most 22, drivers that setup repair upsized), 38 resized, 9,531 nets rerouted (at most 10,790) | 43a8751 with the frozen table of 753be5a, eco-route-12 |
-| Setup and hold of the ECO | +0.021 ns setup on placement estimates after repair, -0.092 ns after legalization, -4.964 ns on the global routes; -6.854 ns setup at ss (TNS -533.6 ns) and +0.018 ns hold at ff extracted after routing, before the timing rounds | 43a8751, eco-route-11 and eco-route-12 |
+| Setup and hold of the ECO | +0.021 ns setup on placement estimates after repair, -0.092 ns after legalization, -4.964 ns on the global routes; -6.854 ns setup at ss (TNS -533.6 ns) and +0.018 ns hold at ff extracted after routing, before the timing rounds | 43a8751, eco-route-12 (the same figures in eco-route-11) |
 | ECO timing rounds and final database | the first round now runs (1,058 pins over slew or load, 8 heavy clock leaves; it upsized 328 cells on failing paths, split or buffered the heaviest nets and repaired to +0.022 ns on its own estimates), and its route needed over 15 passes, about 5 minutes each, where the release's rounds took minutes; the rounds, final stage and views had not finished at landing | open (eco-route-12) |
 | Sign-off of the ECO configuration | not run on a final ECO database | open |
 

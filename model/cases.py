@@ -287,6 +287,9 @@ class Case:
     def fabric_reset(self, cycles):
         self.ops.append(AhbOp("FR", count=cycles))
 
+    def write_cut(self, address, data, wait_cycles, reset_cycles):
+        self.ops.append(AhbOp("WF", address, data, count=wait_cycles, reset_cycles=reset_cycles))
+
     def irq(self):
         self.ops.append(AhbOp("IRQ"))
 
@@ -353,7 +356,7 @@ class Case:
 def run_model(case, cycles, options, filled):
     ops = []
     for index, op in enumerate(case.ops):
-        copy = AhbOp(op.kind, op.address, op.data, op.mask, op.resp, op.count, op.size)
+        copy = AhbOp(op.kind, op.address, op.data, op.mask, op.resp, op.count, op.size, op.reset_cycles)
         if index in filled:
             copy.data = None
         ops.append(copy)
@@ -869,11 +872,29 @@ def build_grants():
     case = Case("grants", 4, base_time=0x7FFFFC80)
     ch0, ch1 = case.channel
 
-    # twenty grants during the first sweep, of which the full queue refuses the last ones
+    # twenty-two grants during the first sweep, of which the full queue refuses the last ones
+    # LLID 0x50 takes the head and the tail of the queue around the first ten. Its head grant gives
+    # an early record and its tail grant an overrun, so a header shows which one it found.
+    sweep_end = RESET_CYCLES + 3 + model.SWEEP_CYCLES
+    header_cycle = sweep_end + 4
+    queued = model.GRANT_QUEUE_DEPTH - 2
+    case.grant(59, 0x50, case.time(header_cycle) + 500, 10)
     for index in range(20):
-        case.grant(60 + index, 0x70 + index % 6, case.time(400) + 50 * index, 100 + index)
-    case.expect_counter("GRANT_OVERFLOW", 20 - model.GRANT_QUEUE_DEPTH)
-    case.prologue()
+        cycle = 60 + index + int(index >= queued)
+        case.grant(cycle, 0x70 + index % 6, case.time(400) + 50 * index, 100 + index)
+    case.grant(60 + queued, 0x50, case.time(header_cycle) - 50, 20)
+    case.expect_counter("GRANT_OVERFLOW", 22 - model.GRANT_QUEUE_DEPTH)
+    case.prologue(ctrl=ctrl(0, DEPTH))
+
+    # LLID 0x50 after the sweep, while its tail grant has waited about 200 cycles
+    # The queue gives up one grant in every free slot after the sweep, and the header must find the
+    # tail still queued whichever cycle the sweep ends in. It therefore reaches M0 8 cycles after
+    # the end of the sweep, nearer than the usual 12.
+    ch0.burst(header_cycle)
+    case.expect_record(ch0.one_word(0x50, 8, fe=1), no_grant=0, early=0, overrun=1)
+    ch0.burst(header_cycle + 30)
+    case.expect_record(ch0.one_word(0x50, 8, fe=1), no_grant=0, early=0, overrun=1)
+    ch0.finish()
 
     def pair(channel, llid, grant_offset, start_offset, length, envelope_length=32):
         """A grant arriving grant_offset cycles after the header's word, and the header's envelope."""
@@ -884,8 +905,29 @@ def build_grants():
         case.grant(header_cycle + grant_offset, llid, case.time(header_cycle) + start_offset, length)
         return envelope
 
+    # a young grant into every queue slot, with channel 1 at the largest delay
+    # The sweep's grants have left all twelve slots empty with their aged flags set, so the next
+    # twelve grants refill each slot once. Each arrives 1 to 8 cycles after a header of its own LLID
+    # and is queued when that header searches. The header must pass over it and report no grant,
+    # which it would not do if the slot had kept its old flag.
+    ch1.delay = DEPTH
+    for index in range(model.GRANT_QUEUE_DEPTH):
+        t = TRAFFIC_START + 4 * index
+        llid = 0x40 + index
+        ch1.burst(t)
+        case.expect_record(ch1.one_word(llid, 8, fe=1), no_grant=1)
+        case.grant(t + 1 + index % DEPTH, llid, case.time(t) - 20, 100)
+    ch1.finish()
+
+    # back to no delay
+    t = ch1.cycle + 40
+    case.at(t)
+    case.write(ADDR_CTRL, 0x00000003)
+    case.read(ADDR_STATUS, mask=STATUS_MASK, expect=0x00000003)
+    ch1.delay = 0
+
     # grant before, with and after the header at deskew 0
-    t = TRAFFIC_START
+    t += 100
     ch0.cycle = t
     before = pair(ch0, 0x80, -1, 0, 100)
     ch0.cycle += 12
@@ -1002,9 +1044,54 @@ def build_grants():
         case.expect_record(ch0.envelope(llid, 24, fe=1), no_grant=0)
     ch0.finish()
 
-    case.prime()
+    # a grant of LLID 0x60 held behind a header in every cycle, and a header of it 145 cycles later
+    t = ch0.cycle + 40
+    case.grant(t + 5, 0x60, case.time(t) - 20, 1000)
+    ch0.burst(t)
+    for index in range(160):
+        envelope = ch0.one_word(0x60 if index == 150 else 0x100 + index, 8, fe=1)
+        if index == 150:
+            case.expect_record(envelope, no_grant=0, early=0, overrun=0)
+    ch0.finish()
+    ch0.burst(t + 200)
+    case.expect_record(ch0.one_word(0x60, 8, fe=1), no_grant=0, early=0, overrun=0)
+    ch0.finish()
+
+    # channel 1 at the largest delay, a grant into the empty queue after a header of its LLID
+    # Eleven grants follow the 0x60 grant, so the empty queue takes the new grant in the slot that
+    # the 0x60 grant left with its aged flag set. The grant must still wait out the delay, and the
+    # header must see the older grant of 0x61 rather than the new one, which would make it early.
+    t = ch0.cycle + 40
+    case.at(t)
+    case.write(ADDR_CTRL, ctrl(0, DEPTH))
+    case.read(ADDR_STATUS, mask=STATUS_MASK, expect=ctrl(0, DEPTH))
+    t += 120
+    ch1.delay = DEPTH
+    for index in range(model.GRANT_QUEUE_DEPTH - 1):
+        case.grant(t + index, 0x61 + index, case.time(t + 40) - 20, 100)
+    ch1.burst(t + 40)
+    case.expect_record(ch1.one_word(0x61, 8, fe=1), no_grant=0, early=0, overrun=0)
+    ch1.finish()
+    case.grant(t + 41, 0x61, case.time(t + 40) + 100, 100)
+
+    # a young grant of 0x4D behind a head that turns 64 while a header of 0x4D waits in the FIFO
+    # Only the head's own aged flag may be set then, and the header must still pass over the grant.
+    t = ch1.cycle + 40
+    first = t + 5
+    case.grant(first, 0x4C, case.time(t) - 20, 1000)
+    ch0.burst(t)
+    for index in range(72):
+        ch0.one_word(0x1A0 + index, 8, fe=1)
+    ch0.finish()
+    ch1.burst(first + 57)
+    case.expect_record(ch1.one_word(0x4D, 8, fe=1), no_grant=1)
+    ch1.finish()
+    case.grant(first + 58, 0x4D, case.time(first + 57) - 20, 100)
+
+    # Channel 1 takes its new delay while these frames pass, so they go on channel 0
+    case.prime(index=0)
     end = case.epilogue()
-    for llid in (0x70, 0x75, 0x82, 0x89, 0x8B, 0x9B):
+    for llid in (0x50, 0x60, 0x61, 0x70, 0x75, 0x82, 0x89, 0x8B, 0x9B):
         case.inspect(llid)
     case.finish(end)
     return case
@@ -1633,6 +1720,23 @@ def build_reset_fabric():
     case.read(ADDR_ID, model.ID_VALUE)
     case.at(1700)
     case.irq()
+
+    # fabric reset during an inspection that waits behind a header in every slot
+    # The read after the reset raises its request while the inspection still waits, so it must
+    # wait as well and must not take the acknowledge of the write that the reset cut.
+    t = 2500
+    for channel in case.channel:
+        channel.burst(t)
+        for index in range(90):
+            channel.one_word(0x180 + 0x20 * channel.index + index % 32, 8)
+        channel.finish()
+    case.at(t)
+    case.read(ADDR_CTX_SELECT, mask=0x1FF, expect=0)
+    case.write_cut(ADDR_CTX_SELECT, 0x045, 16, 2)
+    case.read(ADDR_CTX_SELECT, mask=0x1FF, expect=0x045)
+    case.at(t + 250)
+    for address in (ADDR_CTX_BYTES, ADDR_CTX_TIME, ADDR_CTX_GRANT_START, ADDR_CTX_GRANT_LENGTH):
+        case.read(address, mask=CTX_MASKS[address])
     end = case.epilogue()
     case.write(ADDR_IRQ_STATUS, model.IRQ_MASK)
     case.at(end + 400)

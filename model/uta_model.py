@@ -237,9 +237,9 @@ def read_core(path):
 class AhbOp:
     """One line of ahb.txt. Read data of None is filled in by the model."""
 
-    __slots__ = ("kind", "address", "data", "mask", "resp", "count", "size", "time")
+    __slots__ = ("kind", "address", "data", "mask", "resp", "count", "size", "reset_cycles", "time")
 
-    def __init__(self, kind, address=0, data=None, mask=MASK32, resp=0, count=0, size=2):
+    def __init__(self, kind, address=0, data=None, mask=MASK32, resp=0, count=0, size=2, reset_cycles=0):
         self.kind = kind
         self.address = address
         self.data = data
@@ -247,6 +247,7 @@ class AhbOp:
         self.resp = resp
         self.count = count
         self.size = size
+        self.reset_cycles = reset_cycles
         self.time = None
 
     def size_field(self):
@@ -263,12 +264,14 @@ class AhbOp:
             return "P %03x %08x %08x %d" % (self.address, self.data, self.mask, self.count)
         if self.kind == "FR":
             return "FR %d" % self.count
+        if self.kind == "WF":
+            return "WF %03x %08x %d %d" % (self.address, self.data, self.count, self.reset_cycles)
         if self.kind == "IRQ":
             return "IRQ %d" % self.data
         raise ModelError("unknown AHB operation %s" % self.kind)
 
 
-AHB_FIELDS = {"AT": (2,), "W": (4, 5), "R": (5, 6), "P": (5,), "FR": (2,), "IRQ": (2,)}
+AHB_FIELDS = {"AT": (2,), "W": (4, 5), "R": (5, 6), "P": (5,), "FR": (2,), "WF": (5,), "IRQ": (2,)}
 
 
 def read_ahb(path):
@@ -295,6 +298,9 @@ def read_ahb(path):
                 ops.append(AhbOp("P", int(field[1], 16), int(field[2], 16), int(field[3], 16), count=int(field[4])))
             elif kind == "FR":
                 ops.append(AhbOp("FR", count=int(field[1])))
+            elif kind == "WF":
+                ops.append(AhbOp("WF", int(field[1], 16), int(field[2], 16), count=int(field[3]),
+                                 reset_cycles=int(field[4])))
             else:
                 ops.append(AhbOp("IRQ", data=int(field[1])))
     return ops
@@ -440,14 +446,21 @@ class Analyzer:
         time = None
         self.writes = collections.defaultdict(list)
         self.reads = collections.defaultdict(list)
+        self.cuts = {}
         for index, op in enumerate(self.ops):
             if op.kind == "AT":
                 time = op.count + landing
                 continue
             if op.kind in ("W", "R") and op.resp == 0 and not is_served(op.address, op.size):
                 raise ModelError("AHB operation %d (%s) cannot get OKAY" % (index, op.format()))
+            # Only a CTX_SELECT write can still be waiting when the fabric reset asserts, and it must
+            # have landed by then in every timing setting.
+            if op.kind == "WF" and op.address != ADDR_CTX_SELECT:
+                raise ModelError("AHB operation %d (%s) ends before its fabric reset" % (index, op.format()))
+            if op.kind == "WF" and landing + 4 > math.floor((op.count + 1) * 20 / 12.8):
+                raise ModelError("AHB operation %d (%s) may land after its fabric reset" % (index, op.format()))
             needs_time = (op.kind == "W" and op.resp == 0 and is_core_register(op.address)) or \
-                         (op.kind == "R" and op.data is None) or op.kind == "IRQ"
+                         (op.kind == "R" and op.data is None) or op.kind in ("IRQ", "WF")
             if needs_time and time is None:
                 raise ModelError("AHB operation %d (%s) has no known time; put an AT before it" % (index, op.format()))
             if op.kind == "IRQ":
@@ -455,14 +468,18 @@ class Analyzer:
                 self.reads[op.time].append(index)
                 continue
             op.time = time
-            if op.kind == "W" and op.resp == 0 and is_core_register(op.address):
+            if op.kind in ("W", "WF") and op.resp == 0 and is_core_register(op.address):
                 self.writes[time].append(index)
             elif op.kind == "R" and op.data is None:
                 self.reads[time].append(index)
+            if op.kind == "WF":
+                self.cuts[time - landing + math.ceil((op.count + 1) * 20 / 12.8)] = index
             if op.kind == "P":
                 time = None
             elif op.kind == "FR" and time is not None:
                 time += math.ceil(op.count * 20 / 12.8) + 2
+            elif op.kind == "WF":
+                time += math.ceil((op.count + op.reset_cycles + 3) * 20 / 12.8)
             elif time is not None:
                 time += spacing
 
@@ -540,6 +557,9 @@ class Analyzer:
             if running:
                 self._step(cycle)
             self._evaluate_reads(cycle, running)
+            if cycle in self.cuts and self.inspect is None:
+                raise ModelError("the inspection of %s ends before its fabric reset"
+                                 % self.ops[self.cuts[cycle]].format())
         self._finish()
         return self
 
@@ -914,8 +934,11 @@ class Analyzer:
                 raise ModelError("%s needs the core but falls in the core reset" % op.format())
             if op.kind == "IRQ":
                 self.irq_values[index] = self.irq()
-            else:
-                self.read_values[index] = self.read_register(op.address)
+                continue
+            # Refuse a result read while the inspection waits, since the access would wait for it too
+            if self.inspect is not None and ADDR_CTX_BYTES <= op.address <= ADDR_CTX_GRANT_LENGTH:
+                raise ModelError("%s reads a result while the inspection still waits" % op.format())
+            self.read_values[index] = self.read_register(op.address)
 
     def _finish(self):
         self.final_counters = list(self.counters)

@@ -183,7 +183,7 @@ module uta_tb;
     logic         rec_ready;
   } core_line_t;
 
-  typedef enum logic [2:0] {OP_AT, OP_WRITE, OP_READ, OP_POLL, OP_FABRIC_RESET, OP_IRQ} ahb_kind_t;
+  typedef enum logic [2:0] {OP_AT, OP_WRITE, OP_READ, OP_POLL, OP_FABRIC_RESET, OP_IRQ, OP_WRITE_CUT} ahb_kind_t;
 
   typedef struct packed {
     ahb_kind_t   kind;
@@ -191,6 +191,7 @@ module uta_tb;
     logic [31:0] data;
     logic [31:0] mask;
     logic [31:0] count;
+    logic [31:0] reset_cycles;
     logic        resp;
     logic [2:0]  size;
     logic [31:0] line;
@@ -292,7 +293,7 @@ module uta_tb;
     string text;
     string rest;
     logic [11:0] addr;
-    logic [31:0] data, mask, count;
+    logic [31:0] data, mask, count, reset_cycles;
     logic        resp;
     ahb_kind_t   kind;
     ok = 1'b0;
@@ -308,6 +309,7 @@ module uta_tb;
       data = '0;
       mask = '0;
       count = '0;
+      reset_cycles = '0;
       resp = 1'b0;
       size = 2;
       fields = 0;
@@ -322,6 +324,9 @@ module uta_tb;
       end else if (text.substr(0, 3) == "IRQ ") begin
         kind = OP_IRQ;
         well_formed = $sscanf(rest, "%h", data) == 1;
+      end else if (text.substr(0, 2) == "WF ") begin
+        kind = OP_WRITE_CUT;
+        well_formed = $sscanf(rest, "%h %h %d %d", addr, data, count, reset_cycles) == 4;
       end else if (text.substr(0, 1) == "W ") begin
         kind = OP_WRITE;
         fields = count_fields(rest);
@@ -345,7 +350,7 @@ module uta_tb;
         $fclose(file);
         return;
       end
-      ahb_ops.push_back('{kind, addr, data, mask, count, resp, size[2:0], line});
+      ahb_ops.push_back('{kind, addr, data, mask, count, reset_cycles, resp, size[2:0], line});
     end
     $fclose(file);
     ok = 1'b1;
@@ -583,6 +588,45 @@ module uta_tb;
                write ? "write" : "read", addr, size, write ? write_data : read_data, resp, wait_states);
   endtask
 
+  // A write whose data phase is cut by a fabric reset. The slave must still hold
+  // hreadyout low when the reset asserts, or the reset would miss the handshake.
+  task automatic ahb_write_cut(input logic [11:0] addr, input logic [31:0] write_data, input int wait_cycles,
+                               input int reset_cycles, output bit ok);
+    ok = 1'b0;
+    ahb_transfers++;
+
+    hsel   = 1'b1;
+    htrans = HTRANS_NONSEQ;
+    haddr  = addr;
+    hwrite = 1'b1;
+    hsize  = 3'b010;
+    fabric_step();
+
+    htrans     = HTRANS_IDLE;
+    hwrite     = 1'b0;
+    hwdata     = write_data;
+    data_phase = 1'b1;
+    repeat (wait_cycles) begin
+      @(negedge fabric_clk);
+      if (hreadyout) begin
+        report_error($sformatf("write %03h ended before its fabric reset", addr));
+        finish_run();
+        return;
+      end
+      fabric_step();
+    end
+
+    fabric_rst_n = 1'b0;
+    data_phase = 1'b0;
+    hwdata = 32'h0;
+    repeat (reset_cycles) @(posedge fabric_clk);
+    #(INPUT_DELAY_NS);
+    release_fabric_reset();
+    ok = 1'b1;
+    if (verbose)
+      $display("ahb write %03h: data %08h cut by a fabric reset after %0d wait states", addr, write_data, wait_cycles);
+  endtask
+
   // Any cycle outside a data phase of ours shows an IDLE transfer's response.
   always @(negedge fabric_clk)
     if (fabric_rst_n && !data_phase && !(hreadyout === 1'b1 && hresp === 1'b0))
@@ -617,6 +661,13 @@ module uta_tb;
           repeat (op.count) @(posedge fabric_clk);
           #(INPUT_DELAY_NS);
           release_fabric_reset();
+        end
+
+        OP_WRITE_CUT: begin
+          ahb_write_cut(op.addr, op.data, op.count, op.reset_cycles, ok);
+          if (!ok)
+            break;
+          ahb_checks++;
         end
 
         OP_IRQ: begin
@@ -707,6 +758,7 @@ module uta_tb;
         OP_AT:           if (int'(ahb_ops[i].count) > latest_at) latest_at = ahb_ops[i].count;
         OP_POLL:         ahb_estimate += 16 * ahb_ops[i].count;
         OP_FABRIC_RESET: ahb_estimate += ahb_ops[i].count + 2;
+        OP_WRITE_CUT:    ahb_estimate += ahb_ops[i].count + ahb_ops[i].reset_cycles + 3;
         default:         ahb_estimate += 16;
       endcase
     // Fabric cycles are 20/12.8 core cycles long.

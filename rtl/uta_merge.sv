@@ -67,7 +67,7 @@ module uta_merge
   logic [1:0][31:0]  m0_stamp;
   logic [1:0][7:0]   m0_arrival;
   logic [1:0]        m0_in_range;
-  logic [1:0][9:0]   m0_end_offset;
+  logic [1:0][10:0]  m0_end_offset;
   logic [1:0]        m0_request;
   logic [1:0][15:0]  m0_llid;
   logic [1:0][13:0]  m0_length;
@@ -98,7 +98,7 @@ module uta_merge
     logic [31:0]  stamp;
     logic [7:0]   arrival;
     logic         in_range_state;
-    logic [9:0]   end_offset_state;
+    logic [10:0]  end_offset_state;
     logic         request_state;
     logic [15:0]  llid_state;
     logic [13:0]  length_state;
@@ -121,7 +121,7 @@ module uta_merge
       stamp <= word_stamp[channel];
       arrival <= word_arrival[channel];
       in_range_state <= word_in_range;
-      end_offset_state <= 10'((15'(word_length) + 15'd7 + {11'd0, word_lane, 3'd0}) >> 4);
+      end_offset_state <= 11'((15'(word_length) + 15'd7 + {11'd0, word_lane, 3'd0}) >> 4);
       request_state <= (word_good[channel] != '0) & word_in_range;
       llid_state <= word_llid;
       length_state <= word_length;
@@ -191,7 +191,7 @@ module uta_merge
       header[channel].stamp = m0_stamp[channel];
       header[channel].burst_time = burst_start;
       // Stamp of the last word: h + floor((lane + EQs) / 2)
-      header[channel].end_time = m0_stamp[channel][30:0] + {21'd0, m0_end_offset[channel]};
+      header[channel].end_time = m0_stamp[channel][30:0] + {20'd0, m0_end_offset[channel]};
       header[channel].seq = next_seq[channel];
       header_arrival[channel] = m0_arrival[channel];
     end

@@ -126,6 +126,23 @@ module uta_context
   logic [1:0]        issue_waiting;
   logic [1:0]        issue_header;
   logic              issue_inspect;
+  logic [3:0]        inspect_wait;
+  logic              inspect_aged;
+
+  // An inspection counts the cycles it waits, the sweep's included. One that has waited
+  // INSPECT_WAIT cycles takes the next slot ahead of every other operation, so that neither
+  // headers nor grants can hold the CTX_SELECT access for longer than that.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inspect_wait <= '0;
+    end else if (!inspect_request || inspect_busy || issue_inspect) begin
+      inspect_wait <= '0;
+    end else if (!inspect_aged) begin
+      inspect_wait <= inspect_wait + 4'd1;
+    end
+  end
+
+  assign inspect_aged = inspect_wait == 4'(INSPECT_WAIT);
 
   // Slot priority; nothing issues during the sweep
   always_comb begin
@@ -134,7 +151,9 @@ module uta_context
     issue_header = '0;
     issue_inspect = 1'b0;
     if (!sweep_active) begin
-      if (head_priority) begin
+      if (inspect_aged) begin
+        issue_inspect = 1'b1;
+      end else if (head_priority) begin
         issue_grant = 1'b1;
       end else if (waiting_valid[0]) begin
         issue_waiting[0] = 1'b1;

@@ -126,7 +126,7 @@ module uta_context
   logic [1:0]        issue_waiting;
   logic [1:0]        issue_header;
   logic              issue_inspect;
-  logic [3:0]        inspect_wait;
+  logic [2:0]        inspect_wait;
   logic              inspect_aged;
 
   // An inspection counts the cycles it waits, the sweep's included. One that has waited
@@ -138,11 +138,11 @@ module uta_context
     end else if (!inspect_request || inspect_busy || issue_inspect) begin
       inspect_wait <= '0;
     end else if (!inspect_aged) begin
-      inspect_wait <= inspect_wait + 4'd1;
+      inspect_wait <= inspect_wait + 3'd1;
     end
   end
 
-  assign inspect_aged = inspect_wait == 4'(INSPECT_WAIT);
+  assign inspect_aged = inspect_wait == 3'(INSPECT_WAIT);
 
   // Slot priority; nothing issues during the sweep
   always_comb begin

@@ -4,7 +4,7 @@ package uta_pkg;
   localparam int DESKEW_DEPTH = 8;
   localparam int GRANT_QUEUE_DEPTH = DESKEW_DEPTH + 4;
   // Cycles a context inspection waits before it takes the next slot ahead of every other operation
-  localparam int INSPECT_WAIT = 8;
+  localparam int INSPECT_WAIT = 4;
 
   // Event counters
   localparam int COUNTERS = 13;

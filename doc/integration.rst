@@ -96,7 +96,7 @@ In scan shift both clocks run at 40 ns, and every signal port, the scan ports in
 Clocks
 ------
 
-`core_clk` (12.8 ns) and `fabric_clk` (20 ns) are asynchronous to each other. In scan shift the tester drives both clock ports at 40 ns. Each clock has its own tree inside the block, which starts at a `clkbuf_16` just inside the south edge.
+`core_clk` (12.8 ns) and `fabric_clk` (20 ns) are asynchronous to each other. `fabric_clk` may stop while `fabric_rst_n` is held low, and the core domain runs on meanwhile. In scan shift the tester drives both clock ports at 40 ns. Each clock has its own tree inside the block, which starts at a `clkbuf_16` just inside the south edge.
 
 Clock insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,11 +144,11 @@ Resets and the sweep
 
 Each reset is active low, asserted asynchronously and released inside the block through a two-stage synchronizer, so the chip may drive either reset from any domain. The release takes two rising edges of the domain's clock, so that clock must run. With `test_mode` at 1 the synchronized resets follow their pins directly, so the tester controls them in scan. The constraints bound the paths from both reset pins by 12.8 ns and check no removal at the pins.
 
-After a core reset the block sweeps its context memory for 256 core cycles, starting in the first cycle after the release, and `core_clk` must keep running for it. No context operation starts during the sweep. Envelopes that arrive in that time are counted on `DROP_SWEEP` and yield no record, and grants wait in the grant queue, where those beyond its 12 entries are lost on `GRANT_OVERFLOW`. `STATUS` bit 20 shows the sweep and `IRQ_STATUS` bit 16 is set when it ends. Software should wait for either before it relies on records.
+After a core reset the block sweeps its context memory for the 256 core cycles that begin at the releasing edge, and `core_clk` must keep running for it. No context operation starts during the sweep. Envelopes that arrive in that time are counted on `DROP_SWEEP` and yield no record, and grants wait in the grant queue, where those beyond its 12 entries are lost on `GRANT_OVERFLOW`. `STATUS` bit 20 shows the sweep and `IRQ_STATUS` bit 16 is set when it ends. Software should wait for either before it relies on records.
 
 A core reset also clears `CTRL` to both channels enabled at delay 0, the counters and `IRQ_ENABLE`, so software must program the deskew delays and interrupts again after every core reset. The reset sets every skip flag, so the first frame end of each LLID afterwards reports no FCS verdict. It also clears the record buffer and the output register, and it can fall between the two words of a record, so the DMA engine should drop an unfinished record when the analyzer's core reset asserts. During a core reset `ID` and `DOMAIN` are served and every other register access ends with an ERROR response. `DOMAIN` bit 0 shows the core reset to software.
 
-A fabric reset clears only the AHB slave, the fabric half of the register handshake and the `irq` output. Traffic, records and counters run on unchanged.
+A fabric reset clears only the AHB slave, the fabric half of the register handshake and the `irq` output. Traffic, records and counters run on unchanged. An AHB transfer whose address phase falls while `fabric_rst_n` is low, or in the two `fabric_clk` cycles after it rises, gets an OKAY response without a wait state and has no effect, so a master must not address the analyzer then. A master released by the same reset must therefore wait three fabric cycles before its first access. The third cycle covers a synchronizer that releases one edge late because `fabric_rst_n` rose close to a clock edge.
 
 The time base
 -------------

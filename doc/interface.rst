@@ -188,7 +188,7 @@ A channel has at most one open envelope, which is one whose header was good and 
    * A lane marked as a header closes the open envelope, if any, as truncated. The header is then checked.
    * A lane that is expected payload adds its bytes to the open envelope. If it is the envelope's last EQ, the envelope closes as complete.
 
-A header is counted on `HDR_ERROR` and opens no envelope when its HCS is wrong, when its length is 0, or when it lies in lane 0 and lane 1 of the same word is also a header (an envelope that cannot hold a byte). A good header whose LLID[15:9] is not zero is counted on `DROP_RANGE`; its payload is still tracked, so that the following EQs are not taken as idle, but it gets no context operation and no record. A good header that arrives while the context sweep runs (see resets) is counted on `DROP_SWEEP`, and is tracked and discarded in the same way. Every other good header issues a context operation, as described under issue and grants.
+A header is counted once on `HDR_ERROR` and opens no envelope when its HCS is wrong, when its length is 0, or when it lies in lane 0 and lane 1 of the same word is also a header (an envelope that cannot hold a byte). A header of length 0 has no effect on its LLID, whether or not lane 1 holds a header. A lane-0 header with an LLID in range that fails only because lane 1 holds a header leaves a discarded envelope (see frame check). A good header whose LLID[15:9] is not zero is counted on `DROP_RANGE`; its payload is still tracked, so that the following EQs are not taken as idle, but it gets no context operation and no record. A good header that arrives while the context sweep runs (see resets) is counted on `DROP_SWEEP`, and is tracked and discarded in the same way. Every other good header issues a context operation, as described under issue and grants.
 
 So in one cycle a channel can close at most two envelopes: one truncated, then one complete (a new header in lane 0 whose whole payload lies in lane 1). At most one of its envelopes carries payload bytes in a cycle.
 
@@ -201,12 +201,12 @@ Each channel has a programmed delay of 0 to `DESKEW_DEPTH` words (8 in this buil
 
 A channel whose active enable is 0 treats every input word as not valid.
 
-Software writes the requested delay and enable in `CTRL`. A request takes effect in the first cycle in which its channel is idle, which means that no valid word is in the input register, in F1, in F2 or in any entry of the deskew FIFO. Because the FIFO keeps the last `DESKEW_DEPTH` words, a channel whose last valid word is in its input register in cycle a becomes idle in cycle a + 10, or in cycle a + 11 when its active delay is `DESKEW_DEPTH`, if no word arrives before then. The new values are active from the cycle after the first idle cycle. So a word in cycle a + 11 is taken with the new values at a delay below `DESKEW_DEPTH` and with the old ones at the full delay, and every later word with the new ones. A change never repeats or skips a word. While a channel carries traffic without such a gap, its request stays pending, which `STATUS` shows.
+Software writes the requested delay and enable in `CTRL`. A request takes effect in the first cycle in which its channel is idle, which means that no valid word is in the input register, in F1, in F2 or in any entry of the deskew FIFO. Because the FIFO keeps the last `DESKEW_DEPTH` words, a channel whose last valid word is in its input register in cycle a becomes idle in cycle a + 10, or in cycle a + 11 when its active delay is `DESKEW_DEPTH`, if no word arrives before then. The new values are active from the cycle after the first idle cycle. So at an active delay below `DESKEW_DEPTH`, a word in cycle a + 11 and every later word take the new values. At the full delay a word in cycle a + 11 still finds the channel busy, so it takes the old values and the request stays pending. A change never repeats or skips a word. While a channel carries traffic without such a gap, its request stays pending, which `STATUS` shows.
 
 Bonding and byte order
 ~~~~~~~~~~~~~~~~~~~~~~
 
-After deskew the two channels form one stream. In every cycle, all of channel 0's events (lanes in order) come before all of channel 1's. An LLID can thus carry bytes on both channels in one cycle, up to 32 bytes in all, and its bytes are taken in that order. A record's bonded flag is set when, in at least one cycle in which its envelope carried payload bytes, the other channel carried payload bytes of the same LLID.
+After deskew the two channels form one stream. In every cycle, all of channel 0's events (lanes in order) come before all of channel 1's. An LLID can thus carry bytes on both channels in one cycle, up to 32 bytes in all, and its bytes are taken in that order. A record's bonded flag is set when, in at least one cycle in which its envelope carried payload bytes, the other channel carried payload bytes of the same LLID. The payload bytes of a discarded envelope (see frame check) count here as payload bytes of their LLID.
 
 Frame check
 ~~~~~~~~~~~
@@ -249,7 +249,7 @@ Each LLID has a CRC state and a skip flag. The analyzer handles the events of on
      - no record
      - skip set
 
-A discarded envelope is one with a good HCS and an LLID in range that gets no context operation: its header was dropped on `DROP_LATE` or `DROP_SWEEP`, or it was counted on `HDR_ERROR` because a header followed it in lane 1 of the same word (it then closes at once, truncated and without bytes). A truncated or discarded envelope takes its FE from its header. The bytes of a discarded envelope never enter the CRC state, and each of them sets the skip flag in its place in the merged order, so a frame end of the LLID that follows them on either channel reports no verdict. The skip flag makes the frame that a loss has cut report no verdict rather than a false bad one, and a loss at a frame end starts the next frame cleanly. Envelopes dropped on `DROP_RANGE` have no effect on any LLID. A record that the record queue refuses (`DROP_RECORD`) still had its full effect on the LLID.
+A discarded envelope is one whose header has a good HCS, a length above 0 and an LLID in range but gets no context operation. Either the header was dropped on `DROP_LATE` or `DROP_SWEEP`, or it lay in lane 0 and was counted on `HDR_ERROR` only because lane 1 of the same word held a header. In the second case the envelope closes at once, truncated and without bytes. A truncated or discarded envelope takes its FE from its header. The bytes of a discarded envelope never enter the CRC state, and each of them sets the skip flag in its place in the merged order, so a frame end of the LLID that follows them on either channel reports no verdict. The skip flag makes the frame that a loss has cut report no verdict rather than a false bad one, and a loss at a frame end starts the next frame cleanly. Envelopes dropped on `DROP_RANGE` have no effect on any LLID. A record that the record queue refuses (`DROP_RECORD`) still had its full effect on the LLID.
 
 Bytes that follow a restart in the same cycle start the new frame. For example, if channel 0 completes a frame of LLID 5 in a cycle in which channel 1 also carries LLID 5 bytes, those channel 1 bytes are the first bytes of LLID 5's next frame.
 
@@ -258,24 +258,27 @@ A core reset sets every skip flag, because a frame may have been cut by it, and 
 Grants
 ------
 
-A grant is present when `gate_valid` is 1, at most one per cycle. A grant whose `gate_llid[15:9]` is not zero is counted on `GRANT_RANGE` and is otherwise ignored. Every other grant is stamped with its arrival (the cycle a in which it is in its input register) and is in the grant queue from cycle a + 3, unless the queue was full then, in which case it is counted on `GRANT_OVERFLOW`. The queue holds `DESKEW_DEPTH` + 4 = 12 grants in arrival order. It keeps grants in order against envelopes: a grant of arrival a is eligible to leave the queue in cycle x only when both channels' M0 words carry later stamps, which is when x >= a + 4 + max(d0, d1), with d0 and d1 the active delays of cycle x - 1. Note that the delays of the cycle before are used, which matters only in the cycle after a delay change, when the changed channel is idle. A grant can wait in the queue for any time, during the sweep or while headers take every slot. In the same cycle a grant that leaves the queue and one that joins it are both taken, so a full queue that gives up its head accepts a new grant.
+A grant is present when `gate_valid` is 1, at most one per cycle. A grant whose `gate_llid[15:9]` is not zero is counted on `GRANT_RANGE` and is otherwise ignored. Every other grant is stamped with its arrival (the cycle a in which it is in its input register) and is written into the grant queue at the end of cycle a + 2, so it is in the queue from cycle a + 3. The queue holds `DESKEW_DEPTH` + 4 = 12 grants in arrival order. A grant is lost and counted on `GRANT_OVERFLOW` when the queue then holds 12 grants apart from a head that leaves in cycle a + 2. So the head that leaves in cycle x makes room for the grant of arrival x - 2. The queue keeps grants in order against envelopes: a grant of arrival a is eligible to leave the queue in cycle x only when both channels' M0 words carry later stamps, which is when x >= a + 4 + max(d0, d1), with d0 and d1 the active delays of cycle x - 1. Note that the delays of the cycle before are used, which matters only in the cycle after a delay change, when the changed channel is idle. A grant can wait in the queue for any time, during the sweep or while headers take every slot.
 
 Each context has one outstanding grant: a 31-bit start, a 16-bit length and a valid bit. A grant's operation replaces the outstanding grant and counts on `GRANTS`, and also on `GRANT_REPLACED` when the previous grant was valid.
 
 Issue of context operations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The context pipeline starts one operation per cycle. A good, in-range header outside the sweep must start its operation in the cycle in which it is in M0 or in the next one, because the payload delay covers one cycle of waiting. The operation of cycle x goes to the first of these that is present.
+The context pipeline starts one operation per cycle. A good, in-range header outside the sweep must start its operation in the cycle in which it is in M0 or in the next one, because the payload delay covers one cycle of waiting. A context inspection, requested by a `CTX_SELECT` write, counts the cycles it waits, sweep cycles included, from the first cycle r in which its request is present in the core domain. If it has not issued before, it has waited `INSPECT_WAIT` = 4 cycles in cycle r + 4. The operation of cycle x goes to the first of these that is present.
 
-1. The head of the grant queue, when it is eligible and the queue held at least 6 grants at the start of the cycle.
-2. A header waiting from cycle x - 1, channel 0 first.
-3. A header in M0 in cycle x, channel 0 first.
-4. The head of the grant queue, when it is eligible.
-5. A context inspection requested through `CTX_SELECT`.
+1. An inspection that has waited 4 cycles.
+2. The head of the grant queue, when it is eligible and the queue held at least 6 grants at the start of the cycle (the grants of arrival x - 3 and earlier).
+3. A header waiting from cycle x - 1, channel 0 first.
+4. A header in M0 in cycle x, channel 0 first.
+5. The head of the grant queue, when it is eligible.
+6. An inspection that has waited fewer cycles.
 
-A header in M0 that is not served waits for cycle x + 1. A waiting header that is not served is dropped and counted on `DROP_LATE`, and its envelope is discarded. During the context sweep no operation starts, headers are dropped as described above, and grants stay in the queue.
+A header in M0 that is not served waits for cycle x + 1. A waiting header that is not served is dropped and counted on `DROP_LATE`, and its envelope is discarded. This is the same whether the slot went to a grant or to an inspection. A grant that is not served stays in the queue. During the context sweep no operation starts, headers are dropped as described above, and grants stay in the queue. An inspection that has waited 4 cycles by the end of the sweep issues in the first cycle after it.
 
 For example, if both channels present a header in M0 in cycles x and x + 1, the operations of cycles x to x + 2 go to channel 0's and channel 1's header of cycle x and channel 0's header of cycle x + 1, and channel 1's header of cycle x + 1 is dropped.
+
+An inspection takes a single slot, so the head of the grant queue loses at most one slot to each inspection. If that is the slot of cycle x and the queue is full, the grant of arrival x - 2 is lost on `GRANT_OVERFLOW`. This can happen while grants arrive in consecutive cycles, for example with a full queue after the sweep.
 
 Grant verdicts
 ~~~~~~~~~~~~~~
@@ -339,7 +342,7 @@ An envelope closing in cycle x (the cycle in which its last payload EQ, or the e
 
 The record buffer and the output stage together hold 257 records: 256 in the buffer and one in the output stage. A record leaves when its second word has been taken. So with `rec_ready` held low, the 258th and 259th records wait in the queue, and the 260th and later ones are refused.
 
-The record stream is a valid/ready interface. A word is taken in a cycle in which `rec_valid` and `rec_ready` are both 1. While `rec_valid` is 1 and `rec_ready` is 0, `rec_data` and `rec_last` hold. The first word of a record can follow the second word of the previous one in the next cycle, so the stream carries one word per cycle with `rec_ready` high, which is one record every two cycles.
+The record stream is a valid/ready interface. A word is taken in a cycle in which `rec_valid` and `rec_ready` are both 1. Once `rec_valid` is 1 it stays 1, and `rec_data` and `rec_last` hold, until the word is taken or a core reset clears the output stage. The first word of a record can follow the second word of the previous one in the next cycle, so the stream carries one word per cycle with `rec_ready` high, which is one record every two cycles.
 
 Registers
 ---------
@@ -348,7 +351,7 @@ Software reaches the registers over AHB-Lite. Only word accesses (`hsize` = 2) t
 
 A write to a read-only register (`ID`, `DOMAIN`, `STATUS`, `CTX_BYTES`, `CTX_TIME`, `CTX_GRANT_START` or `CTX_GRANT_LENGTH`) gets an OKAY response and has no effect. Bits that a register does not hold are ignored on a write and read as 0.
 
-Registers at 0x000 and 0x004 are in the fabric domain and answer without wait states. All others are in the core domain and are reached through a request and acknowledge handshake, during which `hreadyout` is low. Such an access takes about eight fabric cycles.
+Registers at 0x000 and 0x004 are in the fabric domain and answer without wait states. All others are in the core domain and are reached through a request and acknowledge handshake, during which `hreadyout` is low. Such an access has five or six wait states, apart from a `CTX_SELECT` write, which lasts until its inspection has run (see requests that meet). Because the handshake must first return to rest, any of these accesses has two more when its address phase falls in the last cycle of another core-register access, and one more when a single idle cycle lies between the two.
 
 The fabric domain sees the core reset through a synchronizer, as `DOMAIN` bit 0. The bit rises within three fabric cycles after `core_rst_n` falls, and falls between two and six fabric cycles after it rises. A core-register access whose address phase finds the bit at 1 ends with an ERROR response and has no effect. So does an access whose handshake is in flight when the core reset asserts, unless its acknowledge has already passed the synchronizer into the fabric domain. Such an access ends normally with an OKAY response, and a read then returns a value that the reset may have cut, so the order of the reset and an access in those two or three fabric cycles is free.
 
@@ -491,18 +494,18 @@ Requests that meet
      - The counter ends at the count of that cycle (cleared, then counted).
    * - `IRQ_STATUS` clear and set of one bit in one cycle
      - The bit stays set.
-   * - `CTRL` written while the channel is busy
-     - The request is pending until the channel is idle; a second write replaces it.
+   * - `CTRL` write against channel traffic
+     - The write reaches the channel control in one core cycle of the access, which is not specified, so the order of the write and the channel's idle cycles during the access is free. A request that meets a busy channel is pending until the channel is idle, and a second write replaces it.
    * - Inspection against header and grant operations
-     - Takes the lowest priority and sees every operation that started before it.
+     - Takes the lowest priority until it has waited 4 cycles and the highest from then on. It sees every operation that started before it.
    * - Inspection during the sweep, or while other operations take every slot
-     - Waits for the first free slot, with no time-out. The `CTX_SELECT` write keeps `hreadyout` low until the `CTX_*` registers hold the result.
+     - Outside the sweep the inspection issues in cycle r + 4 at the latest, ahead of every other operation. One requested during the sweep waits for the rest of it, at most 256 core cycles. It issues in the first cycle after the sweep if it has waited 4 cycles by then, and otherwise by cycle r + 4. The `CTX_SELECT` write keeps `hreadyout` low until the `CTX_*` registers hold the result. Outside the sweep a `CTX_SELECT` write ends within 13 wait states, or within 15 when its address phase falls in the last cycle of another core-register access, so the AHB-Lite recommendation of at most 16 wait states is met. During the sweep the rest of the sweep adds to this.
    * - Grant joining a full grant queue in the cycle in which the head leaves
      - The grant is accepted.
    * - Record leaving the full buffer and output stage (257 records) in a cycle in which the record queue holds a record
      - The place is free from the next cycle. In the cycle in which the record's second word is taken the buffer still counts as full, so no queued record moves, and a request that finds both queue entries taken is counted on `DROP_RECORD`.
-   * - Read of a counter or of `IRQ_STATUS` against events in the cycles of the access
-     - The value is taken in one core cycle of the handshake, which is not specified, so the order of the read and an event near it is free.
+   * - Read of a counter or of `IRQ_STATUS` against events near the access
+     - The value is taken in one core cycle of the access, which is not specified. So the order of the read and an event is free when the event's cycle, as this document gives it (for example a header's M0 cycle or the start of an operation), lies within the access or in the two core cycles before its address phase. An earlier event is always in the value read, and a later one never is.
    * - AHB access to a core register during a core reset
      - ERROR response, no effect.
    * - Core reset asserting while a core-register access is in its handshake
@@ -515,8 +518,8 @@ Resets
 
 Each domain has its own active-low reset. It is asserted asynchronously and released through a two-stage synchronizer. While `test_mode` is 1, each synchronized reset follows its pin directly.
 
-A core reset clears the channel pipelines and envelope state, the context pipeline, the grant queue, the record queue, the record buffer and output stage, the counters, `CTRL`, `IRQ_STATUS`, `IRQ_ENABLE` and the `CTX_*` registers. During it `rec_valid` is 0 and the channel and GATE inputs are ignored. A request in flight on the register handshake is abandoned, and the AHB access ends with an ERROR response unless its acknowledge has already reached the fabric domain (see registers). The synchronized reset is released two rising edges of `core_clk` after `core_rst_n` rises. The context sweep then writes every context (byte count, last time and grant 0, CRC state 0xFFFFFFFF) in 256 cycles, starting in the first cycle after the release. Headers that reach M0 during those cycles are dropped on `DROP_SWEEP`, and `STATUS` bit 20 is set. `IRQ_STATUS` bit 16 is set when the sweep ends.
+A core reset clears the channel pipelines and envelope state, the context pipeline, the grant queue, the record queue, the record buffer and output stage, the counters, `CTRL`, `IRQ_STATUS`, `IRQ_ENABLE` and the `CTX_*` registers. During it `rec_valid` is 0 and the channel and GATE inputs are ignored. A request in flight on the register handshake is abandoned, and the AHB access ends with an ERROR response unless its acknowledge has already reached the fabric domain (see registers). The synchronized reset is released on the second rising edge of `core_clk` after `core_rst_n` rises. The context sweep then writes every context (byte count, last time and grant 0, CRC state 0xFFFFFFFF) in the 256 cycles that begin at that edge, and `STATUS` bit 20 is set during them. The first word taken after the reset is in its input register in the second of these cycles. Calling that cycle F, the sweep covers cycles F - 1 to F + 254, and headers that reach M0 in them are dropped on `DROP_SWEEP`. `IRQ_STATUS` bit 16 is set when the sweep ends.
 
-A fabric reset clears the AHB slave, the fabric half of the handshake and the `irq` output register. `irq` is 0 during it, `hreadyout` is 1 and no transfer is taken. A core-domain write whose handshake is in flight when the fabric reset asserts either takes effect or not; nothing else in the core domain changes. Traffic, records and counters run on unchanged.
+A fabric reset clears the AHB slave, the fabric half of the handshake and the `irq` output register. `irq` is 0 during it and `hreadyout` is 1. A core-domain write whose handshake is in flight when the fabric reset asserts either takes effect or not; nothing else in the core domain changes. Traffic, records and counters run on unchanged.
 
-A fabric reset ends when its synchronizer releases, two rising edges of `fabric_clk` after `fabric_rst_n` rises. A transfer in those two cycles is not taken, and the first transfer in the first fabric cycle after them is served normally. An access to a core register in the first fabric cycle after a core reset ends gets ERROR, since `DOMAIN` bit 0 is still 1 then. An access to `ID` or `DOMAIN` is served normally during and after a core reset.
+A fabric reset ends when its synchronizer releases, on the second rising edge of `fabric_clk` after `fabric_rst_n` rises. A transfer whose address phase falls while `fabric_rst_n` is low, or in the two `fabric_clk` cycles after it rises, which end at the releasing edge, gets an OKAY response without a wait state and has no effect, and a read returns 0. A master must not address the analyzer then, so a master that leaves the same reset waits three fabric cycles before its first access. A transfer in the cycle that begins at the releasing edge is served normally. An access to a core register in the first fabric cycle after a core reset ends gets ERROR, since `DOMAIN` bit 0 is still 1 then. An access to `ID` or `DOMAIN` is served normally during and after a core reset.

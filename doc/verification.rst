@@ -8,7 +8,7 @@ Running the model
 
 The cases are generated, and the files under `tests/cases/` are committed with their generator. The generator uses a fixed seed for each case, so a rerun writes byte-identical files.
 
-This document describes the bench of release 1.1. The RTL, model, bench and cases of release 1.0 stay as they were under `rtl/`, `model/`, `tb/` and `tests/`, so that `make` rebuilds the released database. The grant-queue ECO changes them by the patches in `eco/grant_aged/` (`rtl.patch` for the RTL, `bench.patch` for the model, the bench and the cases), which `make eco-tree` applies to a copy under `build/eco/tree/`. The `WF` line, the aged-flag parts of `grants` and the last part of `reset_fabric` exist only in that copy, and the ECO's sign-off configuration (`signoff/uta_eco.toml`) runs the bench there.
+There is one bench (`tb/uta_tb.sv`) and one set of cases, and both belong to the RTL under `rtl/`. The sign-off configuration `signoff/uta.toml` builds the bench on that RTL and runs every case.
 
 .. code-block:: sh
 
@@ -16,7 +16,7 @@ This document describes the bench of release 1.1. The RTL, model, bench and case
    python3 model/cases.py
    python3 model/uta_model.py tests/cases/*
 
-The unit checks cover the model's building blocks: CRC-32 against `zlib.crc32`, the HCS CRC-8 against a bitwise reference, the 0xDEBB20E3 residue, the grant flags modulo 2^31, the issue example of the interface document (section Issue of context operations), the grant eligibility formula and the record capacity with `rec_ready` held low. Five more checks hold the model to the frame-check rules that the protocol models settled: the skip flags that the reset sets, the closes of envelopes dropped in the sweep, a good lane-0 header with a header behind it, bytes of a late-dropped envelope ahead of a frame end on the other channel, and a grant found by the search in the cycle in which it joins the queue. The last command replays the case files through the model and compares them with the expected records and read values.
+The unit checks cover the model's building blocks: CRC-32 against `zlib.crc32`, the HCS CRC-8 against a bitwise reference, the 0xDEBB20E3 residue, the grant flags modulo 2^31, the issue example of the interface document (section Issue of context operations), the grant eligibility formula and the record capacity with `rec_ready` held low. One check holds the model to the issue rule of context inspections: an inspection takes a free slot at once, and under full load the slot of cycle r + `INSPECT_WAIT`, where it drops a waiting header or keeps a grant at the priority level in the queue, and one requested during the sweep issues in the first cycle after it. Five more checks hold the model to the frame-check rules that the protocol models settled: the skip flags that the reset sets, the closes of envelopes dropped in the sweep, a good lane-0 header with a header behind it, bytes of a late-dropped envelope ahead of a frame end on the other channel, and a grant found by the search in the cycle in which it joins the queue. The last command replays the case files through the model and compares them with the expected records and read values.
 
 Reference model
 ---------------
@@ -25,7 +25,7 @@ The model is a cycle loop over the expanded `core.txt`. It names cycles as the i
 
 A register write in `ahb.txt` is taken to land in the core domain 12 core cycles after the `AT` line before it, and each further access after the same `AT` 13 cycles later, which is about eight fabric cycles. Reads of core registers are evaluated at the same times. After a `P` line the time is unknown, so every access whose value the model supplies follows an `AT`.
 
-A `CTX_SELECT` write holds its access until the inspection has run, and after a fabric reset that cuts such a write, the next core-register access waits for the same inspection. The model does not know how long either wait lasts. It therefore refuses a case that reads a `CTX_*` result while an inspection waits, a `WF` line on any other register, a `WF` line whose write could land after its fabric reset (the reset must come at least 4 core cycles after the latest landing of the three runs), and a `WF` line whose inspection has already run when the reset asserts.
+A `CTX_SELECT` write holds its access until the inspection has run, and after a fabric reset that cuts such a write, the next core-register access waits for the same inspection. The model issues the inspection by the rule of the interface document, with cycle r taken as the cycle in which the write lands, but it does not know how long the access itself lasts. It therefore refuses a case that reads a `CTX_*` result while an inspection waits, a `WF` line on any other register, a `WF` line whose write could land after its fabric reset (the reset must come at least 4 core cycles after the latest landing of the three runs), and a `WF` line whose inspection has already run when the reset asserts.
 
 Because the handshake latency and the output latency are not specified, the generator runs each case three times with different settings of that timing and refuses a case whose records, read values or `irq` checks differ between the runs.
 
@@ -52,10 +52,6 @@ Because the handshake latency and the output latency are not specified, the gene
      - as read
      - one cycle earlier
      - one cycle later
-   * - Grant joining in the cycle counts towards half full
-     - no
-     - yes
-     - no
 
 Run 1 writes the files. The model also notes any event whose outcome rests on one of the readings listed below that the cases avoid, and the generator refuses such a case.
 
@@ -115,6 +111,10 @@ Each bench run is one case, a folder `tests/cases/NAME/` with the files `core.tx
      - write DATA to ADDR and, C (decimal) fabric cycles into the data phase, hold `fabric_rst_n` low for N (decimal) fabric cycles; `hreadyout` must still be low at that point, the response is not checked, and the next operation starts as after `FR`
    * - `IRQ V`
      - check that `irq` equals V now
+   * - `LIM N`
+     - from here on, every transfer of a `W`, `R` or `P` line must end within N (decimal) wait states, else fail
+
+A wait state is a fabric cycle in the data phase with `hreadyout` low, as the master sees it. Each run starts at a limit of 64. The interface document bounds a `CTX_SELECT` write outside the sweep by 13 wait states (section Requests that meet), and every other core-register access has fewer. The bench leaves one idle cycle between two transfers, which adds one, so every case sets 14 in its first line. `registers` sets 13 around the writes under full load that follow an idle bus, and `reset_fabric` raises the limit to 64 for the read that waits for the end of a sweep. A transfer over its limit ends the run at once, and the message gives the `ahb.txt` line, the address and the limit. In the cases a `CTX_SELECT` write after a read has 10 or 11 wait states when the slots are free and 13 under full load, and one after an idle bus has 12 under full load.
 
 SIZE is decimal, 0 to 7, and 2 when it is left out. A `W` or `R` line that the register map does not serve (a size other than 2, a misaligned or an unmapped address) must expect RESP 1, and the model refuses a case in which it does not. An access in the first fabric cycle after a reset is written with `AT` on the cycle in which `core_rst_n` rises, or with `FR`.
 
@@ -154,10 +154,10 @@ The reset sets every skip flag, so the first frame end of each LLID after it rep
      - 1,781
      - 41
    * - `grants`
-     - Twenty-two grants during the first sweep (ten overflow), with LLID 0x50 at the head and the tail of the full queue. A header of 0x50 after the sweep must take the tail grant, which has then waited 200 cycles, so its record shows an overrun and not the early flag of the head grant. The sweep's grants leave every queue slot with its aged flag set. With channel 1 at delay 8, the next twelve grants then refill the slots one by one, each arriving 1 to 8 cycles after a header of its own LLID, so every one of them is queued when its header searches and every header must report no grant. A slot that kept its old flag would give the header that grant. Then grants one cycle before, with and after a header at deskew 0 and with channel 0 at 8 and channel 1 at 0, on both channels, three waiting grants of one LLID of which the search takes the middle one, replacement, and twelve grants in a row under a header every cycle, so that the half-full queue takes seven slots and six headers are dropped. After that a grant of LLID 0x60 is held in the queue behind a one-word header in every cycle, and the header of 0x60 among them, 145 cycles after the grant, must find it. Then channel 1 is set to delay 8 and eleven grants pass through the queue, so that the next grant joins the empty queue in the entry that the 0x60 grant left with its aged flag set. That grant of LLID 0x61 arrives one cycle after a header of 0x61 on channel 1 and must wait out the delay, so the header takes the older grant of 0x61 and its record is not early, as it would be against the new one. Last, a grant of 0x4C is held behind a header in every cycle until it is 64 cycles old, while a grant of 0x4D arrives one cycle after a header of 0x4D on channel 1 and queues behind it. The head's aged flag is set while that header is still in the FIFO, and the header must report no grant. `gate_time` crosses 2^31 during the case.
+     - Twenty-two grants during the first sweep (ten overflow), with LLID 0x50 at the head and the tail of the full queue. A header of 0x50 after the sweep must take the tail grant, which has then waited 200 cycles, so its record shows an overrun and not the early flag of the head grant. The sweep's grants leave every queue slot with its aged flag set. With channel 1 at delay 8, the next twelve grants then refill the slots one by one, each arriving 1 to 8 cycles after a header of its own LLID, so every one of them is queued when its header searches and every header must report no grant. A slot that kept its old flag would give the header that grant. Then grants one cycle before, with and after a header at deskew 0 and with channel 0 at 8 and channel 1 at 0, on both channels, three waiting grants of one LLID of which the search takes the middle one, replacement, and twelve grants in a row under a header every cycle, so that the half-full queue takes seven slots and six headers are dropped. After that a grant of LLID 0x60 is held in the queue behind a one-word header in every cycle, and the header of 0x60 among them, 145 cycles after the grant, must find it. Then channel 1 is set to delay 8 and eleven grants pass through the queue, so that the next grant joins the empty queue in the entry that the 0x60 grant left with its aged flag set. That grant of LLID 0x61 arrives one cycle after a header of 0x61 on channel 1 and must wait out the delay, so the header takes the older grant of 0x61 and its record is not early, as it would be against the new one. Last, a grant of 0x4C is held behind a header in every cycle until it is 64 cycles old, while a grant of 0x4D arrives one cycle after a header of 0x4D on channel 1 and queues behind it. The head's aged flag is set while that header is still in the FIFO, and the header must report no grant. `gate_time` crosses 2^31 during the case. At the end both channels carry five pairs of envelopes of 16,368 to 16,383 bytes at delay 0, with the header in either lane, so that the end offset floor((lane + EQs) / 2) is 1023 or 1024. Each header has a grant of its own LLID from 20 cycles before that starts at the header's stamp, and its length sets the overrun margin e - S - L to -1, 0, 24, 512 or 1023. The first envelope is the one of the overrun issue (lane 1, 16,383 bytes, margin 24). Every record must show the full length, a good frame and the overrun as the margin gives it. One envelope of LLID 5 is cut one EQ short (16,376 bytes received), and the byte count of LLID 5, inspected at the end, passes 2^16.
      - R5, R12, S2
-     - 3,627
-     - 299
+     - 9,171
+     - 311
    * - `forwarding`
      - Back-to-back envelopes of one LLID at lookup spacings 1 to 5 on each channel, the same with other LLIDs between, one LLID alternating between the channels, the next header of an LLID one to five cycles after the earlier envelope's last payload with its own payload delayed up to six cycles, a grant operation followed by a header 1 to 5 cycles later, and header, grant and header of one LLID. Byte counts and last times are inspected for each of these LLIDs. Then a header that waits behind channel 0's while the lane-0 write of its LLID lands, two closes in one bank followed by the next header of either LLID, and restarts after channel 0's slot and after a bonded slot, with the LLID's next bytes in the cycle after.
      - R1, R2, S1
@@ -174,20 +174,20 @@ The reset sets every skip flag, so the first frame end of each LLID after it rep
      - 4,031
      - 427
    * - `registers`
-     - `ID`, `DOMAIN`, `CTRL` with a delay above 8, `STATUS`, `IRQ_STATUS` and `IRQ_ENABLE` with `irq` from the sweep end and from counters, inspection of four contexts, counter clear by a write of any word value, and ERROR without effect for unmapped and misaligned addresses and for byte and halfword accesses in both domains. At the end, eight counters and then `IRQ_STATUS` are each cleared by a write, set again by traffic, and read as the very next access.
+     - `ID`, `DOMAIN`, `CTRL` with a delay above 8, `STATUS`, `IRQ_STATUS` and `IRQ_ENABLE` with `irq` from the sweep end and from counters, inspection of four contexts, counter clear by a write of any word value, and ERROR without effect for unmapped and misaligned addresses and for byte and halfword accesses in both domains. Eight counters and then `IRQ_STATUS` are each cleared by a write, set again by traffic, and read as the very next access. At the end come three stretches in which operations take every slot, each with `CTX_SELECT` writes that must end within the wait-state limit. In the first, channel 0 carries a one-word envelope of 1 to 8 bytes in every word for 400 cycles, and the one inspection makes every later header wait a cycle. In the second, both channels do so with one LLID each and `gate_time` held, so channel 0's records are all alike, and each of four inspections drops one waiting header of channel 0 on `DROP_LATE`. In the third, channel 1 is at delay 8 and a grant arrives in every cycle, which keeps ten grants queued and gives every slot to a grant, while both channels' headers are all dropped. Sixteen inspections each keep a grant in the queue, so the queue is full after two and each later one loses a grant on `GRANT_OVERFLOW` (14 in all). Every other one of these writes follows an idle bus and is held to 13 wait states. The stretches stay short enough for the record buffer, which fills at one record per cycle and drains at one per two.
      -
-     - 5,634
-     - 22
+     - 8,511
+     - 819
    * - `reset_core`
      - Core reset in mid-traffic with two frames open, `ID` and `DOMAIN` during the reset, a core register during the reset and in the first fabric cycle after it (ERROR), then OKAY, `STATUS` during the sweep, headers during the sweep on `DROP_SWEEP` whose closes restart their LLIDs or set skip, one of them still open after the sweep, grants waiting through the sweep, headers with no burst mark after the sweep, the tails of the cut frames, and traffic and counters after the reset.
      - S4
      - 3,652
      - 733
    * - `reset_fabric`
-     - Fabric resets of 6, 2 and 1 cycles in mid-traffic, each followed by an access in its first fabric cycle. Traffic, records and counters run on unchanged, and `irq` recovers. Then both channels send a one-word envelope in each of 90 cycles, so that headers take every slot, and a `CTX_SELECT` write of LLID 0x45 is cut by a 2-cycle fabric reset 16 cycles into its wait. The read of `CTX_SELECT` that follows raises its request while the inspection still waits. It must wait for the inspection and return 0x045, and the `CTX_*` registers read later hold the context of LLID 0x45.
+     - Fabric resets of 6, 2 and 1 cycles in mid-traffic, each followed by an access in its first fabric cycle. Traffic, records and counters run on unchanged, and `irq` recovers. Then a core reset starts a second sweep, in which twelve grants fill the queue, the first of LLID 0x45. A `CTX_SELECT` write of LLID 0x45, 88 cycles before the end of the sweep, is cut by a 2-cycle fabric reset 16 cycles into its wait. The inspection waits for the end of the sweep, so the read of `CTX_SELECT` that follows raises its request while it still waits. The read must wait for the inspection and return 0x045. The inspection must issue in the first cycle after the sweep, ahead of the grants at the priority level, so the `CTX_*` registers hold the swept context and not the grant of 0x45. Outside the sweep an inspection waits at most `INSPECT_WAIT` cycles, which is too short for the cut to fall inside the wait in all three runs of the generator. Last, traffic and a grant of LLID 0x45 after the sweep, and an inspection of it.
      -
-     - 3,705
-     - 821
+     - 4,099
+     - 733
    * - `deskew`
      - Bonded frames with 8 words of skew that pass only with the delay right, on either channel, and with no skew at delay 0. Delay changes from 8 to 0 (written twice) and from 2 to 8, and a channel disable, are written while the channel is busy, and `STATUS` shows them pending until the channel is idle. The short burst after each delay change lies wholly inside the FIFO while F1 and F2 are empty. The disabled channel's traffic is ignored, and the enable is restored on an idle channel. With channel 0 and later channel 1 at delay 8, lane-0 and lane-1 headers truncate envelopes in ten consecutive words each, with FE set and clear, and nine bad headers follow, so that every FIFO entry carries each kind of header mark.
      - R6, R7, S3
@@ -199,7 +199,7 @@ The reset sets every skip flag, so the first frame end of each LLID after it rep
      - 23,816
      - 9,456
 
-The 12 runs take 65,458 core cycles, plus 2,000 cycles at the end of each run, with the cases of the grant-queue ECO (release 1.1). In Verilator they take about 3 s together.
+The 12 runs take 74,273 core cycles, plus 2,000 cycles at the end of each run. In Verilator they take about 4 s together.
 
 Protocol model counterexamples
 ------------------------------
@@ -259,7 +259,6 @@ The model had to settle a few points that the interface document leaves open. Wh
 - `irq` is the OR over all bits of `IRQ_STATUS` AND `IRQ_ENABLE`.
 - With `rec_ready` held low, the buffer and the output stage hold 257 records and the two-entry record queue two more, so the 260th request is the first one refused.
 - A `STATUS` pending bit is set while the requested enable or delay differs from the active one. Reads taken while both channels are busy leave out the bit of the channel whose request did not change.
-- For the half-full rule the model counts the grants in the queue before the joins of the cycle. The cases give the same result with either count.
 - The sweep covers the M0 cycles from the third cycle after `core_rst_n` rises, for 256 cycles. The cases do not depend on this to within a cycle.
 - A request that enables a channel is never applied in a cycle in which that channel has a word at the pins.
 - Frames shorter than five bytes never end in a case, since their FCS would overlap the start of the frame.
@@ -274,14 +273,18 @@ The following are not checked by these cases.
 - A word that arrives 11 cycles after its channel's last one while a delay or enable change is pending. The reference model applies the change one cycle later than the RTL at delays below `DESKEW_DEPTH`, so no case presents such a word.
 - `hsize` above 2, which a 32-bit AHB-Lite master never drives.
 - A counter write and a count in the same cycle, and an `IRQ_STATUS` clear and set of one bit in the same cycle, because the handshake latency is not specified.
-- An access whose handshake is in flight when a core reset asserts. A fabric reset meets a handshake only in `reset_fabric`, during a `CTX_SELECT` write whose inspection waits.
-- The exact output latency and the exact handshake latency, which the interface document leaves open.
+- An access whose handshake is in flight when a core reset asserts. A fabric reset meets a handshake only in `reset_fabric`, during a `CTX_SELECT` write whose inspection waits for the end of a sweep.
+- The exact output latency, which the interface document leaves open, and the exact number of wait states of an access, of which the bench checks only the bound.
+- The bound for a transfer whose address phase falls in the last cycle of another core-register access (15 wait states for a `CTX_SELECT` write), since the bench always leaves an idle cycle between two transfers.
+- The cycle in which an inspection issues, of which the bench sees only the bound on its access.
 - `test_mode`, `scan_en` and the scan chains.
 
 Surviving mutants
 -----------------
 
-The sign-off mutants check of the ECO configuration passes (run eco-function on commit 4b90e63: 27 of 30 over all modules and 16 of 20 in control logic, where 26 and 14 are needed). The register-file mutant with `~capture` stuck at 0 in `armed & ~capture` (`uta_reg_file.sv` line 128) is caught by `reset_fabric`. In that mutant the read after the fabric reset clears `armed` when it raises its request during the inspection, so the end of the inspection acknowledges the read, and it returns the old read data (00000000 where 0x045 is expected).
+The sign-off mutants check passes, with 27 of 30 over all modules and 16 of 20 in control logic caught, where 26 and 14 are needed. The register-file mutant with `~capture` stuck at 0 in `armed & ~capture` (`uta_reg_file.sv` line 128) is caught by `reset_fabric`. In that mutant the read after the fabric reset clears `armed` when it raises its request during the inspection, so the end of the inspection acknowledges the read, and it returns the old read data (00000000 where 0x045 is expected).
+
+The draw holds no mutant of the inspection's wait count, so copies of the RTL were run with four of them. A count that runs on past `INSPECT_WAIT` in the sweep fails `reset_fabric`, and one that also counts while the inspection is busy, or is not cleared in its issue cycle, fails `registers`. A count that issues the inspection one cycle late, in cycle r + 5, passes every case. The model does not know cycle r, since the handshake latency is open, and the bound of 13 wait states has a cycle to spare for this RTL, which needs 12.
 
 No port sequence in functional use tells the other seven survivors apart from the design, for the reasons below.
 

@@ -25,6 +25,10 @@ TRAFFIC_START = 420
 STATUS_MASK = 0x0013FF03
 CTRL_MASK = 0x0000FF03
 SWEEP_BIT = 1 << 20
+# Wait states of a CTX_SELECT write outside the sweep, as the interface document bounds them.
+# Every other core-register access has fewer. Cases add one where a transfer follows another
+# after the one idle cycle that the bench leaves between them.
+WAIT_STATE_BOUND = 13
 GOOD, BAD, NONE = model.VERDICT_GOOD, model.VERDICT_BAD, model.VERDICT_NONE
 DEPTH = model.DESKEW_DEPTH
 CTX_MASKS = {ADDR_CTX_BYTES: 0xFFFFFF, ADDR_CTX_TIME: 0xFFFFFF, ADDR_CTX_GRANT_START: MASK32,
@@ -164,6 +168,7 @@ class Case:
         self.grants = {}
         self.ready = {}
         self.resets = [(0, RESET_CYCLES)]
+        self.held_time = []
         self.envelopes = []
         self.headers = []
         self.ops = []
@@ -180,7 +185,14 @@ class Case:
         return self.words[channel].setdefault(cycle, [0, 0, 0, 0])
 
     def time(self, cycle):
+        for first, last in self.held_time:
+            if first <= cycle < last:
+                cycle = first
         return (self.base_time + cycle) & MASK32
+
+    def hold_time(self, first, last):
+        """gate_time stays at its value of cycle first until cycle last."""
+        self.held_time.append((first, last))
 
     def grant(self, cycle, llid, start, length):
         if cycle in self.grants:
@@ -293,12 +305,16 @@ class Case:
     def irq(self):
         self.ops.append(AhbOp("IRQ"))
 
+    def wait_limit(self, wait_states):
+        self.ops.append(AhbOp("LIM", count=wait_states))
+
     def inspect(self, llid, fields=(ADDR_CTX_BYTES, ADDR_CTX_TIME, ADDR_CTX_GRANT_START, ADDR_CTX_GRANT_LENGTH)):
         self.write(ADDR_CTX_SELECT, llid)
         for address in fields:
             self.read(address, mask=CTX_MASKS[address])
 
     def prologue(self, ctrl=0x3, irq_enable=0):
+        self.wait_limit(WAIT_STATE_BOUND + 1)
         self.poll(ADDR_DOMAIN, 0, 1, 30)
         self.poll(ADDR_STATUS, 0, SWEEP_BIT, 100)
         self.at(CONFIG_CYCLE)
@@ -1088,10 +1104,41 @@ def build_grants():
     ch1.finish()
     case.grant(first + 58, 0x4D, case.time(first + 57) - 20, 100)
 
+    # envelopes of the longest lengths on both channels, at delay 0
+    # The end offset floor((lane + EQs) / 2) reaches 1024 from 16,369 bytes in lane 1 and from
+    # 16,377 in lane 0. Each header has its own grant from 20 cycles before, which starts at the
+    # header's stamp, so the grant's length sets the overrun margin e - S - L. A margin of -1 gives
+    # no overrun. LLID 5 takes five long lengths, so its byte count passes 2^16. Its fourth envelope
+    # is cut by the next burst one EQ short, with 16,376 bytes received.
+    t = max(ch0.cycle, ch1.cycle) + 40
+    case.at(t)
+    case.write(ADDR_CTRL, 0x00000003)
+    t += 100
+    ch1.delay = 0
+    # LLID, lane, length, margin and EQs left out
+    longest = (
+        ((5, 1, 16383, 24, 0), (6, 0, 16377, 0, 0)),
+        ((5, 0, 16376, 0, 0), (6, 1, 16369, 1023, 0)),
+        ((5, 1, 16368, -1, 0), (6, 0, 16383, -1, 0)),
+        ((5, 0, 16383, 0, 1), (6, 1, 16368, 0, 0)),
+        ((6, 0, 16377, 512, 0), (5, 1, 16369, -1, 0)),
+    )
+    for pair in longest:
+        for channel, (llid, lane, length, margin, short) in zip(case.channel, pair):
+            eqs = model.payload_eqs(length)
+            case.grant(t - 20 + channel.index, llid, case.time(t), (lane + eqs) // 2 - margin)
+            channel.burst(t)
+            channel.idle(lane)
+            envelope = channel.envelope(llid, length, fe=1, sent=eqs - short)
+            case.expect_record(envelope, length=min(length, 8 * (eqs - short)), verdict=NONE if short else GOOD,
+                               no_grant=0, early=0, overrun=int(margin >= 0), truncated=int(short > 0))
+            channel.finish()
+        t = max(ch0.cycle, ch1.cycle) + 30
+
     # Channel 1 takes its new delay while these frames pass, so they go on channel 0
     case.prime(index=0)
     end = case.epilogue()
-    for llid in (0x50, 0x60, 0x61, 0x70, 0x75, 0x82, 0x89, 0x8B, 0x9B):
+    for llid in (0x50, 0x60, 0x61, 0x70, 0x75, 0x82, 0x89, 0x8B, 0x9B, 5, 6):
         case.inspect(llid)
     case.finish(end)
     return case
@@ -1582,8 +1629,85 @@ def build_registers():
     ch1.finish()
     case.at(t + 200)
     case.read(ADDR_IRQ_STATUS, mask=model.IRQ_MASK)
+
+    # CTX_SELECT while headers take every slot, one word of channel 0 each
+    # The inspection takes a slot once it has waited INSPECT_WAIT cycles, and every later header
+    # then waits a cycle. A second inspection would drop one of those waiting headers, and which
+    # one would rest on the register latency, so the stretch has only one. A stretch gives one
+    # record a cycle, twice what the record stream carries, so it ends before the buffer is full.
+    t += 400
+    loaded = 400
+    ch0.burst(t)
+    for _ in range(loaded):
+        length = case.rng.randrange(1, 9)
+        ch0.one_word(case.rng.randrange(0x100, 0x140), length, fe=int(length >= 5))
+    ch0.finish()
+    case.at(t + 200)
+    case.read(ADDR_CTX_SELECT, mask=0x1FF)
+    case.write(ADDR_CTX_SELECT, 0x0AB)
+    case.read(ADDR_CTX_SELECT, mask=0x1FF, expect=0x0AB)
+    for address in (ADDR_CTX_BYTES, ADDR_CTX_TIME, ADDR_CTX_GRANT_START, ADDR_CTX_GRANT_LENGTH):
+        case.read(address, mask=CTX_MASKS[address])
+
+    # the same on both channels, where each inspection drops a waiting header on DROP_LATE
+    # gate_time is held through the stretch, so that all records of channel 0 are alike whichever
+    # header an inspection drops.
+    t = ch0.cycle + 300
+    case.hold_time(t - 10, t + loaded + 10)
+    for channel in case.channel:
+        channel.burst(t)
+        for _ in range(loaded):
+            channel.one_word(0x150 + channel.index, 8, fe=1)
+        channel.finish()
+    inspections = 4
+    for index in range(inspections):
+        case.at(t + 100 + 45 * index)
+        case.read(ADDR_CTX_SELECT, mask=0x1FF)
+        case.write(ADDR_CTX_SELECT, (0x1F0, 0x0CD)[index % 2])
+    case.expect(lambda analyzer, expected=loaded - inspections: records_of(analyzer, 0x150) == expected,
+                "an inspection does not drop exactly one header of channel 0")
+
+    # grants at the priority level and headers on both channels
+    # With channel 1 at the largest delay a grant leaves the queue 12 cycles after its arrival, so a
+    # grant in every cycle keeps ten queued, takes every slot and drops every header. A grant that
+    # an inspection displaces stays queued. Two inspections fill the queue, and each later one
+    # loses a grant on GRANT_OVERFLOW. The grants are all alike, so it does not matter which one is
+    # lost. The writes meet the fabric clock at different phases, and every other one follows an
+    # idle bus, where the bound has no cycle added.
+    t = max(ch0.cycle, ch1.cycle) + 300
+    case.at(t)
+    case.write(ADDR_CTRL, ctrl(0, DEPTH))
+    t += 100
+    ch1.delay = DEPTH
+    loaded = 1000
+    for index in range(loaded + 60):
+        case.grant(t + index, 0x180, case.time(t), 100)
+    for channel in case.channel:
+        channel.burst(t + 30)
+        for index in range(loaded):
+            case.expect_record(channel.one_word(0x1A0 + 0x20 * channel.index + index % 32, 8, fe=1), absent=True)
+        channel.finish()
+    inspections = 16
+    for index in range(inspections):
+        case.at(t + 150 + 41 * index)
+        if index % 2:
+            case.wait_limit(WAIT_STATE_BOUND)
+            case.write(ADDR_CTX_SELECT, 0x123)
+            case.wait_limit(WAIT_STATE_BOUND + 1)
+        else:
+            case.read(ADDR_CTX_SELECT, mask=0x1FF)
+            case.write(ADDR_CTX_SELECT, 0x123)
+    case.expect_counter("GRANT_OVERFLOW", inspections - (model.GRANT_QUEUE_DEPTH - 10))
+    t = max(ch0.cycle, ch1.cycle) + 100
+    case.at(t)
+    case.write(ADDR_CTRL, 0x00000003)
+    ch1.delay = 0
     case.finish(case.epilogue())
     return case
+
+
+def records_of(analyzer, llid):
+    return sum(model.unpack_record(word1)["llid"] == llid for _, word1, _ in analyzer.expected_records())
 
 
 def steady_traffic(case, first, last, llids, lengths, grant_every=0, grant_llids=()):
@@ -1721,27 +1845,49 @@ def build_reset_fabric():
     case.at(1700)
     case.irq()
 
-    # fabric reset during an inspection that waits behind a header in every slot
-    # The read after the reset raises its request while the inspection still waits, so it must
-    # wait as well and must not take the acknowledge of the write that the reset cut.
-    t = 2500
-    for channel in case.channel:
-        channel.burst(t)
-        for index in range(90):
-            channel.one_word(0x180 + 0x20 * channel.index + index % 32, 8)
-        channel.finish()
-    case.at(t)
-    case.read(ADDR_CTX_SELECT, mask=0x1FF, expect=0)
-    case.write_cut(ADDR_CTX_SELECT, 0x045, 16, 2)
-    case.read(ADDR_CTX_SELECT, mask=0x1FF, expect=0x045)
-    case.at(t + 250)
-    for address in (ADDR_CTX_BYTES, ADDR_CTX_TIME, ADDR_CTX_GRANT_START, ADDR_CTX_GRANT_LENGTH):
-        case.read(address, mask=CTX_MASKS[address])
     end = case.epilogue()
     case.write(ADDR_IRQ_STATUS, model.IRQ_MASK)
     case.at(end + 400)
     case.irq()
-    case.finish(end + 400)
+
+    # fabric reset during an inspection that waits for the end of a sweep
+    # Outside the sweep the wait is too short for the cut to fall inside it at every register
+    # latency. The read after the reset raises its request while the inspection still waits, so it
+    # must wait too and must not take the cut write's acknowledge. The grants queued in the sweep,
+    # 0x45 first, would reach the context ahead of an inspection that did not go first. At 88 cycles
+    # before the end, a wait count that ran on through the sweep would not stand at INSPECT_WAIT.
+    reset_at = end + 450
+    release = reset_at + 20
+    sweep_last = release + 3 + model.SWEEP_CYCLES
+    case.core_reset(reset_at, release)
+    for index in range(model.GRANT_QUEUE_DEPTH):
+        case.grant(sweep_last - 150 + 5 * index, 0x45 + index, case.time(sweep_last), 200)
+    case.at(release)
+    case.poll(ADDR_DOMAIN, 0, 1, 20)
+    t = sweep_last - 88
+    case.at(t)
+    case.read(ADDR_CTX_SELECT, mask=0x1FF, expect=0)
+    # The read waits for the end of the sweep, about 35 wait states
+    case.wait_limit(64)
+    case.write_cut(ADDR_CTX_SELECT, 0x045, 16, 2)
+    case.read(ADDR_CTX_SELECT, mask=0x1FF, expect=0x045)
+    case.wait_limit(WAIT_STATE_BOUND + 1)
+    case.at(sweep_last + 30)
+    for address in (ADDR_CTX_BYTES, ADDR_CTX_TIME, ADDR_CTX_GRANT_START, ADDR_CTX_GRANT_LENGTH):
+        case.read(address, mask=CTX_MASKS[address], expect=0)
+
+    # the next inspection of LLID 0x45 sees the traffic after the sweep
+    t = sweep_last + 60
+    case.grant(t - 10, 0x45, case.time(t) - 4, 300)
+    case.channel[0].burst(t)
+    for length in (40, 64, 24):
+        case.channel[0].envelope(0x45, length, fe=1)
+    case.channel[0].finish()
+    end = case.channel[0].cycle + 100
+    case.at(end)
+    case.inspect(0x45)
+    case.read(ADDR_COUNTER + 4 * COUNTER["RECORDS"], expect=3)
+    case.finish(end)
     return case
 
 

@@ -214,3 +214,51 @@ def test_grant_joining_in_search_cycle():
         analyzer = model.Analyzer(cycles).run()
         (_, word1, _), = analyzer.expected_records()
         assert model.unpack_record(word1)["no_grant"] == 0
+
+
+class InspectTimes(GrantTimes):
+    def _inspect_op(self, cycle):
+        self.inspect_cycles = getattr(self, "inspect_cycles", []) + [cycle]
+        super()._inspect_op(cycle)
+
+
+def inspect_ops(at, ctrl=None):
+    ops = [model.AhbOp("AT", count=300), model.AhbOp("W", model.ADDR_CTRL, ctrl)] if ctrl is not None else []
+    return ops + [model.AhbOp("AT", count=at), model.AhbOp("W", model.ADDR_CTX_SELECT, 0x77)]
+
+
+def test_inspection_goes_first_once_it_has_waited():
+    """An inspection takes a free slot at once, and the slot of cycle r + INSPECT_WAIT under full load."""
+    landing = model.Options().register_latency
+    wait = model.INSPECT_WAIT
+    at = 400
+    first = at + landing
+    idle = InspectTimes(idle_cycles(900), inspect_ops(at)).run()
+    assert idle.inspect_cycles == [first]
+
+    # a header in every slot, on channel 0 alone and on both channels
+    late = model.COUNTER["DROP_LATE"]
+    for channels in ((0,), (0, 1)):
+        cycles = idle_cycles(900)
+        for step in range(60):
+            for channel in channels:
+                llid = 0x100 + 2 * step + channel
+                put_word(cycles, at - 20 + step, channel, one_word(llid, bytes(8), fe=0), burst=int(step == 0))
+        plain = model.Analyzer(cycles).run()
+        loaded = InspectTimes(cycles, inspect_ops(at)).run()
+        assert loaded.inspect_cycles == [first + wait]
+        assert loaded.final_counters[late] - plain.final_counters[late] == len(channels) - 1
+
+    # during the sweep, then in the first cycle after it
+    swept = InspectTimes(idle_cycles(900), inspect_ops(100)).run()
+    assert swept.inspect_cycles == [swept.sweep_end]
+
+    # a grant at the priority level in every slot stays queued and leaves a cycle later
+    cycles = idle_cycles(900)
+    for cycle in range(at - 40, at + 40):
+        entry = cycles[cycle]
+        entry.gate_valid, entry.gate_llid, entry.gate_start, entry.gate_length = 1, 33, 0, 100
+    busy = InspectTimes(cycles, inspect_ops(at, ctrl=0x3 | model.DESKEW_DEPTH << 12)).run()
+    assert busy.inspect_cycles == [first + wait]
+    assert first + wait not in busy.grant_cycles
+    assert busy.final_counters[model.COUNTER["GRANTS"]] == 80

@@ -11,6 +11,7 @@ DESKEW_DEPTH = 8
 CONTEXTS = 512
 GRANT_QUEUE_DEPTH = DESKEW_DEPTH + 4
 GRANT_PRIORITY_LEVEL = GRANT_QUEUE_DEPTH // 2
+INSPECT_WAIT = 4
 RECORD_QUEUE_DEPTH = 2
 RECORD_BUFFER_DEPTH = 256
 REQUEST_LATENCY = 6
@@ -268,10 +269,12 @@ class AhbOp:
             return "WF %03x %08x %d %d" % (self.address, self.data, self.count, self.reset_cycles)
         if self.kind == "IRQ":
             return "IRQ %d" % self.data
+        if self.kind == "LIM":
+            return "LIM %d" % self.count
         raise ModelError("unknown AHB operation %s" % self.kind)
 
 
-AHB_FIELDS = {"AT": (2,), "W": (4, 5), "R": (5, 6), "P": (5,), "FR": (2,), "WF": (5,), "IRQ": (2,)}
+AHB_FIELDS = {"AT": (2,), "W": (4, 5), "R": (5, 6), "P": (5,), "FR": (2,), "WF": (5,), "IRQ": (2,), "LIM": (2,)}
 
 
 def read_ahb(path):
@@ -296,8 +299,8 @@ def read_ahb(path):
                                  size=size))
             elif kind == "P":
                 ops.append(AhbOp("P", int(field[1], 16), int(field[2], 16), int(field[3], 16), count=int(field[4])))
-            elif kind == "FR":
-                ops.append(AhbOp("FR", count=int(field[1])))
+            elif kind in ("FR", "LIM"):
+                ops.append(AhbOp(kind, count=int(field[1])))
             elif kind == "WF":
                 ops.append(AhbOp("WF", int(field[1], 16), int(field[2], 16), count=int(field[3]),
                                  reset_cycles=int(field[4])))
@@ -335,18 +338,16 @@ def is_served(address, size):
 class Options:
     """Timing that the interface leaves open. Cases must give the same result for every setting."""
 
-    def __init__(self, register_latency=12, register_spacing=13, output_delay=0, sweep_offset=0,
-                 count_joining_grant=False):
+    def __init__(self, register_latency=12, register_spacing=13, output_delay=0, sweep_offset=0):
         self.register_latency = register_latency
         self.register_spacing = register_spacing
         self.output_delay = output_delay
         self.sweep_offset = sweep_offset
-        self.count_joining_grant = count_joining_grant
 
 
 VARIANTS = (
     Options(),
-    Options(register_latency=6, register_spacing=10, output_delay=3, sweep_offset=-1, count_joining_grant=True),
+    Options(register_latency=6, register_spacing=10, output_delay=3, sweep_offset=-1),
     Options(register_latency=20, register_spacing=16, output_delay=1, sweep_offset=1),
 )
 
@@ -451,6 +452,8 @@ class Analyzer:
             if op.kind == "AT":
                 time = op.count + landing
                 continue
+            if op.kind == "LIM":
+                continue
             if op.kind in ("W", "R") and op.resp == 0 and not is_served(op.address, op.size):
                 raise ModelError("AHB operation %d (%s) cannot get OKAY" % (index, op.format()))
             # Only a CTX_SELECT write can still be waiting when the fabric reset asserts, and it must
@@ -510,6 +513,7 @@ class Analyzer:
         self.irq_enable = 0
         self.ctx_select = 0
         self.inspect = None
+        self.inspect_since = None
         self.ctx_regs = (0, 0, 0, 0)
         self.sweep_start = None
         self.sweep_end = None
@@ -724,15 +728,15 @@ class Analyzer:
                 envelope.kind = "discarded"
             self.waiting = []
             return
-        joining = [grant for grant in self.pending_grants if grant.join == cycle]
         head = self.grant_queue[0] if self.grant_queue else None
         deepest = max(self.front[0].delay, self.front[1].delay)
         eligible = head is not None and cycle >= head.arrival + 4 + deepest
-        occupancy = len(self.grant_queue)
-        if self.options.count_joining_grant:
-            occupancy += len(joining)
+        aged = self.inspect is not None and cycle >= self.inspect_since + INSPECT_WAIT
         chosen = None
-        if eligible and occupancy >= GRANT_PRIORITY_LEVEL:
+        if aged:
+            self._inspect_op(cycle)
+            chosen = "inspect"
+        elif eligible and len(self.grant_queue) >= GRANT_PRIORITY_LEVEL:
             self._grant_op(cycle)
             chosen = "grant"
         elif self.waiting:
@@ -746,7 +750,7 @@ class Analyzer:
             self._inspect_op(cycle)
             chosen = "inspect"
         if isinstance(chosen, Envelope):
-            self._header_op(cycle, chosen, joining)
+            self._header_op(cycle, chosen)
         for envelope in self.waiting:
             if envelope is not chosen:
                 envelope.kind = "discarded"
@@ -755,10 +759,10 @@ class Analyzer:
                 self.outcomes["late"] += 1
         self.waiting = [envelope for envelope in headers if envelope is not chosen]
 
-    def _header_op(self, cycle, envelope, joining):
+    def _header_op(self, cycle, envelope):
         index = envelope.llid
         grant = None
-        for entry in reversed(self.grant_queue + joining):
+        for entry in reversed(self.grant_queue):
             if entry.llid == envelope.llid and entry.arrival <= envelope.arrival:
                 grant = (entry.start, entry.length)
                 break
@@ -786,7 +790,8 @@ class Analyzer:
         self.inspect = None
 
     def _join_grants(self, cycle):
-        while self.pending_grants and self.pending_grants[0].join == cycle:
+        # Written at the end of cycle a + 2, so a head that leaves in that cycle makes room
+        while self.pending_grants and self.pending_grants[0].join == cycle + 1:
             grant = self.pending_grants.popleft()
             if len(self.grant_queue) >= GRANT_QUEUE_DEPTH:
                 self.count("GRANT_OVERFLOW")
@@ -894,6 +899,7 @@ class Analyzer:
         elif address == ADDR_CTX_SELECT:
             self.ctx_select = data & 0x1FF
             self.inspect = self.ctx_select
+            self.inspect_since = self.cycle_now
         elif ADDR_COUNTER <= address < ADDR_COUNTER + 4 * len(COUNTERS):
             self.counters[(address - ADDR_COUNTER) // 4] = 0
         else:

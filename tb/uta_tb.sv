@@ -183,7 +183,9 @@ module uta_tb;
     logic         rec_ready;
   } core_line_t;
 
-  typedef enum logic [2:0] {OP_AT, OP_WRITE, OP_READ, OP_POLL, OP_FABRIC_RESET, OP_IRQ, OP_WRITE_CUT} ahb_kind_t;
+  typedef enum logic [2:0] {
+    OP_AT, OP_WRITE, OP_READ, OP_POLL, OP_FABRIC_RESET, OP_IRQ, OP_WRITE_CUT, OP_LIMIT
+  } ahb_kind_t;
 
   typedef struct packed {
     ahb_kind_t   kind;
@@ -320,6 +322,9 @@ module uta_tb;
         well_formed = $sscanf(rest, "%d", count) == 1;
       end else if (text.substr(0, 2) == "FR ") begin
         kind = OP_FABRIC_RESET;
+        well_formed = $sscanf(rest, "%d", count) == 1;
+      end else if (text.substr(0, 3) == "LIM ") begin
+        kind = OP_LIMIT;
         well_formed = $sscanf(rest, "%d", count) == 1;
       end else if (text.substr(0, 3) == "IRQ ") begin
         kind = OP_IRQ;
@@ -516,6 +521,7 @@ module uta_tb;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
 
   bit data_phase = 1'b0;
+  int wait_limit = WAIT_STATE_LIMIT;
 
   task automatic fabric_step();
     @(posedge fabric_clk);
@@ -532,8 +538,8 @@ module uta_tb;
 
   // Call right after a fabric edge. The transfer completes at a later edge,
   // and the task returns right after it, ready for the next address phase.
-  task automatic ahb_transfer(input logic write, input logic [11:0] addr, input logic [2:0] size,
-                              input logic [31:0] write_data,
+  task automatic ahb_transfer(input string where, input logic write, input logic [11:0] addr,
+                              input logic [2:0] size, input logic [31:0] write_data,
                               output logic [31:0] read_data, output logic resp, output bit ok);
     logic ready;
     logic first_error_cycle = 1'b0;
@@ -574,8 +580,9 @@ module uta_tb;
       if (ready)
         break;
       first_error_cycle = resp;
-      if (++wait_states > WAIT_STATE_LIMIT) begin
-        report_error($sformatf("hreadyout low for %0d cycles at %03h", wait_states, addr));
+      if (++wait_states > wait_limit) begin
+        report_error($sformatf("%s: hreadyout low for %0d cycles at %03h (limit %0d)", where, wait_states, addr,
+                               wait_limit));
         finish_run();
         return;
       end
@@ -670,6 +677,8 @@ module uta_tb;
           ahb_checks++;
         end
 
+        OP_LIMIT: wait_limit = op.count;
+
         OP_IRQ: begin
           ahb_checks++;
           if (irq !== op.data[0])
@@ -677,7 +686,7 @@ module uta_tb;
         end
 
         OP_WRITE: begin
-          ahb_transfer(1'b1, op.addr, op.size, op.data, read_data, resp, ok);
+          ahb_transfer(where, 1'b1, op.addr, op.size, op.data, read_data, resp, ok);
           if (!ok)
             break;
           ahb_checks++;
@@ -687,7 +696,7 @@ module uta_tb;
         end
 
         OP_READ: begin
-          ahb_transfer(1'b0, op.addr, op.size, 32'h0, read_data, resp, ok);
+          ahb_transfer(where, 1'b0, op.addr, op.size, 32'h0, read_data, resp, ok);
           if (!ok)
             break;
           ahb_checks++;
@@ -703,7 +712,7 @@ module uta_tb;
           int reads = 0;
           bit matched = 1'b0;
           while (!matched && reads < int'(op.count)) begin
-            ahb_transfer(1'b0, op.addr, 3'b010, 32'h0, read_data, resp, ok);
+            ahb_transfer(where, 1'b0, op.addr, 3'b010, 32'h0, read_data, resp, ok);
             if (!ok)
               break;
             reads++;

@@ -125,10 +125,35 @@ The grant search of release 1.0 compared 8-bit arrival stamps modulo 256. The ag
    * - G1
      - In release 1.0 a header misses a queued grant of its LLID once that grant has waited 128 cycles or more, during the sweep after a core reset or behind headers in every slot, so the record's early, overrun and no-grant flags are wrong. The release age also wraps at 256.
      - serious
-     - Each entry sets an aged flag at an age of 64, and a flagged entry counts as arrived and released. Released as the ECO of release 1.1.
+     - Each entry sets an aged flag at an age of 64, and a flagged entry counts as arrived and released.
      - bench `grants`
    * - G2
      - The flag is set when the 8-bit stamp equals the cycle count less 64, so it relies on the cycle count advancing by one every clock, as the release age and the header stamps already do. No input sequence breaks that rule.
      - none
      - None. A set on any age from 64 to 127 would also stand a skip of fewer than 64 cycles, should the time base ever change.
      - review only
+
+End offset and inspection wait
+------------------------------
+
+Two more faults of release 1.0 were found against the interface document after the release, and both are mended in the RTL. For the inspection we worked the handshake through from the write's address phase to `hreadyout` and checked the result with a probe bench at every phase of the two clocks. Under full load a `CTX_SELECT` write has 12 wait states after an idle bus and 14 right after another core-register access, and the interface states 13 and 15 to leave a cycle for synchronizer timing. With a wait of 8 cycles the same analysis gave 15 and 17, above the AHB-Lite recommendation of 16, which is why `INSPECT_WAIT` is 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The end offset floor((lane + EQs) / 2) was held in 10 bits, and it reaches 1024 for lengths from 16,369 in lane 1 and 16,377 in lane 0. An envelope of that length ended 1024 cycles early in the grant check, so an overrun of up to 1024 cycles was not flagged.
+     - serious
+     - The offset is held in 11 bits. The other terms derived from the length field (the remaining EQs, the received bytes and the byte count) were checked and are wide enough.
+     - bench `grants`
+   * - E2
+     - An inspection took only a slot that no header or grant wanted, so with a header in every slot a `CTX_SELECT` write held `hreadyout` low for as long as the traffic lasted, and every later core-register access waited for it.
+     - serious
+     - An inspection that has waited `INSPECT_WAIT` = 4 cycles takes the next slot ahead of every other operation. The header it displaces waits or is dropped on `DROP_LATE`, as for a grant at the priority level.
+     - bench `registers` and `reset_fabric`; model unit check

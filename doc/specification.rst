@@ -161,7 +161,7 @@ After a core reset, the context pipeline writes every row of all eight macros th
 Grant queue
 -----------
 
-Grants enter at the notch through the input register G0 and two pipeline stages, G1 and G2, and then wait in a queue of `DESKEW_DEPTH` + 4 = 12 entries beside the context pipeline. Each entry holds the LLID, start, length and the low eight bits of the arrival cycle, and an aged flag. The flag comes with the grant-queue ECO of release 1.1 (`eco/grant_aged/`), and release 1.0 has none, so its search misses a grant that has waited 128 cycles or more. The eight bits wrap, and a grant can wait for the whole 256-cycle sweep or behind a header in every slot, so an entry that reaches an age of 64 cycles sets its flag. A header searches in M0, at most 3 + `DESKEW_DEPTH` = 11 cycles after its own arrival, so a flagged entry counts as arrived before every searching header and as released, and its stamp is no longer compared. An unflagged entry is at most 64 cycles old, so the search's test on the 8-bit difference (below 128 means no later than the header) stays exact. The queue's head leaves when the issue stage gives it the slot. Each channel's header in M0 searches the queue for the newest entry of its LLID that arrived no later than the header. The result is registered and carried with the operation to C3. A search in M0 gives the same answer as one in the issue cycle, because the only entry that can leave between the two is the head, whose operation the header then sees by forwarding.
+Grants enter at the notch through the input register G0 and two pipeline stages, G1 and G2, and then wait in a queue of `DESKEW_DEPTH` + 4 = 12 entries beside the context pipeline. Each entry holds the LLID, start, length and the low eight bits of the arrival cycle, and an aged flag. The eight bits wrap, and a grant can wait for the whole 256-cycle sweep or behind a header in every slot, so an entry that reaches an age of 64 cycles sets its flag. A header searches in M0, at most 3 + `DESKEW_DEPTH` = 11 cycles after its own arrival, so a flagged entry counts as arrived before every searching header and as released, and its stamp is no longer compared. An unflagged entry is at most 64 cycles old, so the search's test on the 8-bit difference (below 128 means no later than the header) stays exact. The queue's head leaves when the issue stage gives it the slot. Each channel's header in M0 searches the queue for the newest entry of its LLID that arrived no later than the header. The result is registered and carried with the operation to C3. A search in M0 gives the same answer as one in the issue cycle, because the only entry that can leave between the two is the head, whose operation the header then sees by forwarding.
 
 Record writer
 -------------

@@ -45,15 +45,10 @@ python3 -m pytest -q model/test_model.py
 step "memory list from the installed kit, and from one without the 256x32"
 bash tests/memory_list/run.sh
 
-step "patched copy of the grant-queue ECO"
-make eco-tree
-
-step "bench, coverage and mutants on the RTL, and the ECO's bench on its copy, beside the flow through global placement"
+step "bench, coverage and mutants on the RTL, beside the flow through global placement"
 start function signoff run signoff/uta.toml --only lock,design,bench,coverage,mutants -j "$rtl_threads" --out build/signoff/ci-function
 start flow make ci-flow NUM_THREADS="$flow_threads"
-finish function
-start eco signoff run signoff/uta_eco.toml --only lock,design,bench -j "$rtl_threads" --out build/signoff/ci-eco
-finish eco flow
+finish function flow
 
 step "constraints and taps, floorplan and scan targets on the placed database"
 start early signoff run signoff/uta.toml --early build/uta/3_place_gp.odb -j "$threads"

@@ -103,7 +103,7 @@ Clock insertion delay and skew
 
 The port budgets count from the mean arrival over all registers of a clock, so the chip's tree should treat that mean as the block's insertion delay. The figures come from `make clock-report` on the final database, with extracted parasitics.
 
-.. list-table:: Rising-edge arrivals at the register clock pins, func mode, without OCV derates (run final-440eead)
+.. list-table:: Rising-edge arrivals at the register clock pins, func mode, without OCV derates (run final-bd9f474)
    :header-rows: 1
 
    * - Clock
@@ -114,27 +114,27 @@ The port budgets count from the mean arrival over all registers of a clock, so t
      - SRAM clock pins
    * - core_clk
      - ss_100C_1v60
-     - 5.212 ns
-     - 4.235 and 5.585 ns
-     - 1.351 ns
-     - 4.169 to 5.199 ns
+     - 5.169 ns
+     - 4.283 and 5.718 ns
+     - 1.435 ns
+     - 4.144 to 5.116 ns
    * - core_clk
      - ff_n40C_1v95
-     - 1.941 ns
-     - 1.600 and 2.100 ns
-     - 0.500 ns
-     - 1.590 to 1.954 ns
+     - 1.917 ns
+     - 1.602 and 2.127 ns
+     - 0.524 ns
+     - 1.564 to 1.920 ns
    * - fabric_clk
      - ss_100C_1v60
-     - 1.873 ns
-     - 1.758 and 1.994 ns
-     - 0.237 ns
+     - 1.837 ns
+     - 1.674 and 2.033 ns
+     - 0.359 ns
      - none
    * - fabric_clk
      - ff_n40C_1v95
-     - 0.699 ns
-     - 0.672 and 0.741 ns
-     - 0.069 ns
+     - 0.674 ns
+     - 0.632 and 0.732 ns
+     - 0.101 ns
      - none
 
 Every port register of both clocks lies within 0.420 ns of its clock's mean arrival at ss (sign-off clocks check, run whole-440eead), inside the 500 ps that the port budgets allow.

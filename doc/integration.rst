@@ -137,7 +137,7 @@ The port budgets count from the mean arrival over all registers of a clock, so t
      - 0.101 ns
      - none
 
-Every port register of both clocks lies within 0.420 ns of its clock's mean arrival at ss (sign-off clocks check, run whole-440eead), inside the 500 ps that the port budgets allow.
+Every port register of both clocks lies within 0.451 ns of its clock's mean arrival at ss (sign-off clocks check, run whole-6c0b19c), inside the 500 ps that the port budgets allow.
 
 Resets and the sweep
 --------------------
@@ -160,7 +160,7 @@ Power
 
 The block has one supply, `VPWR` and `VGND` at 1.8 V nominal. The SRAMs' `vccd1` and `vssd1` are joined to them inside the block. The supply pins are the ends of the met5 straps, 1.6 um wide with the two nets alternating every 13.8 um, on the west edge and on the east edge, or where a strap stops at the notch. The chip's grid should join the straps there, because the IR analysis feeds them at those ends. Signals use met1 to met4 and met5 carries only the supply straps. The notch holds no metal of the block.
 
-The specification allows a static IR drop of 3% on each rail. The block's worst rail has a static drop of 0.35% (6.2 mV on VPWR, 5.8 mV on VGND) on the workload at 129.7 mW (run whole-440eead), which is 12% of that limit, with each SRAM taken at 4 mW. The figure rests on the typical-only SRAM view and is an estimate. It is measured from the block's own supply pins, and the chip's drop up to them adds to it.
+The specification allows a static IR drop of 3% on each rail. The block's worst rail has a static drop of 0.35% (6.2 mV on VPWR, 5.8 mV on VGND) on the workload at 129.8 mW (run whole-6c0b19c), which is 12% of that limit, with each SRAM taken at 4 mW. The figure rests on the typical-only SRAM view and is an estimate. It is measured from the block's own supply pins, and the chip's drop up to them adds to it.
 
 SRAM views
 ----------
@@ -174,6 +174,6 @@ The script writes the memory list, `build/uta/memories.tcl`, with the kit's LEF,
 State at hand-off
 -----------------
 
-Release 1.0 (commit 809199a, tag v1.0) is signed off. `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder built the final database, GDS and views, with the ECO in three rounds, and ended SIGNOFF PASS (runs final-809199a and release-809199a), and the project's own checks passed in the same run. Setup is +0.313 ns at ss and hold +0.020 ns at ff, no pin is over the slew, capacitance or fanout limit at any corner, every port register is within 500 ps of its clock's mean and no clock pin is over 150 ps of slew at tt. DRC ran with the SRAMs as the kit's black boxes and without a density check, and LVS with the SRAMs as black boxes. The status table of the overview (uta: upstream traffic analyzer) gives the figures of each item and the run that made it.
+Release 1.2 (commit 7040a52) is signed off. Its RTL differs from release 1.0 in the grant queue's aged flag, the envelope's end offset and the wait limit on context inspections, and the interface document describes it. The release flow built it from an empty build folder (run final-bd9f474) with the same floorplan, constraints and pins as release 1.0, and `make signoff` ended SIGNOFF PASS with the project's own checks passing (run whole-6c0b19c). The release run on the same build (run release-7040a52) also ended SIGNOFF PASS, its record check comparing every figure with that run. Setup is +0.329 ns at ss and hold +0.019 ns at ff, no pin is over the slew, capacitance or fanout limit at any corner, every port register is within 500 ps of its clock's mean and no clock pin is over 150 ps of slew at tt. DRC ran with the SRAMs as the kit's black boxes and without a density check, and LVS with the SRAMs as black boxes. The status table of the overview (uta: upstream traffic analyzer) gives the figures of each item and the run that made it.
 
-The release has one erratum. A header misses a queued grant of its LLID that has waited 128 cycles or more, which happens to grants that arrive during the sweep after a core reset or that wait while headers take every context slot, and the header's record can then carry wrong early, overrun and no-grant flags. The grant-queue ECO mends it (an aged flag in each grant-queue entry). It is made on the released database, as release 1.1: the RTL and bench changes are patches in `eco/grant_aged/`, `make eco-final eco-views` applies them to a copy under `build/eco/tree/`, copies the changed logic into the released layout and writes the views under `build/eco/tree/build/uta/handoff/`, and `signoff/uta_eco.toml` signs it off. Nothing changes at the ports, the pins or the outline, which the ECO configuration holds frozen. The ECO's layout has not passed sign-off yet (see the overview's Release 1.1 section), so the release 1.0 views are still the ones to use.
+The views are written by `make views` under `build/uta/handoff/`. Release 1.2 has no known erratum. The three errata of release 1.0 (a missed grant after 128 cycles in the queue, a lost overrun flag for envelopes of 16,369 bytes or more, and a `CTX_SELECT` write that could hold the bus for as long as the traffic took every slot) are mended in it, so a chip built from release 1.0's views should move to release 1.2's.

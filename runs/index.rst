@@ -756,6 +756,46 @@ Each row is a run that decided something, with the commit of its sources. WNS, T
      - -
      - +2,234 / -1,902 cells
      - ECO timing
+   * - final-8bb679a
+     - 8bb679a (`INSPECT_WAIT` 8)
+     - stopped during global placement, when the handshake analysis put a loaded `CTX_SELECT` write above 16 wait states
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 48,430 cells in the synthesis report
+     - release 1.2
+   * - final-bd9f474
+     - bd9f474
+     - release 1.2's RTL from an empty build folder to the views (2 h 35 min); extracted figures of the flow
+     - +0.334
+     - 0.000
+     - +0.020 (ff)
+     - 156 (149 at SRAM edges)
+     - 0
+     - 48,552 cells in the synthesis report
+     - release 1.2
+   * - whole-6c0b19c
+     - 6c0b19c (database of final-bd9f474)
+     - `make signoff`, SIGNOFF PASS, 29 checks passed, own checks pass, record written
+     - +0.329
+     - 0
+     - +0.019 (ff)
+     - -
+     - 0 in the GDS; 0 slew, capacitance or fanout pins; IR 0.346%; 129.8 mW
+     - die 7,571,494 um2
+     - release 1.2
+   * - release-7040a52
+     - 7040a52 (database of final-bd9f474)
+     - `make signoff SIGNOFF_ARGS=--release` on the same build, SIGNOFF PASS, 30 checks passed, record compared, own checks pass
+     - +0.329
+     - 0
+     - +0.019 (ff)
+     - -
+     - as whole-6c0b19c
+     - die 7,571,494 um2
+     - release 1.2
 
 The records:
 
@@ -775,3 +815,4 @@ The records:
 - `2026-12-24-grant-fix-groute.rst`: the grant-queue change through global route, which stopped on overflow at the lane-2 read edge.
 - `2026-12-25-grant-eco.rst`: the grant-queue fix as an ECO on the release 1.0 database: the patched bench, the cone copy, its equivalence and the routes that did not converge.
 - `2026-12-26-eco-timing.rst`: where the ECO's setup slack goes between placement and global route, the repair on global routes that the tools stopped, and pin access before the route.
+- `2026-12-26-release-1.2.rst`: release 1.2, the three RTL changes laid out anew by the release flow, and its sign-off runs.

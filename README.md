@@ -114,7 +114,7 @@ Other targets:
 |---|---|
 | `make cases` | regenerate the bench cases from the reference model |
 | `make synth`, `floorplan`, `pdn`, `place` | flow stages through placement, each saving its database under `build/uta/` |
-| `make scan`, `cts`, `groute`, `route`, `eco`, `eco2`, `final`, `gds`, `views`, `scan-sim` | back-end stages (the ECO's first two rounds are `eco` and `eco2`, its last runs in `final`), hand-off views and the scan shift simulation (`BACKEND_THREADS`, 6 by default, pins the thread count; the recorded route ran at 14) |
+| `make scan`, `cts`, `groute`, `route`, `eco`, `eco2`, `final`, `gds`, `views`, `scan-sim` | back-end stages (the timing ECO's first two rounds are `eco` and `eco2`, its last runs in `final`), hand-off views and the scan shift simulation (`BACKEND_THREADS`, 6 by default, pins the thread count; the recorded route ran at 14) |
 | `make clock-report`, `sram-read-report` | clock insertion delay and skew per clock at ss and ff, and the largest `dout1` load and least read slack, on the final database |
 | `make model` | the Murphi models (outside CI) |
 | `make xprop` | four-state reset simulation of the synthesized netlist in Icarus |
